@@ -1,0 +1,429 @@
+Interface
+=========
+
+This document specifies what is seen at the ports and registers of ``sie``. It is complete enough to verify the block from, without reading its RTL. Sizes assume ``PROBE_PIPELINES = 2``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - Engine clock, 943 ps. Every stream port is sampled and driven on its rising edge.
+   * - ``hclk``
+     - in
+     - AHB-Lite clock, 2 ns, asynchronous to ``clk_core``.
+   * - ``rst_core_n``
+     - in
+     - Engine reset, active low, asynchronous assertion.
+   * - ``hresetn``
+     - in
+     - AHB-Lite reset, active low, asynchronous assertion.
+
+Each reset passes through its own synchronizer and then two more flip-flops of its clock, so that the reset seen by the logic both rises and falls on a clock edge and every path from it is timed. The logic of a domain is in reset from the third rising edge after its reset pin falls until the fourth rising edge after the pin rises.
+
+``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles, and ``hresetn`` for at least 8 ``hclk`` cycles. The two may assert and release in any order and at any time.
+
+A core reset alone clears the engine: the job, the pass state, the staged keys, the set contents, the counts, the statistics and every register but the AHB holding registers. While the engine is in reset, ``in_tready``, ``spill_tvalid`` and ``res_tvalid`` are low, so no stream transfer takes place. An AHB access that reaches the engine while it is in reset ends with an ERROR response. Reset does not restart software's job list: after a core reset, software starts again with ``CTRL.START``.
+
+An AHB reset alone clears the AHB slave. It does not disturb the engine. An access whose request was passed to the engine before ``hresetn`` asserted is completed once by the engine, with the address and data it was raised with, and its response is discarded. During ``hresetn``, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. An access whose address phase comes while the slave is still leaving reset is held with ``ahb_hreadyout`` low and then performed normally.
+
+Key input stream (north)
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``in_tdata``
+     - in
+     - 256
+     - Four key lanes. Lane *i* is bits 64 *i* + 63 to 64 *i*.
+   * - ``in_tkeep``
+     - in
+     - 32
+     - Byte enables. Bits 8 *i* + 7 to 8 *i* belong to lane *i*.
+   * - ``in_tuser``
+     - in
+     - 18
+     - Side, level and partition path (see below).
+   * - ``in_tlast``
+     - in
+     - 1
+     - Last beat of a side.
+   * - ``in_tvalid``
+     - in
+     - 1
+     - Beat valid.
+   * - ``in_tready``
+     - out
+     - 1
+     - Beat accepted when high with ``in_tvalid``.
+
+A lane holds a key in bits 59 to 0. Bits 63 to 60 are reserved and must be zero. A lane is valid when its eight keep bits are all ones and empty when they are all zero. A lane with mixed keep bits is dropped and sets ``ERROR.KEEP``. A valid lane with a nonzero reserved bit sets ``ERROR.RESERVED``, and its key is used with the reserved bits as zero.
+
+The TUSER fields are the same on all three streams:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 0
+     - side
+     - 0 for side A, 1 for side B.
+   * - 2:1
+     - level
+     - Number of partition numbers in the path (0 to 3).
+   * - 17:3
+     - path
+     - Partition number at level 0 in bits 7:3, at level 1 in bits 12:8, at level 2 in bits 17:13. Fields beyond the level are zero.
+
+Every job reads side A and then side B of one column pair. Each side ends with a beat that has ``in_tlast`` high. A side with no keys is sent as one beat with ``in_tkeep`` zero and ``in_tlast`` high. A beat whose side, level or path differs from what the current job expects sets ``ERROR.TUSER``, and its keys are dropped, but its ``in_tlast`` still ends the side. No beat is accepted while no job is waiting for data.
+
+Spill stream (south)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``spill_tdata``
+     - out
+     - 256
+     - Up to four keys of one partition, in lanes as on the input. Bits 63 to 60 of every lane are zero.
+   * - ``spill_tkeep``
+     - out
+     - 32
+     - Eight ones for each lane that holds a key. Keys fill lanes from lane 0 upwards.
+   * - ``spill_tuser``
+     - out
+     - 18
+     - Side, level and path of the keys' partition, one level below the job.
+   * - ``spill_tlast``
+     - out
+     - 1
+     - End marker of a side.
+   * - ``spill_tvalid``
+     - out
+     - 1
+     - Beat valid.
+   * - ``spill_tready``
+     - in
+     - 1
+     - Beat taken when high with ``spill_tvalid``. It may stay low for any time.
+
+In a partition pass at level *L* every key of the input leaves on the spill stream exactly once, tagged with its side, level *L* + 1 and its path extended by its partition number at level *L*. Keys of one beat always share side and partition. Beats of four keys are the normal case. Beats of one to three keys carry the partial groups that are flushed at the end of each side. Beats of a side never mix with beats of the other side: every beat of side A leaves before any beat of side B. The order of keys and beats within a side is free.
+
+Each side ends with one end marker: a beat with ``spill_tkeep`` zero, ``spill_tlast`` high and the job's path at level *L* + 1 with the new partition field zero. It follows every key beat of that side.
+
+Result stream (east)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``res_tdata``
+     - out
+     - 256
+     - Result keys in lanes as on the input. Bits 63 to 60 of every lane are zero.
+   * - ``res_tkeep``
+     - out
+     - 32
+     - Eight ones for each lane that holds a key. Keys fill lanes from lane 0 upwards.
+   * - ``res_tlast``
+     - out
+     - 1
+     - End beat of a set pass.
+   * - ``res_tvalid``
+     - out
+     - 1
+     - Beat valid. The receiver takes every beat; there is no ready.
+
+In a set pass every distinct key that appears on both sides of the pair, within the pass's slice, leaves once. A beat carries at most ``PROBE_PIPELINES`` keys. A result is sampled with ``res_tvalid`` high at most 9 rising edges of ``clk_core`` after the edge that accepted the input beat holding the side B copy that completed it. A completed set pass ends with one end beat with ``res_tkeep`` zero and ``res_tlast`` high, after all its results. A set pass that overflows sends no result and no end beat.
+
+AHB-Lite slave (west)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+   * - ``ahb_hsel``
+     - in
+     - 1
+   * - ``ahb_haddr``
+     - in
+     - 12
+   * - ``ahb_htrans``
+     - in
+     - 2
+   * - ``ahb_hwrite``
+     - in
+     - 1
+   * - ``ahb_hsize``
+     - in
+     - 3
+   * - ``ahb_hwdata``
+     - in
+     - 32
+   * - ``ahb_hready``
+     - in
+     - 1
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+   * - ``ahb_hresp``
+     - out
+     - 1
+   * - ``ahb_hrdata``
+     - out
+     - 32
+
+A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a rising edge of ``hclk``. Only word accesses (``ahb_hsize`` of 2, ``ahb_haddr[1:0]`` zero) to mapped addresses are performed. Every other transfer, and every transfer that reaches the engine while it is in reset, ends with the two-cycle ERROR response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY. A performed access holds ``ahb_hreadyout`` low for several cycles while it crosses to the engine and back, then ends with OKAY, carrying read data in its last cycle. Reads have no side effects.
+
+Scan (west)
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable.
+   * - ``scan_mode``
+     - in
+     - 1
+     - Test mode: clock gates open on their test pin, resets held inactive, SRAM writes off.
+   * - ``scan_in``
+     - in
+     - 16
+     - Chain inputs.
+   * - ``scan_out``
+     - out
+     - 16
+     - Chain outputs. Tied low in the RTL and connected when the chains are stitched.
+
+Both scan inputs are low in functional operation.
+
+Registers
+---------
+
+Registers are 32 bits wide. Bits not listed read as zero and ignore writes. Reset values apply after a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x53494501
+     - Block identification.
+   * - 0x004
+     - ``CTRL``
+     - WO
+     - 0
+     - Bit 0 ``START``: writing 1 starts a job list with a partition pass at level 0. Reads as zero.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0 ``BUSY``: a job list is running. Bit 1 ``WAITING``: the current job waits for or takes input.
+   * - 0x00C
+     - ``JOB``
+     - RO
+     - 0
+     - The current job, in the job format below.
+   * - 0x010
+     - ``PASS_COUNT``
+     - RO
+     - 0
+     - Passes ended since reset, partition and set passes alike.
+   * - 0x014
+     - ``CAPACITY``
+     - RW
+     - 128
+     - Bits 10:0. The largest side A count that a pair may have and still be given a set pass.
+   * - 0x018
+     - ``ERROR``
+     - RW1C
+     - 0
+     - Sticky error bits, each cleared by writing 1 (see below).
+   * - 0x01C
+     - ``UNRESOLVED``
+     - RO
+     - 0
+     - The last pair and slice that overflowed at the last slice level, in the job format.
+   * - 0x020
+     - ``KEYS_IN``
+     - RO
+     - 0
+     - Valid input lanes accepted since reset, modulo 2^32.
+   * - 0x024
+     - ``SPILL_BEATS``
+     - RO
+     - 0
+     - Spill beats sent since reset, end markers included, modulo 2^32.
+   * - 0x028
+     - ``RESULTS``
+     - RO
+     - 0
+     - Result keys sent since reset, modulo 2^32.
+   * - 0x02C
+     - ``LAST_PASS``
+     - RO
+     - 0
+     - Bit 0: the last pass was a set pass. Bit 1: it overflowed.
+   * - 0x100 + 4 *p*
+     - ``COUNT_A[p]``
+     - RO
+     - 0
+     - Side A keys spilled to partition *p* (0 to 31) by the last partition pass.
+   * - 0x180 + 4 *p*
+     - ``COUNT_B[p]``
+     - RO
+     - 0
+     - Side B keys spilled to partition *p* by the last partition pass.
+
+Every other address is unmapped.
+
+Job format, used by ``JOB`` and ``UNRESOLVED``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 1:0
+     - kind
+     - 0 none, 1 partition pass, 2 set pass.
+   * - 3:2
+     - level
+     - Path length of the pair, as in TUSER.
+   * - 18:4
+     - path
+     - Path of the pair, as in TUSER bits 17:3.
+   * - 20:19
+     - slice bits
+     - Number of hash bits that select the slice (0 to 3).
+   * - 23:21
+     - slice value
+     - Value of those bits (hash bits 23 upwards).
+
+``ERROR`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set when
+   * - 0
+     - ``RESERVED``
+     - A valid input lane had a nonzero reserved bit.
+   * - 1
+     - ``KEEP``
+     - An input lane had mixed keep bits.
+   * - 2
+     - ``TUSER``
+     - An input beat's side, level or path differed from the job's.
+   * - 3
+     - ``START``
+     - ``CTRL.START`` was written while ``STATUS.BUSY`` was set. The write is ignored.
+   * - 4
+     - ``UNRESOLVED``
+     - A slice at the last slice level overflowed. Its keys are not in the result.
+
+Operation
+---------
+
+Keys are hashed with CRC-32C (reflected polynomial 0x82F63B78, initial value and final XOR of all ones) over the eight bytes of the lane, least significant byte first, with bits 63 to 60 as zero. The key 0 hashes to 0x8C28B28A. The partition number at level *L* is hash bits 5 *L* + 4 to 5 *L*. In a set pass, hash bit 15 selects the probe pipeline, hash bits 22 to 16 the set, and hash bits 23 upwards the slice.
+
+Software writes ``CTRL.START``. The engine then offers one job at a time in ``JOB``, with ``STATUS.WAITING`` set, and software streams the job's pair, side A and then side B, on the input. When the pass ends, ``PASS_COUNT`` increments and ``JOB`` shows the next job. When no job is left, ``JOB`` reads zero and ``STATUS.BUSY`` clears. The first job is a partition pass at level 0 over the two whole columns, whose path is zero.
+
+At the end of a partition pass at level *L* the engine decides on each of the 32 pairs that it spilled. A pair with no key on one side is empty and gets no job. A pair at level 3, or with a side A count of at most ``CAPACITY``, gets a set pass. Any other pair gets a partition pass at level *L* + 1. Jobs are given depth first: all jobs that come from a pair are given before the next pair, and pairs are taken in increasing partition number. The counts of a partition pass stay in ``COUNT_A`` and ``COUNT_B`` until the next partition pass ends.
+
+A set pass builds a set of the pair's side A keys in 256 sets of four entries (128 sets in each of two probe pipelines). It overflows when a set would need a fifth distinct key. Side B keys that match a side A key leave on the result stream, once for each distinct key. Copies of a key count once. When a set pass at level 1 or 2 overflows, its pair is next given a partition pass at its own level. When a set pass at level 3 overflows, the pair is split into two slices by the next hash bit above those that the slice already uses, and each slice is given a set pass, slice value 0 first. A slice that uses three bits and still overflows sets ``ERROR.UNRESOLVED`` and ``UNRESOLVED``, and the list goes on with the next slice.
+
+Throughput and latency
+----------------------
+
+A partition pass accepts one beat per cycle while ``spill_tready`` is high, apart from the flush at the end of each side. A set pass retires two keys per cycle when the keys of each beat divide evenly between the probe pipelines. Input is held while the engine cannot guarantee the latency bound above, and after the last beat of side A until every side A key has been decided.
+
+The workload run of the testbench reports three figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``partition_beats_per_kcycle``
+     - 1000 times the beats of one side of a partition pass on random distinct keys, over the cycles from the edge accepting its first beat to the edge accepting its last, both counted, with ``spill_tready`` high
+     - at least 980
+   * - ``set_keys_per_kcycle``
+     - 1000 times the keys of both sides of a set pass of at least 2,000 keys, whose beats each hold two keys for each probe pipeline, over the cycles from the edge accepting its first beat to the edge that samples its end beat
+     - at least 1900
+   * - ``result_latency_max_cycles``
+     - The largest number of rising edges from the edge that accepted a beat to the edge that sampled its result, over every result of the run
+     - at most 9
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two keys of one pass to the same set in consecutive cycles
+     - The second sees the first's insert or update, exactly as if it came a cycle later.
+   * - Two copies of a key in one beat
+     - As if they came one after the other in lane order.
+   * - A key arrives when no word of its stager lane is free
+     - The input is held until the drain frees a word. No key is lost or reordered within its partition.
+   * - ``spill_tready`` low
+     - The stager fills and then holds the input. No key is lost.
+   * - AHB write of 1 to an ``ERROR`` bit in the cycle that the engine sets it
+     - The bit stays set.
+   * - AHB write to ``CAPACITY`` during a pass
+     - Takes effect at the next decision, which uses the value at the end of the pass.
+   * - AHB read of a counter in the cycle that it changes
+     - Returns the old or the new value; the order is free.
+   * - ``CTRL.START`` while ``STATUS.BUSY`` is set
+     - Ignored, and ``ERROR.START`` is set.
+   * - Input beat while no job waits
+     - Not accepted: ``in_tready`` is low.
+   * - Core reset during an AHB access
+     - The access ends with ERROR unless the engine had already answered it.
+   * - AHB reset during an access
+     - The engine completes the access once. Its response is not seen.
