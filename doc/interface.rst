@@ -31,7 +31,7 @@ Each reset passes through its own synchronizer and then two more flip-flops of i
 
 A core reset alone clears the engine: the job, the pass state, the staged keys, the set contents, the counts, the statistics and every register but the AHB holding registers. While the engine is in reset, ``in_tready``, ``spill_tvalid`` and ``res_tvalid`` are low, so no stream transfer takes place. An AHB access that reaches the engine while it is in reset ends with an ERROR response. Reset does not restart software's job list: after a core reset, software starts again with ``CTRL.START``.
 
-An AHB reset alone clears the AHB slave. It does not disturb the engine. An access whose request was passed to the engine before ``hresetn`` asserted is completed once by the engine, with the address and data it was raised with, and its response is discarded. During ``hresetn``, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. An access whose address phase comes while the slave is still leaving reset is held with ``ahb_hreadyout`` low and then performed normally.
+An AHB reset alone clears the AHB slave. It does not disturb the engine. An access whose request was passed to the engine before ``hresetn`` asserted is completed once by the engine, with the address and data it was raised with, and its response is discarded. While the slave is in reset, from the third ``hclk`` edge after ``hresetn`` falls, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. While ``hresetn`` is low the bus must show no transfer, as AHB-Lite requires. An access whose address phase comes while the slave is still leaving reset is held with ``ahb_hreadyout`` low and then performed normally.
 
 Key input stream (north)
 ------------------------
@@ -125,7 +125,7 @@ Spill stream (south)
      - 1
      - Beat taken when high with ``spill_tvalid``. It may stay low for any time.
 
-In a partition pass at level *L* every key of the input leaves on the spill stream exactly once, tagged with its side, level *L* + 1 and its path extended by its partition number at level *L*. Keys of one beat always share side and partition. Beats of four keys are the normal case. Beats of one to three keys carry the partial groups that are flushed at the end of each side. Beats of a side never mix with beats of the other side: every beat of side A leaves before any beat of side B. The order of keys and beats within a side is free.
+In a partition pass at level *L* every key of the input leaves on the spill stream exactly once, tagged with its side, level *L* + 1 and its path extended by its partition number at level *L*. Keys of one beat always share side and partition. Beats of four keys are the normal case. Beats of one to three keys carry the partial groups that are flushed at the end of each side. Each stager lane flushes its own partial groups, so a partition can have up to four partial beats in a side, and the number of spill beats is not specified. Beats of a side never mix with beats of the other side: every beat of side A leaves before any beat of side B. The order of keys and beats within a side is free.
 
 Each side ends with one end marker: a beat with ``spill_tkeep`` zero, ``spill_tlast`` high and the job's path at level *L* + 1 with the new partition field zero. It follows every key beat of that side.
 
@@ -332,12 +332,12 @@ Job format, used by ``JOB`` and ``UNRESOLVED``:
    * - 18:4
      - path
      - Path of the pair, as in TUSER bits 17:3.
-   * - 20:19
+   * - 22:19
      - slice bits
-     - Number of hash bits that select the slice (0 to 3).
-   * - 23:21
+     - Number of hash bits that select the slice (0 to 9).
+   * - 31:23
      - slice value
-     - Value of those bits (hash bits 23 upwards).
+     - Value of those bits, hash bit 23 in bit 23 and upwards. Bits beyond the slice bits are zero.
 
 ``ERROR`` bits:
 
@@ -366,13 +366,13 @@ Job format, used by ``JOB`` and ``UNRESOLVED``:
 Operation
 ---------
 
-Keys are hashed with CRC-32C (reflected polynomial 0x82F63B78, initial value and final XOR of all ones) over the eight bytes of the lane, least significant byte first, with bits 63 to 60 as zero. The key 0 hashes to 0x8C28B28A. The partition number at level *L* is hash bits 5 *L* + 4 to 5 *L*. In a set pass, hash bit 15 selects the probe pipeline, hash bits 22 to 16 the set, and hash bits 23 upwards the slice.
+Keys are hashed with CRC-32C (reflected polynomial 0x82F63B78, initial value and final XOR of all ones) over the eight bytes of the lane, least significant byte first, with bits 63 to 60 as zero. The key 0 hashes to 0x8C28B28A. The partition number at level *L* is hash bits 5 *L* + 4 to 5 *L*. In a set pass, hash bit 15 selects the probe pipeline, hash bits 22 to 16 the set, and hash bits 23 to 31 the slice.
 
 Software writes ``CTRL.START``. The engine then offers one job at a time in ``JOB``, with ``STATUS.WAITING`` set, and software streams the job's pair, side A and then side B, on the input. When the pass ends, ``PASS_COUNT`` increments and ``JOB`` shows the next job. When no job is left, ``JOB`` reads zero and ``STATUS.BUSY`` clears. The first job is a partition pass at level 0 over the two whole columns, whose path is zero.
 
 At the end of a partition pass at level *L* the engine decides on each of the 32 pairs that it spilled. A pair with no key on one side is empty and gets no job. A pair at level 3, or with a side A count of at most ``CAPACITY``, gets a set pass. Any other pair gets a partition pass at level *L* + 1. Jobs are given depth first: all jobs that come from a pair are given before the next pair, and pairs are taken in increasing partition number. The counts of a partition pass stay in ``COUNT_A`` and ``COUNT_B`` until the next partition pass ends.
 
-A set pass builds a set of the pair's side A keys in 256 sets of four entries (128 sets in each of two probe pipelines). It overflows when a set would need a fifth distinct key. Side B keys that match a side A key leave on the result stream, once for each distinct key. Copies of a key count once. When a set pass at level 1 or 2 overflows, its pair is next given a partition pass at its own level. When a set pass at level 3 overflows, the pair is split into two slices by the next hash bit above those that the slice already uses, and each slice is given a set pass, slice value 0 first. A slice that uses three bits and still overflows sets ``ERROR.UNRESOLVED`` and ``UNRESOLVED``, and the list goes on with the next slice.
+A set pass builds a set of the pair's side A keys in 256 sets of four entries (128 sets in each of two probe pipelines). It overflows when a set would need a fifth distinct key. Side B keys that match a side A key leave on the result stream, once for each distinct key. Copies of a key count once. When a set pass at level 1 or 2 overflows, its pair is next given a partition pass at its own level. When a set pass at level 3 overflows, the pair is split into two slices by the next hash bit above those that the slice already uses, and each slice is given a set pass, the slice whose new bit is 0 first. A slice that overflows is split in the same way before its sibling is taken, so slices are walked depth first. A slice that uses all nine slice bits (hash bits 23 to 31) and still overflows sets ``ERROR.UNRESOLVED`` and ``UNRESOLVED``, and the list goes on with the next slice.
 
 Throughput and latency
 ----------------------
@@ -391,7 +391,7 @@ The workload run of the testbench reports three figures:
      - 1000 times the beats of one side of a partition pass on random distinct keys, over the cycles from the edge accepting its first beat to the edge accepting its last, both counted, with ``spill_tready`` high
      - at least 980
    * - ``set_keys_per_kcycle``
-     - 1000 times the keys of both sides of a set pass of at least 2,000 keys, whose beats each hold two keys for each probe pipeline, over the cycles from the edge accepting its first beat to the edge that samples its end beat
+     - 1000 times the keys of both sides of a set pass of at least 2,000 keys, whose beats each hold two keys for each probe pipeline, over the cycles from the edge accepting its first beat to the edge that samples its end beat, both counted
      - at least 1900
    * - ``result_latency_max_cycles``
      - The largest number of rising edges from the edge that accepted a beat to the edge that sampled its result, over every result of the run

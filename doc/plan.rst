@@ -1,0 +1,223 @@
+Set-intersection engine
+=======================
+
+The engine ``sie`` computes INTERSECT DISTINCT of two columns of dictionary codes by Grace hash partitioning. It is one flat block in ASAP7, clocked by ``clk_core`` at 943 ps and by the AHB-Lite clock ``hclk`` at 2 ns, the two asynchronous to each other. A partition pass takes side A and then side B of one column pair from the north input stream, hashes each key, stages it by partition and spills full groups of four keys to the south. A set pass takes one partition pair back, builds a set from side A, probes it with side B and sends each key found on both sides east, once. A pass controller counts the keys of every partition and decides, for each pair, between a set pass, a partition pass one level deeper, or nothing.
+
+The ports, stream formats, registers and job order are specified in the document *Interface*. This document gives the structure behind them, the derivation of the main sizes and margins, the clocking and reset scheme, the floorplan and the power grid.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Reason
+   * - ``PROBE_PIPELINES``
+     - 2
+     - Twelve macros and about 50,000 cells. The range is 1 to 2 (see Admission).
+   * - Key width
+     - 60 bits
+     - Dictionary codes; bits 63 to 60 of a lane are reserved.
+   * - Lanes per beat
+     - 4
+     - 256-bit streams.
+   * - Partitions per level
+     - 32
+     - Five hash bits per level, three levels.
+   * - Sets per pipeline
+     - 128 of four ways
+     - One 128 x 64 bank per way.
+   * - ``CAPACITY`` default
+     - 128 (64 per pipeline)
+     - Overflow odds (see Capacity).
+   * - Stager words per lane
+     - 128
+     - One 128 x 64 register file.
+   * - Group queue per lane
+     - 16 entries
+     - Stager cycle model (see Partition pass).
+
+Macros are ``4 + 4 * PROBE_PIPELINES`` copies of the kit's two-port ``fakeregfile_128x64`` (8.36 x 33.6 um, every signal pin on the left edge in M4, separate read and write clock pins, both on ``clk_core``). The kit has a typical view only, so every SRAM figure in this document is an estimate, derated by 10%.
+
+Hashing
+-------
+
+Each key is hashed with CRC-32C over its eight bytes with the reserved bits as zero, so that a key with a reserved bit set falls in the same partition as its clean copy. The partition at level *L* is hash bits 5 *L* + 4 to 5 *L*. In a set pass bit 15 selects the probe pipeline, bits 22 to 16 the set, and bits 23 to 31 the slice.
+
+CRC-32C is affine in the key, so consecutive dictionary codes fill the hash space only where the chosen bits are independent functions of the low key bits. Over the low 20 key bits the pipeline and set bits together with the partition bits of one, two and three levels have ranks 13, 18 and 20, the largest that the widths allow. The reference model (``bits`` analysis) checks the ranks, and runs dense codes 0 to 19,999 against 10,000 to 29,999 through the job list with 1,024 set passes and no overflow. Such codes use only key bits 0 to 14, and over those bits the level-1 partition and set bits have rank 12, so a level-1 pair of them uses only 128 of the 256 sets. That pair holds 625 keys and is partitioned again at the default capacity, so the case is harmless there; with ``CAPACITY`` raised above 128 it can cost an extra partition pass.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Copies
+     - Function
+   * - ``sie_input``
+     - 1
+     - Input register and skid buffer, keep and TUSER checks, reserved-bit check, pipeline-select bits for admission
+   * - ``sie_hash_lane``
+     - 4
+     - CRC-32C of one key per cycle, registered
+   * - ``sie_stager_lane``
+     - 4
+     - SRAM words from a free map, per-partition lists of staged words, group queue, drain
+   * - ``sie_spill_arbiter``
+     - 1
+     - Round robin over the lanes, spill output register, end markers, partition counts
+   * - ``sie_dispatch``
+     - 1
+     - Issue queues, admission for the latency bound, side barrier, slice filter
+   * - ``sie_probe_pipeline``
+     - 2
+     - Four banks, fresh bits, compare, bypass, insert and update, overflow
+   * - ``sie_result_packer``
+     - 1
+     - Merges the pipelines' results into the east stream, end beat
+   * - ``sie_pass_controller``
+     - 1
+     - Job list, per-partition counts, decisions, recursion, slices
+   * - ``sie_registers``
+     - 1
+     - Core half of the AHB bridge, register file, statistics
+   * - ``sie_ahb_slave``
+     - 1
+     - AHB-Lite slave on ``hclk``, hclk half of the bridge
+   * - ``sie_sram_2p``, ``sie_clock_gate``, ``sie_sync``, ``sie_reset_sync``
+     - wrappers
+     - Register file, clock gate cell, two-flop synchronizer, reset synchronizer
+
+Pipeline
+--------
+
+Both passes share the input register and the hash stage. Counting the edge that accepts a beat as E0, the input register holds the beat after E0 and the hash stage after E1. In a partition pass the keys go on to the four stager lanes, one lane each. In a set pass they go to the issue queue of their pipeline at E2, are issued to the bank read ports at E3, are decided and written back at E4 with the result register, and leave the output register at E5. A result is therefore sampled at E6 at the earliest, and at E9 at the latest, since a key may wait at most three cycles in its queue.
+
+Set pass
+--------
+
+Each probe pipeline owns four banks, one per way, of 128 sets. A bank word holds the key in bits 59 to 0, valid in bit 60, side A seen in bit 61 and side B seen in bit 62. Bit 63 is written zero. Each set also has a fresh bit in flip-flops. Every fresh bit is cleared in one cycle at the start of each set pass and by reset. A set whose fresh bit is clear reads as empty, and its first write in a pass writes all four ways, so that no word from an earlier pass, a reset or a scan shift is ever seen.
+
+A side A key that misses is inserted in the lowest free way. A side A key that finds its set full sets the pass's overflow flag. A side B key that hits an entry whose side B bit is clear sets that bit and is emitted. Every other side B key is dropped, so a key leaves once however many copies each side holds.
+
+The banks' read data is registered in the macro, so a decision takes the cycle after the read. A key one cycle behind another of the same set reads the set before the other's write lands. The pipeline keeps the updated set of its last decision in a bypass register and uses it in place of the read data when consecutive keys share a set. A key two cycles behind reads the written words. The loop from registered bank data through the bypass, the four compares and the way select to the bank write port closes in one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ps
+   * - SRAM clock to read data (218 x 1.1)
+     - 240
+   * - Bypass and fresh-bit merge
+     - 30
+   * - 60-bit compare per way
+     - 90
+   * - Hit and free-way select over four ways
+     - 50
+   * - Write data and enables to four banks
+     - 60
+   * - Wire between bank pins and the pipeline's logic
+     - 40
+   * - SRAM write setup (50 x 1.1)
+     - 55
+   * - Total, before 5% OCV and 30 ps uncertainty
+     - 565
+
+Admission
+---------
+
+A result must be sampled within 9 edges of its beat's acceptance and the result stream has no ready, so the dispatcher admits a beat only when every key already inside and every key of the next beat can issue within three cycles. The input register's keys carry pipeline-select bits from their own XOR tree, so the split of every beat past the port is known exactly. The ``in_tready`` flop's input counts those beats exactly and the beat at the port as four keys on every pipeline.
+
+The rule gives one beat every two cycles, or two keys per cycle, when each beat holds two keys for each pipeline. It cannot give more: the beat at the port must be counted as four keys on every pipeline because the ready is registered, so a third or fourth pipeline would still take only one beat every two cycles. ``PROBE_PIPELINES`` is therefore limited to 1 or 2.
+
+After the beat with side A's ``in_tlast`` the input is held until every side A key has been decided in every pipeline. An overflow is then known before the first side B key issues, so no result of an overflowing pass ever leaves.
+
+Capacity
+--------
+
+A set pass holds 256 sets of four entries and overflows when a set would need a fifth distinct key. Its odds on random distinct side A keys grow quickly with the count. The exact figures below agree within 1.3 standard errors with 20,000 sampled passes per size (reference model, ``overflow`` analysis, seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side A keys
+     - 64
+     - 96
+     - 128
+     - 160
+     - 192
+     - 256
+   * - Overflow odds
+     - 0.15%
+     - 1.1%
+     - 4.1%
+     - 11.0%
+     - 23.4%
+     - 61.2%
+
+``CAPACITY`` therefore defaults to 128, or 64 per pipeline. A job of 128 x 32^3 = 4,194,304 random distinct keys per side has 32,768 pairs at level 3 of 128 side A keys on average, and about 1,410 of them overflow their first set pass.
+
+The count is only an upper bound on distinct keys, because copies of a key share its hash, so a level-3 pair always gets a set pass. A level-3 pass that overflows is split into two slices by hash bit 23, and a slice that overflows is split again by the next bit, up to all nine bits 23 to 31. An overflow is nearly always five keys that share the pipeline and set bits, and each split keeps them together only with odds of 1 in 16, so a plain retry with a second set-index field would leave about 71 pairs unresolved in every such job, while the slices leave 0.000 expected and none in 40 sampled jobs (seed 1). The slices raise the set passes of such a job from 32,768 to about 35,830. Only five distinct keys with the same 32-bit hash, which random keys practically never give, leave a slice unresolved.
+
+Partition pass
+--------------
+
+The input and the spill stream both move four keys a cycle, so each stager lane must drain at the rate it fills. A lane allocates its 128 SRAM words from a free map. A partition keeps the addresses of up to three staged keys, and its fourth key goes straight into a group queue entry with those three addresses. The drain reads the three words of the head entry, one per cycle, and frees each word as it reads it. A key is held only when no word is free or the group queue is full.
+
+At the last beat of side A the input is held and every lane flushes its partial groups, so that no spill beat carries keys of both sides. Side B then starts, and its partial groups are flushed likewise at its end. The per-partition counts are taken at the spill arbiter.
+
+Pass controller
+---------------
+
+The controller keeps one 32-entry decision table and one cursor for each level rather than a stack of jobs. A decision is two bits (empty, set or partition). Jobs are taken depth first, and a slice split at level 3 walks the slices as a binary tree of at most nine bits.
+
+Clocks and resets
+-----------------
+
+``clk_core`` clocks the whole engine and both ports of every SRAM. ``hclk`` clocks only the AHB half of the bridge. The bridge is a four-phase request and acknowledge, each through a two-flop synchronizer. The holding registers on each side have no reset and change only while request and acknowledge are both low, so they are stable whenever the other side samples them.
+
+Each reset asserts asynchronously in its synchronizer and then passes two plain flip-flops of its clock. The reset that the logic sees therefore rises and falls on a clock edge, and every path from it, to the ports included, is timed. The port ``in_tready`` is its flop gated by that reset, so no beat is accepted in a cycle in which the logic behind it is in reset. The minimum reset length of 8 cycles of its clock covers the two synchronizer stages, the two timed stages and one edge with the reset active, with margin.
+
+While the engine is in reset, the core half of the bridge still answers each request, with the acknowledge and an error flag together, so the AHB side ends the access with an ERROR response. An access whose request was raised before ``hresetn`` asserted completes once on the core side. The AHB slave captures an address phase in flip-flops that its reset does not hold, so a transfer that starts while the slave leaves reset is held with ``ahb_hreadyout`` low and performed once the reset has ended.
+
+Scan
+----
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``scan_mode`` are high, every flip-flop but those of the reset synchronizers is on one of 16 chains, clock gates are open through their test pin, SRAM writes are off and the resets are held inactive. Chains do not mix clocks: the ``hclk`` flip-flops form their own chain. ASAP7 scan flip-flops have no asynchronous reset, so every functional flip-flop has a synchronous reset or none.
+
+Timing
+------
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets, early and late, 30 ps setup and 8 ps hold uncertainty, and 10% on the SRAMs, which have a typical view only. LVT is the base library. SLVT is used on critical paths only, at most 28% of the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside delay
+     - Inside budget at 943 ps
+   * - ``in_*`` (north), both directions
+     - ``clk_core``
+     - 380 ps
+     - 563 ps
+   * - ``spill_*`` (south), both directions
+     - ``clk_core``
+     - 425 ps
+     - 518 ps
+   * - ``res_*`` (east), outputs
+     - ``clk_core``
+     - 470 ps
+     - 473 ps
+   * - ``ahb_*`` (west), both directions
+     - ``hclk``
+     - 1.0 ns
+     - 1.0 ns
+
+The specification gives one figure for each edge, so the north and south figures apply to both directions of that edge. Port delays count from the mean clock arrival at the registers. Every output is driven from a flip-flop through at most a gate, and every input reaches a flip-flop through a few levels of logic, so the budgets leave room for the wire across the strip's height.
+
+Crossings between ``hclk`` and ``clk_core`` are the bridge's request and acknowledge, each through a two-flop synchronizer, and its holding registers, which are stable while sampled. Each is bounded by a maximum delay of one ``clk_core`` period without clock latency and has no hold check. The reset inputs are asynchronous to both clocks and reach only the reset synchronizers.
