@@ -306,12 +306,12 @@ Registers are 32 bits wide. Bits not listed read as zero and ignore writes. Rese
      - ``COUNT_A[p]``
      - RO
      - 0
-     - Side A keys spilled to partition *p* (0 to 31) by the last partition pass.
+     - Side A keys spilled to partition *p* (0 to 31) by the current or last partition pass.
    * - 0x180 + 4 *p*
      - ``COUNT_B[p]``
      - RO
      - 0
-     - Side B keys spilled to partition *p* by the last partition pass.
+     - Side B keys spilled to partition *p* by the current or last partition pass.
 
 Every other address is unmapped.
 
@@ -370,7 +370,7 @@ Keys are hashed with CRC-32C (reflected polynomial 0x82F63B78, initial value and
 
 Software writes ``CTRL.START``. The engine then offers one job at a time in ``JOB``, with ``STATUS.WAITING`` set, and software streams the job's pair, side A and then side B, on the input. When the pass ends, ``PASS_COUNT`` increments and ``JOB`` shows the next job. When no job is left, ``JOB`` reads zero and ``STATUS.BUSY`` clears. The first job is a partition pass at level 0 over the two whole columns, whose path is zero.
 
-At the end of a partition pass at level *L* the engine decides on each of the 32 pairs that it spilled. A pair with no key on one side is empty and gets no job. A pair at level 3, or with a side A count of at most ``CAPACITY``, gets a set pass. Any other pair gets a partition pass at level *L* + 1. Jobs are given depth first: all jobs that come from a pair are given before the next pair, and pairs are taken in increasing partition number. The counts of a partition pass stay in ``COUNT_A`` and ``COUNT_B`` until the next partition pass ends.
+At the end of a partition pass at level *L* the engine decides on each of the 32 pairs that it spilled. A pair with no key on one side is empty and gets no job. A pair at level 3, or with a side A count of at most ``CAPACITY``, gets a set pass. Any other pair gets a partition pass at level *L* + 1. Jobs are given depth first: all jobs that come from a pair are given before the next pair, and pairs are taken in increasing partition number. The counts of a partition pass stay in ``COUNT_A`` and ``COUNT_B`` until the next partition pass starts. During a partition pass they show its running counts.
 
 A set pass builds a set of the pair's side A keys in 256 sets of four entries (128 sets in each of two probe pipelines). It overflows when a set would need a fifth distinct key. Side B keys that match a side A key leave on the result stream, once for each distinct key. Copies of a key count once. When a set pass at level 1 or 2 overflows, its pair is next given a partition pass at its own level. When a set pass at level 3 overflows, the pair is split into two slices by the next hash bit above those that the slice already uses, and each slice is given a set pass, the slice whose new bit is 0 first. A slice that overflows is split in the same way before its sibling is taken, so slices are walked depth first. A slice that uses all nine slice bits (hash bits 23 to 31) and still overflows sets ``ERROR.UNRESOLVED`` and ``UNRESOLVED``, and the list goes on with the next slice.
 

@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed by reading, in two rounds, against concrete failing cases. Each finding below was checked against the plan and fixed in the specification; none eases a requirement. The last column names the bench run (``+test=NAME`` of the testbench), model analysis or layout run that covers it. Results are recorded in the run records under ``runs/``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Side A then side B stream through the same stager lists, so a group can join side A keys with side B keys under one side tag, losing keys and breaking the counts.
+     - serious
+     - At side A's last beat the input is held and every lane flushes its partial groups. No spill beat carries two sides.
+     - ``partition`` (lanes holding one to three side A keys in many partitions at the side change, every spill beat checked against its side, counts against the model)
+   * - R2
+     - A capacity of 768 overflows almost every set pass, so pairs recurse to level 3 and end in the error bit.
+     - serious
+     - ``CAPACITY`` defaults to 128 (64 per pipeline), from the overflow odds in the specification.
+     - model ``overflow`` analysis; ``recursion`` (a pair at capacity, a pair over it)
+   * - R3
+     - One code 1,000 times on side A keeps the count over capacity at every level, though one entry would hold it.
+     - serious
+     - A level-3 pair always gets a set pass, and a level-3 overflow is split into slices.
+     - ``duplicates`` (1,000 copies on both sides, emitted once); ``recursion`` (overflow at levels 1, 2 and 3)
+   * - R4
+     - Bank words survive a reset or a scan shift, so a first set pass overflows or misses a key.
+     - serious
+     - Per-set fresh bits, cleared in one cycle at each set pass start and by reset. A set's first write in a pass writes all four ways.
+     - ``corereset`` (set pass first after reset, rerun after a mid-pass reset); ``scan`` (set pass first after a shift sequence)
+   * - R5
+     - ``in_tready`` from a flop stays high in the cycle that reset asserts, so a beat is taken into a register being cleared.
+     - serious
+     - ``in_tready`` is its flop gated by the timed core reset, which rises and falls on clock edges (see S2).
+     - ``corereset`` (reset at several phases with ``in_tvalid`` high; an assertion that no handshake completes in reset)
+   * - R6
+     - The bridge clears its holding registers while the other side still trusts the handshake, giving OKAY with a cleared word or a write with a cleared address.
+     - serious
+     - Holding registers have no reset and change only outside the handshake. The core half answers in reset with acknowledge and an error flag together. A request raised before ``hresetn`` completes once.
+     - ``ahbreset``, ``resets`` (each reset in every cycle of a read and a write, an access right after)
+   * - R7
+     - Counting the front stages as full admits one beat in four; counting only registered stages lets eight keys on one pipeline reach a result 12 edges after acceptance.
+     - serious
+     - Pipeline-select bits from an XOR tree on the input register, beats inside counted exactly, the beat at the port counted as four keys on every pipeline.
+     - ``workload`` (``set_keys_per_kcycle``, ``result_latency_max_cycles``); ``duplicates`` (eight keys on one pipeline)
+   * - R8
+     - Pipeline 1 emits side B results while pipeline 0 still holds a side A key that then overflows, so the pair recurses and its results leave twice.
+     - serious
+     - Side barrier: side B starts only after every side A key is decided.
+     - ``duplicates`` (overflow on the last side A key with side B keys for the other pipeline behind it)
+   * - R9
+     - A fixed four-slot ring holds keys on unread slots and loses several percent of the partition rate.
+     - serious
+     - Free-map allocation, per-partition lists, a 16-entry group queue.
+     - model ``stager`` analysis (1,000 beats per 1,000 cycles); ``workload`` (``partition_beats_per_kcycle``)
+   * - R10
+     - At 63 um tall only one bump row lies over the outline, and M8 alone drops about 8 mV.
+     - serious
+     - Outline at least 66 um tall, two bump rows at 8 and 58 um, a bump column every 50 um.
+     - floorplan and power grid stages (outline 340 x 79 um); ``ir`` of the sign-off run
+   * - R11
+     - A 40 ps SRAM clock lead at SS shrinks at FF and misses the macros' 50 ps input hold on about 950 pins.
+     - moderate
+     - Lead sized for FF, hold buffers budgeted for the rest.
+     - clock tree stage and ``slack`` hold at FF (not run yet)
+   * - R12
+     - Dense codes put a level-1 pair into 128 of 256 sets.
+     - moderate
+     - Pipeline and set bits chosen independent of the partition bits over the low 20 key bits (ranks 13, 18, 20).
+     - model ``bits`` analysis; ``duplicates`` (dense codes)
+   * - R13
+     - A key with a reserved bit set hashes apart from its clean copy.
+     - moderate
+     - The hash is taken with the reserved bits as zero, and the key is flagged.
+     - ``malformed``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At 4,194,304 keys per side about 1,400 level-3 pairs overflow, and a single retry with a second set-index field leaves about 71 of them unresolved in every job.
+     - serious
+     - A level-3 overflow splits the pair into slices by hash bits 23 to 31, depth first. The model expects 0.000 unresolved slices per job.
+     - model ``overflow`` analysis; ``recursion`` (slice splits down to an unresolved slice of five keys with one hash)
+   * - S2
+     - The reset synchronizer's output falls anywhere in a cycle and reaches ``in_tready`` and the bridge untimed.
+     - serious
+     - Each synchronizer is followed by two plain flip-flops, so both edges of the logic's reset are timed, and the minimum reset is 8 cycles.
+     - ``corereset``, ``resets``; ``slack`` of the sign-off run
+   * - S3
+     - A write in the first ``hclk`` cycle after ``hresetn`` rises is lost with OKAY while the slave's synchronized reset still holds it.
+     - serious
+     - The address phase is captured in flip-flops that the slave's reset does not hold, and ``ahb_hreadyout`` stays low until the reset ends.
+     - ``ahbreset`` (an access in the first cycle after the reset)
+   * - S4
+     - Three or four pipelines still take one beat every two cycles, because the registered ready counts the beat at the port as full.
+     - moderate
+     - ``PROBE_PIPELINES`` is limited to 1 or 2, and 2 is built.
+     - model ``dispatch`` analysis; ``workload``
+   * - S5
+     - ``res_tlast`` has no meaning, since a result leaves long before the pass knows it is the last.
+     - moderate
+     - A completed set pass ends with one beat with ``res_tkeep`` zero and ``res_tlast`` high. An overflowed pass sends none.
+     - ``workload``, ``recursion``, ``duplicates``
+
+Not reached by the review
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Outcome
+   * - TUSER against the job
+     - Specified: a beat whose side, level or path differs sets ``ERROR.TUSER`` and its keys are dropped, but its ``in_tlast`` still ends the side. Covered by ``malformed``.
+   * - ``res_tlast`` at the end of a pass
+     - See S5.
+   * - Skid buffering behind the registered ``in_tready``
+     - The input unit holds the beats that arrive after the ready falls. Covered by ``partition`` (random spill back-pressure).
+   * - Pipeline selection at P = 3
+     - Not applicable after S4.
+   * - Dense codes at level 1
+     - The reference model shows that codes 0 to 19,999 give a level-1 pair whose set bits have rank 12, so it uses 128 of 256 sets. At the default capacity such pairs hold 625 keys and are partitioned again, so no set pass sees it.
+   * - Bridge and clock ratio
+     - The bridge completes a request raised before ``hresetn`` once only because the engine answers within about 6 ``clk_core`` cycles, well inside the 8 ``hclk`` cycles of the minimum AHB reset. With a ``clk_core`` period above about 2.9 ns the unit testbench of the bridge failed. The integration notes state the condition.
+   * - M7 to M4 share of the drop over the banks, shift-mode hold along the chains, chains ending on a synchronizer's first stage
+     - Layout items, covered by the layout runs (see ``runs/``).
