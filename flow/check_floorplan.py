@@ -1,0 +1,394 @@
+#!/usr/bin/env python3
+
+import argparse
+import collections
+import glob
+import os
+import re
+import sys
+
+FLOW = os.path.dirname(os.path.abspath(__file__))
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+START_UTILIZATION = (0.51, 0.55)
+STRAP_TRACK_SHARE = 0.12
+TOP_SIGNAL_LAYER = 7
+CHAINS = 16
+NARROW_UM = 8.0
+# rows and M4 tracks meet every 2.16 um, so a macro on both stands that close to its edge
+EDGE_UM = 2.2
+ROW_HEIGHT = 0.27
+
+
+def read_lef():
+    sizes = {}
+    layers = {}
+    for path in glob.glob(os.path.join(PLATFORM, "lef", "*.lef")):
+        text = open(path).read()
+        for name, width, height in re.findall(
+                r"\nMACRO (\S+).*?\n\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
+            sizes[name] = (float(width), float(height))
+        for name, body in re.findall(r"\nLAYER (M\d)\s*\n(.*?)\nEND \1", text, re.S):
+            pitch = re.search(r"\n\s*PITCH ([\d.]+)", body)
+            width = re.search(r"\n\s*WIDTH ([\d.]+)", body)
+            table = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH[^W]*(WIDTH[^;]*);", body)
+            spacing = [(float(a), float(b)) for a, b in
+                       re.findall(r"WIDTH ([\d.]+) ([\d.]+)", table.group(1))] if table else []
+            layers[name] = (float(pitch.group(1)), float(width.group(1)), spacing)
+    return sizes, layers
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    units = design["units"]
+    die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = [v / units for v in die]
+
+    def section(name):
+        match = re.search(r"\n%s \d+ ;(.*?)\nEND %s" % (name, name), text, re.S)
+        return [s.strip() for s in match.group(1).split(";")] if match else []
+
+    rows = re.findall(r"\nROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY \d+ STEP (\d+)", text)
+    design["rows"] = [(int(x), int(y), int(count) * int(step)) for x, y, count, step in rows]
+    components = {}
+    for statement in section("COMPONENTS"):
+        match = re.match(r"- (\S+) (\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", rest)
+        components[unescape(name)] = {
+            "master": master,
+            "location": (int(place.group(1)) / units, int(place.group(2)) / units) if place else None,
+            "orient": place.group(3) if place else None,
+            "halo": [int(v) / units for v in halo.groups()] if halo else None,
+        }
+    design["components"] = components
+    pins = {}
+    for statement in section("PINS"):
+        match = re.match(r"- (\S+) .*?\+ LAYER (\S+).*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement, re.S)
+        if match and "USE POWER" not in statement and "USE GROUND" not in statement:
+            pins[match.group(1)] = (match.group(2), int(match.group(3)) / units, int(match.group(4)) / units)
+    design["pins"] = pins
+    nets = {}
+    routed_layers = set()
+    for statement in section("NETS"):
+        match = re.match(r"- (\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        members = re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+")[0])
+        nets[unescape(match.group(1))] = [(unescape(a), b) for a, b in members]
+        routed_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d+)", match.group(2)))
+    design["nets"] = nets
+    design["routed_layers"] = routed_layers
+    special = []
+    for statement in section("SPECIALNETS"):
+        match = re.match(r"- (\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        use = re.search(r"\+ USE (\S+)", match.group(2))
+        for layer, width, x1, y1, x2, y2 in re.findall(
+                r"(?:ROUTED|NEW) (M\d) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)",
+                match.group(2)):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            special.append((match.group(1), use.group(1) if use else "", layer, int(width) / units,
+                            int(x1) / units, int(y1) / units, int(x2) / units, int(y2) / units))
+    design["special"] = special
+    design["blockages"] = [tuple(int(v) / units for v in box) for box in re.findall(
+        r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)]
+    return design
+
+
+def core_box(design):
+    units = design["units"]
+    x1 = min(x for x, y, length in design["rows"]) / units
+    y1 = min(y for x, y, length in design["rows"]) / units
+    x2 = max(x + length for x, y, length in design["rows"]) / units
+    y2 = max(y for x, y, length in design["rows"]) / units + ROW_HEIGHT
+    return x1, y1, x2, y2
+
+
+def macros(design):
+    return {name: c for name, c in design["components"].items() if c["master"].startswith("fakeregfile")}
+
+
+def box(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["location"]
+    return x, y, x + width, y + height
+
+
+def check_outline(placed, floorplan, sizes):
+    x1, y1, x2, y2 = placed["die"]
+    width, height = x2 - x1, y2 - y1
+    problems = []
+    if height < 66.0:
+        problems.append("die is %.2f um tall, under 66" % height)
+    if not 4.0 <= width / height <= 5.0:
+        problems.append("die is %.2f times as long as tall" % (width / height))
+    cx1, cy1, cx2, cy2 = core_box(floorplan)
+    area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"].values())
+    utilization = area / ((cx2 - cx1) * (cy2 - cy1))
+    if not START_UTILIZATION[0] <= utilization <= START_UTILIZATION[1]:
+        problems.append("starting utilization %.1f%%" % (100 * utilization))
+    return problems, "%.1f x %.1f um, starting utilization %.1f%%" % (width, height, 100 * utilization)
+
+
+def overlaps(a, b, tolerance=1e-6):
+    return (a[0] < b[2] - tolerance and b[0] < a[2] - tolerance
+            and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance)
+
+
+def covers(outer, inner, tolerance=1e-6):
+    return (outer[0] <= inner[0] + tolerance and outer[1] <= inner[1] + tolerance
+            and outer[2] >= inner[2] - tolerance and outer[3] >= inner[3] - tolerance)
+
+
+def check_keepouts(placed, sizes):
+    problems = []
+    keepouts = []
+    for name, macro in macros(placed).items():
+        if not macro["halo"] or min(macro["halo"]) <= 0:
+            problems.append("%s has no halo" % name)
+            continue
+        x1, y1, x2, y2 = box(macro, sizes)
+        left, bottom, right, top = macro["halo"]
+        keepouts.append((x1 - left, y1 - bottom, x2 + right, y2 + top))
+    keepouts += placed["blockages"]
+    for first in macros(placed).values():
+        for second in macros(placed).values():
+            a, b = box(first, sizes), box(second, sizes)
+            gap = b[0] - a[2]
+            if 0 < gap < NARROW_UM and min(a[3], b[3]) > max(a[1], b[1]) \
+                    and first["orient"] == "N" and second["orient"] == "FN":
+                channel = (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))
+                if not any(covers(k, channel) for k in placed["blockages"]):
+                    problems.append("back-to-back gap at x %.1f um is not blocked" % a[2])
+    inside = 0
+    for name, component in placed["components"].items():
+        if component["master"].startswith("fakeregfile") or component["location"] is None:
+            continue
+        cell = box(component, sizes)
+        if any(overlaps(cell, k) for k in keepouts):
+            inside += 1
+            if inside <= 3:
+                problems.append("%s lies in a keep-out" % name)
+    return problems, "%d halos, %d blockages" % (len(macros(placed)), len(placed["blockages"]))
+
+
+def check_pins(placed):
+    x1, y1, x2, y2 = placed["die"]
+    problems = []
+    for name, (layer, x, y) in placed["pins"].items():
+        prefix = re.match(r"(in_|spill_|res_)?", name).group(1)
+        edge = {"in_": "top", "spill_": "bottom", "res_": "right"}.get(prefix, "left")
+        at = {"top": abs(y - y2) < 0.5, "bottom": abs(y - y1) < 0.5,
+              "right": abs(x - x2) < 0.5, "left": abs(x - x1) < 0.5}
+        if not at[edge]:
+            problems.append("%s is not on the %s edge" % (name, edge))
+        if int(layer[1:]) > TOP_SIGNAL_LAYER:
+            problems.append("%s is on %s" % (name, layer))
+    return problems, "%d signal pins" % len(placed["pins"])
+
+
+def check_macros(placed, sizes):
+    problems = []
+    groups = collections.defaultdict(dict)
+    for name, macro in macros(placed).items():
+        lane = re.search(r"gen_lane\[(\d+)\][./]u_stager_lane[./]", name)
+        bank = re.search(r"gen_probe\[(\d+)\][./]u_probe_pipeline[./].*gen_bank\[(\d+)\][./]", name)
+        if lane:
+            groups["stager"][int(lane.group(1))] = macro
+        elif bank:
+            groups[int(bank.group(1))][int(bank.group(2))] = macro
+        else:
+            problems.append("%s belongs to no stager lane or probe bank" % name)
+    cx1, cy1, cx2, cy2 = core_box(placed)
+    spans = []
+    for group, members in sorted(groups.items(), key=lambda item: str(item[0])):
+        ordered = [members[index] for index in sorted(members)]
+        boxes = [box(m, sizes) for m in ordered]
+        orients = [m["orient"] for m in ordered]
+        if len(ordered) != 4 or orients != ["FN", "N", "FN", "N"]:
+            problems.append("group %s is not MY, R0, MY, R0 from west to east: %s" % (group, orients))
+            continue
+        if any(boxes[i][0] >= boxes[i + 1][0] for i in range(3)):
+            problems.append("group %s is not ordered by index from west to east" % group)
+        for west, east in ((0, 1), (2, 3)):
+            if boxes[east][0] - boxes[west][2] < NARROW_UM:
+                problems.append("group %s pins face a channel under %.0f um" % (group, NARROW_UM))
+        if group != "stager":
+            edge = abs(boxes[0][3] - cy2) if group % 2 == 0 else abs(boxes[0][1] - cy1)
+            if edge > EDGE_UM:
+                problems.append("probe pipeline %s is not against its edge" % group)
+            spans.append((boxes[0][0], boxes[3][2]))
+    spans.sort()
+    if any(spans[i][1] > spans[i + 1][0] for i in range(len(spans) - 1)):
+        problems.append("probe pipelines overlap in x")
+    return problems, "%d macros in %d facing groups" % (len(macros(placed)), len(groups))
+
+
+def check_chains(placed):
+    nets = placed["nets"]
+    components = placed["components"]
+    pin_net = {}
+    for net, members in nets.items():
+        for member in members:
+            pin_net[member] = net
+
+    def master(inst):
+        return components[inst]["master"] if inst in components else ""
+
+    def driver_input(net):
+        for inst, pin in nets[net]:
+            kind = master(inst)
+            if inst == "PIN":
+                return None, pin
+            if pin in ("Y", "GCLK"):
+                upstream = "CLK" if kind.startswith("ICG") else "A"
+                return pin_net.get((inst, upstream)), None
+        return None, None
+
+    def root(net):
+        for _ in range(100):
+            net, port = driver_input(net)
+            if port or net is None:
+                return port
+        return None
+
+    def next_stages(net):
+        stages, ports, todo, seen = [], [], [net], set()
+        while todo:
+            current = todo.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in nets[current]:
+                kind = master(inst)
+                if inst == "PIN":
+                    ports.append(pin)
+                elif (kind.startswith("SDFH") and pin == "SI") or (kind.startswith("DLL") and pin == "D"):
+                    stages.append(inst)
+                elif re.match(r"(BUF|INV|HB|CKINV|CKBUF)", kind) and pin == "A" and (inst, "Y") in pin_net:
+                    todo.append(pin_net[(inst, "Y")])
+        return stages, ports
+
+    problems = []
+    chained = set()
+    clocks = collections.defaultdict(set)
+    for chain in range(CHAINS):
+        net = "scan_in[%d]" % chain
+        if net not in nets:
+            problems.append("chain %d has no scan input net" % chain)
+            continue
+        members = []
+        while True:
+            stages, ports = next_stages(net)
+            if len(stages) != 1:
+                break
+            members.append(stages[0])
+            output = "QN" if master(stages[0]).startswith("SDFH") else "Q"
+            net = pin_net.get((stages[0], output))
+            if net is None or len(members) > len(components):
+                break
+        if "scan_out[%d]" % chain not in ports or stages:
+            problems.append("chain %d does not end on scan_out[%d]" % (chain, chain))
+        flops = [m for m in members if master(m).startswith("SDFH")]
+        if flops and re.search(r"[./]stage_1\b", flops[-1]):
+            problems.append("chain %d ends on a synchronizer's first stage" % chain)
+        for flop in flops:
+            clocks[chain].add(root(pin_net.get((flop, "CLK"))))
+            if root(pin_net.get((flop, "SE"))) != "scan_en":
+                problems.append("%s scan enable does not come from scan_en" % flop)
+        chained.update(flops)
+        if len(clocks[chain]) != 1:
+            problems.append("chain %d mixes clocks %s" % (chain, sorted(map(str, clocks[chain]))))
+    unchained = [n for n, c in components.items() if c["master"].startswith("SDFH") and n not in chained]
+    if unchained:
+        problems.append("%d scan flops on no chain, such as %s" % (len(unchained), unchained[0]))
+    others = [n for n, c in components.items() if re.match(r"(DFF|DHL)", c["master"])
+              and not (c["master"].startswith("DFFASR") and re.search(r"reset_sync[./]", n))]
+    if others:
+        problems.append("%d flops without scan, such as %s" % (len(others), others[0]))
+    hclk_chains = [chain for chain, roots in clocks.items() if "hclk" in roots]
+    if len(hclk_chains) != 1:
+        problems.append("hclk flops lie on chains %s" % hclk_chains)
+    return problems, "%d chains, %d scan flops" % (len(clocks), len(chained))
+
+
+def check_layers(placed, layers):
+    problems = []
+    for path in glob.glob(os.path.join(FLOW, "*.tcl")):
+        text = open(path).read()
+        for kind, low, high in re.findall(r"set_routing_layers.*?-(signal|clock) M(\d)-M(\d)", text):
+            if int(high) > TOP_SIGNAL_LAYER:
+                problems.append("%s routes %s nets up to M%s" % (os.path.basename(path), kind, high))
+        for layer in re.findall(r"-(?:hor|ver)_layers \{?([M\d ]+)", text):
+            if any(int(l[1:]) > TOP_SIGNAL_LAYER for l in layer.split()):
+                problems.append("%s puts pins on %s" % (os.path.basename(path), layer))
+    for layer in placed["routed_layers"]:
+        if int(layer[1:]) > TOP_SIGNAL_LAYER:
+            problems.append("signal wires on %s" % layer)
+    x1, y1, x2, y2 = placed["die"]
+    share = collections.Counter()
+    for net, use, layer, width, sx1, sy1, sx2, sy2 in placed["special"]:
+        if use not in ("POWER", "GROUND"):
+            problems.append("special net %s is no supply" % net)
+        if layer not in ("M4", "M5", "M6", "M7"):
+            continue
+        pitch, minimum, table = layers[layer]
+        spacing = max([s for w, s in table if w <= width] or [minimum])
+        blocked = width + 2 * spacing + minimum
+        length = abs(sx2 - sx1) + abs(sy2 - sy1)
+        share[layer] += blocked * length / ((x2 - x1) * (y2 - y1))
+    for layer, value in sorted(share.items()):
+        if value > STRAP_TRACK_SHARE:
+            problems.append("straps take %.1f%% of %s" % (100 * value, layer))
+    summary = ", ".join("%s %.1f%%" % (layer, 100 * value) for layer, value in sorted(share.items()))
+    return problems, "signals up to M%d, straps %s" % (TOP_SIGNAL_LAYER, summary)
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Checks the placed layout and the flow settings against the floorplan and scan targets.")
+    parser.add_argument("placed", help="DEF of the placement stage")
+    parser.add_argument("--floorplan", help="DEF of the floorplan stage, by default 2_floorplan.def beside it")
+    args = parser.parse_args()
+    floorplan_def = args.floorplan or os.path.join(os.path.dirname(args.placed), "2_floorplan.def")
+    sizes, layers = read_lef()
+    floorplan = read_def(floorplan_def)
+    placed = read_def(args.placed)
+    checks = [
+        ("outline", lambda: check_outline(placed, floorplan, sizes)),
+        ("keep-outs", lambda: check_keepouts(placed, sizes)),
+        ("pin sides", lambda: check_pins(placed)),
+        ("macro orientation", lambda: check_macros(placed, sizes)),
+        ("scan chains", lambda: check_chains(placed)),
+        ("routing layers", lambda: check_layers(placed, layers)),
+    ]
+    failed = 0
+    for name, check in checks:
+        try:
+            problems, summary = check()
+        except Exception as error:
+            problems, summary = ["could not run: %r" % error], ""
+        if problems:
+            failed += 1
+            print("FAIL %s: %s" % (name, "; ".join(problems[:5])))
+        else:
+            print("PASS %s: %s" % (name, summary))
+    print("floorplan: %d passed, %d failed" % (len(checks) - failed, failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,255 @@
+source [file dirname [info script]]/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+# outline from the netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization 0.53
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# the height carries two bump rows; the length follows from the area
+set margin 2.16
+set core_height [expr {max(66.0 - 2 * $margin, sqrt($core_area / 4.5))}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "outline %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
+  $die_width $die_height $cell_area $macro_area]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# macros by instance name
+set stager_macros {}
+set bank_macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {gen_lane\[(\d+)\][./]u_stager_lane[./]} $name -> lane]} {
+    dict set stager_macros $lane $inst
+  } elseif {[regexp {gen_probe\[(\d+)\][./]u_probe_pipeline[./].*gen_bank\[(\d+)\][./]} $name -> pipeline bank]} {
+    dict set bank_macros $pipeline $bank $inst
+  } else {
+    error "macro $name belongs to no stager lane or probe bank"
+  }
+}
+if {[dict size $stager_macros] != 4} {
+  error "expected 4 stager SRAMs, found [dict size $stager_macros]"
+}
+set pipelines [dict size $bank_macros]
+dict for {pipeline banks} $bank_macros {
+  if {[dict size $banks] != 4} {
+    error "probe pipeline $pipeline has [dict size $banks] banks, expected 4"
+  }
+}
+
+set master [[dict get $stager_macros 0] getMaster]
+set macro_width [expr {double([$master getWidth]) / $dbu}]
+set macro_height [expr {double([$master getHeight]) / $dbu}]
+set halo 2.16
+set core_west $margin
+set core_south $margin
+set core_north [expr {$margin + $core_height}]
+
+# Regions from west to east take their share of the core from the cells of
+# their units. Only registers keep their unit's name, so each unit's logic is
+# counted in proportion to its register area.
+set region_units {
+  control {u_ahb_slave u_registers u_pass_controller u_ahb_reset_sync u_core_reset_sync}
+  front {u_input u_hash_lane u_stager_lane u_spill_arbiter}
+  probe {u_dispatch u_probe_pipeline}
+  result {u_result_packer}
+}
+set register_area {control 0.0 front 0.0 probe 0.0 result 0.0}
+set all_registers 0.0
+foreach inst [$block getInsts] {
+  set cell [$inst getMaster]
+  if {![string match DFF* [$cell getName]]} {
+    continue
+  }
+  set area [expr {double([$cell getWidth]) * [$cell getHeight] / ($dbu * $dbu)}]
+  set all_registers [expr {$all_registers + $area}]
+  set unit ""
+  regexp {(?:^|[./])(u_[a-z_]+)[./]} [string map {\\ {}} [$inst getName]] -> unit
+  dict for {region units} $region_units {
+    if {$unit in $units} {
+      dict set register_area $region [expr {[dict get $register_area $region] + $area}]
+    }
+  }
+}
+set region_area {}
+dict for {region area} $register_area {
+  dict set region_area $region [expr {$cell_area * $area / $all_registers}]
+}
+dict set region_area front [expr {[dict get $region_area front] + 4 * $macro_width * $macro_height}]
+dict set region_area probe [expr {[dict get $region_area probe] + 4 * $pipelines * $macro_width * $macro_height}]
+
+# The probe region must hold every pipeline's banks side by side with two
+# channels each, and a dispatch column at its west end.
+set channel 8.0
+set dispatch_width 10.0
+set group_width [expr {4 * ($macro_width + 2 * $halo) + 2 * $channel}]
+set probe_least [expr {$dispatch_width + $pipelines * $group_width}]
+set total [expr {[::tcl::mathop::+ {*}[dict values $region_area]]}]
+set probe_width [expr {max($probe_least, $core_width * [dict get $region_area probe] / $total)}]
+set rest [expr {$total - [dict get $region_area probe]}]
+set control_width [expr {($core_width - $probe_width) * [dict get $region_area control] / $rest}]
+set front_width [expr {max($group_width, ($core_width - $probe_width) * [dict get $region_area front] / $rest)}]
+set front_west [expr {$core_west + $control_width}]
+set probe_west [expr {$front_west + $front_width}]
+puts [format "regions: control %.1f um, front end %.1f um, probe %.1f um, result %.1f um" \
+  $control_width $front_width $probe_width [expr {$core_width - $control_width - $front_width - $probe_width}]]
+
+# The macro's signal pins must sit on M4 tracks and its origin on the rows, so
+# of the rows near the wanted height the nearest one that puts a pin centre on
+# a track is taken.
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set pin_box [$mterm getBBox]
+    break
+  }
+}
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] \
+  track_origin track_count track_step
+
+proc aligned_row {south} {
+  set row [expr {round($::row_height * $::dbu)}]
+  set low [expr {round($::core_south * $::dbu)}]
+  set high [expr {round(($::core_north - $::macro_height) * $::dbu)}]
+  set base [expr {$low + int(floor((round($south * $::dbu) - $low) / double($row))) * $row}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7} {
+    set y [expr {$base + $step * $row}]
+    if {$y >= $low && $y <= $high
+        && ($y + $::pin_centre - $::track_origin) % $::track_step == 0} {
+      return [expr {double($y) / $::dbu}]
+    }
+  }
+  error "no row near $south um puts the macro pins on tracks"
+}
+
+# Each group of four is two facing pairs, MY then R0, so that the pin edges of
+# a pair face one channel. The two pairs stand back to back in the middle.
+proc place_group {macros west width south} {
+  set back [expr {$west + $width / 2}]
+  set columns [list \
+    [expr {$west + $::halo}] MY \
+    [expr {$back - $::halo - $::macro_width}] R0 \
+    [expr {$back + $::halo}] MY \
+    [expr {$west + $width - $::halo - $::macro_width}] R0]
+  set y [aligned_row $south]
+  foreach index {0 1 2 3} {x orientation} $columns {
+    set x [expr {$::core_west + round(($x - $::core_west) / $::site_width) * $::site_width}]
+    place_macro -macro_name [[dict get $macros $index] getName] \
+      -location [list $x $y] -orientation $orientation -exact
+  }
+}
+
+# stager SRAMs across the middle of the front end
+set stager_south [expr {$core_south + ($core_height - $macro_height) / 2}]
+place_group $stager_macros $front_west $front_width $stager_south
+
+# probe banks, even pipelines on the north edge and odd ones on the south,
+# each in its own stretch of the probe region
+set pipeline_width [expr {($probe_width - $dispatch_width) / $pipelines}]
+for {set pipeline 0} {$pipeline < $pipelines} {incr pipeline} {
+  set west [expr {$probe_west + $dispatch_width + $pipeline * $pipeline_width}]
+  if {$pipeline % 2 == 0} {
+    set south [expr {$core_north - $macro_height}]
+  } else {
+    set south $core_south
+  }
+  place_group [dict get $bank_macros $pipeline] $west $pipeline_width $south
+}
+
+# keep-out halos
+set halo_dbu [expr {round($halo * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+    $inst setPlacementStatus FIRM
+    lappend macros $inst
+  }
+}
+
+# Back-to-back gaps between macros, and slivers between a macro and the core
+# edge, are blocked so that no cell is stranded there. Signal pins lie on the
+# west edge in R0 and on the east edge in MY, so those channels stay open.
+set narrow [expr {round(8.0 * $dbu)}]
+set core [$block getCoreArea]
+foreach first $macros {
+  set a [$first getBBox]
+  foreach second $macros {
+    set b [$second getBBox]
+    set gap [expr {[$b xMin] - [$a xMax]}]
+    set bottom [expr {max([$a yMin], [$b yMin])}]
+    set top [expr {min([$a yMax], [$b yMax])}]
+    set backs [expr {[$first getOrient] eq "R0" && [$second getOrient] eq "MY"}]
+    if {$backs && $gap > 0 && $gap < $narrow && $top > $bottom} {
+      odb::dbBlockage_create $block [$a xMax] $bottom [$b xMin] $top
+    }
+  }
+  if {[$a yMin] - [$core yMin] < $narrow && [$a yMin] > [$core yMin]} {
+    odb::dbBlockage_create $block [$a xMin] [$core yMin] [$a xMax] [$a yMin]
+  }
+  if {[$core yMax] - [$a yMax] < $narrow && [$a yMax] < [$core yMax]} {
+    odb::dbBlockage_create $block [$a xMin] [$a yMax] [$a xMax] [$core yMax]
+  }
+}
+
+# taps
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+# pins by edge and prefix
+set port_groups {in_ {} spill_ {} res_ {} west {}}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set prefix [lindex [regexp -inline {^(in_|spill_|res_)} $name] 1]
+  if {$name eq "clk_core"} {
+    continue
+  } elseif {$prefix eq ""} {
+    set prefix west
+  }
+  dict lappend port_groups $prefix $name
+}
+set front_east [expr {$front_west + $front_width}]
+set_io_pin_constraint -pin_names [dict get $port_groups in_] \
+  -region top:[format %.3f $front_west]-[format %.3f $front_east]
+set_io_pin_constraint -pin_names [dict get $port_groups spill_] \
+  -region bottom:[format %.3f $front_west]-[format %.3f $front_east]
+set_io_pin_constraint -pin_names [dict get $port_groups res_] -region right:*
+set_io_pin_constraint -pin_names [dict get $port_groups west] -region left:*
+# the clock enters at mid-height, where its spine runs east
+set middle [expr {$die_height / 2}]
+set_io_pin_constraint -pin_names clk_core \
+  -region left:[format %.3f [expr {$middle - 1}]]-[format %.3f [expr {$middle + 1}]]
+place_pins -hor_layers M4 -ver_layers M5
+
+write_db $::env(STAGE_OUT)/2_floorplan.odb
+write_def $::env(STAGE_OUT)/2_floorplan.def
