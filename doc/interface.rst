@@ -31,7 +31,7 @@ Each reset passes through its own synchronizer and then two more flip-flops of i
 
 A core reset alone clears the engine: the job, the pass state, the staged keys, the set contents, the counts, the statistics and every register but the AHB holding registers. While the engine is in reset, ``in_tready``, ``spill_tvalid`` and ``res_tvalid`` are low, so no stream transfer takes place. An AHB access that reaches the engine while it is in reset ends with an ERROR response. Reset does not restart software's job list: after a core reset, software starts again with ``CTRL.START``.
 
-An AHB reset alone clears the AHB slave. It does not disturb the engine. An access whose request was passed to the engine before ``hresetn`` asserted is completed once by the engine, with the address and data it was raised with, and its response is discarded. While the slave is in reset, from the third ``hclk`` edge after ``hresetn`` falls, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. While ``hresetn`` is low the bus must show no transfer, as AHB-Lite requires. An access whose address phase comes while the slave is still leaving reset is held with ``ahb_hreadyout`` low and then performed normally.
+An AHB reset alone clears the AHB slave. It does not disturb the engine. An access whose request was passed to the engine before ``hresetn`` asserted is completed once by the engine, with the address and data it was raised with, and its response is discarded. The slave is in reset from the third ``hclk`` edge after ``hresetn`` falls, and while it is in reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. While ``hresetn`` is low the bus must show no transfer, as AHB-Lite requires. A transfer in progress when ``hresetn`` falls is aborted by the reset, and its outcome is undefined: a transfer sampled, or a write data phase that ends, in the two ``hclk`` edges before the slave is in reset may still be performed once, with the write data on ``ahb_hwdata`` at the end of its data phase, and ``ahb_hreadyout`` then stays low until it has been performed after the reset. An access whose address phase comes while the slave is still leaving reset is held with ``ahb_hreadyout`` low and then performed normally.
 
 Key input stream (north)
 ------------------------
