@@ -1,0 +1,111 @@
+source [file dirname [info script]]/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures {}
+
+# macros: placed, inside the core, on the rows and sites, and apart
+set core [$block getCoreArea]
+set site [expr {round(0.054 * $dbu)}]
+set row [expr {round(0.27 * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![$inst isPlaced]} {
+    lappend failures "macro $name is not placed"
+    continue
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name lies outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % $site || ([$box yMin] - [$core yMin]) % $row} {
+    lappend failures "macro $name is off the placement grid"
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getId] >= [$second getId]} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      lappend failures "macros [$first getName] and [$second getName] overlap"
+    }
+  }
+}
+if {[catch {check_placement -verbose} message]} {
+  lappend failures "placement: $message"
+}
+
+# supplies: every supply pin on a supply net, and each grid in one piece
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr unconnected
+      if {$unconnected <= 10} {
+        puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {$unconnected} {
+  lappend failures "$unconnected supply pins are on no supply net"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    lappend failures "grid $net: $message"
+  }
+}
+
+# Each query of the constraints is counted as it runs, so that one that
+# matches nothing fails here instead of dropping its constraint with a warning.
+set unmatched {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  rename $query checked_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set found [checked_QUERY {*}$args]
+    if {![llength $found]} {
+      lappend ::unmatched "QUERY $args"
+    }
+    return $found
+  }]
+}
+read_sdc $::env(CHECK_SDC)
+foreach query $unmatched {
+  lappend failures "constraint query matches nothing: $query"
+}
+
+# Endpoints that this mode leaves untimed are listed, and the make step fails
+# on those that no mode times.
+set mode $::env(CHECK_MODE)
+check_setup -verbose -unconstrained_endpoints > $::env(STAGE_OUT)/unconstrained_$mode.rpt
+set report [open $::env(STAGE_OUT)/unconstrained_$mode.rpt]
+set listing [open $::env(STAGE_OUT)/unconstrained_$mode.txt w]
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s+(\S+)$} $line -> endpoint]} {
+    puts $listing $endpoint
+  }
+}
+close $listing
+close $report
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "placed design: macros, supplies and constraints clean"
