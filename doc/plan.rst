@@ -221,3 +221,74 @@ Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on 
 The specification gives one figure for each edge, so the north and south figures apply to both directions of that edge. Port delays count from the mean clock arrival at the registers. Every output is driven from a flip-flop through at most a gate, and every input reaches a flip-flop through a few levels of logic, so the budgets leave room for the wire across the strip's height.
 
 Crossings between ``hclk`` and ``clk_core`` are the bridge's request and acknowledge, each through a two-flop synchronizer, and its holding registers, which are stable while sampled. Each is bounded by a maximum delay of one ``clk_core`` period without clock latency and has no hold check. The reset inputs are asynchronous to both clocks and reach only the reset synchronizers.
+
+Floorplan
+---------
+
+The outline follows from synthesis: the standard-cell and macro area over the starting utilization of 53%, at least 66 um tall so that two bump rows lie over it, and 4.5 times as long as tall. The netlist of run ``r1_place`` (9,239 um2 of cells and 3,371 um2 of macros) gives a die of 330.7 x 77.2 um with a 2.16 um margin around the core. The floorplan stage computes the outline again from each netlist, so these figures move with the RTL until the outline is frozen.
+
+Data runs from west to east, and from north to south inside the front end. Each region's width is its units' share of the cell area plus its macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, from west
+     - Width in ``r1_place``
+     - Contents
+   * - Control
+     - 31 um
+     - AHB slave, registers, pass controller and counts. Clock, reset, scan and AHB pins on the west edge, ``clk_core`` at mid-height.
+   * - Front end
+     - 150 um
+     - Input register and hash lanes under the ``in_`` pins. The four stager SRAMs at mid-height as two facing pairs (MY and R0) with their lanes' logic between the pin edges. Spill arbiter above the ``spill_`` pins.
+   * - Probe
+     - 143 um
+     - Dispatcher at the west end. Pipeline 0's banks as two facing pairs against the north edge, pipeline 1's against the south edge, offset in x, since two 33.6 um banks exceed the height.
+   * - Result
+     - 1 um and the east margin
+     - Result packer and output register at the ``res_`` pins.
+
+Macros sit on the placement grid with their M4 pins on tracks and a 2.16 um halo. Placement blockages fill the channels between macros and the slivers at the core edge. Pins sit on the tracks over the logic that drives or reads them.
+
+Power
+-----
+
+The peak workload is the higher of a partition pass and a set pass on random distinct keys at full rate, with each SRAM counted as 4 mW (48 mW for twelve). The static drop limit is 3% per rail at 1.25 times that power. Drop scales with current, so this is 2.4% at the measured power, or 16.8 mV at TT (0.7 V), which is the figure that the sign-off checks.
+
+Bumps land at 50 um pitch, VDD and VSS alternating in a checkerboard, and feed the grid only where their pads lie over the outline. The two rows sit at 8 and 58 um from the south edge, and the columns are centred on the length so that no end runs more than 25 um beyond a bump. Each bump feeds the grid at source points spread over its 16 um pad on the M9 straps under it. The floorplan stage writes the bump map, and ``signoff/sie.bumps.toml`` is generated from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Straps
+     - Share of tracks
+   * - M1, M2
+     - rails with the rows
+     - 0.018 um
+     -
+   * - M5
+     - vertical straps
+     - 0.12 um pairs at 5.4 um
+     - 9.7%
+   * - M6
+     - horizontal straps
+     - 0.288 um pairs at 10.8 um
+     - 7.2%
+   * - M7
+     - vertical straps
+     - 0.288 um pairs at 10.8 um
+     - 7.8%
+   * - M8
+     - horizontal, along the length
+     - 2.0 um pairs at 6.0 um
+     - power only
+   * - M9
+     - vertical
+     - 2.0 um pairs at 6.0 um
+     - power only
+
+The 256-bit streams cross the strip on M5 and M7 and the results run east on M4 and M6, so M4 carries no strap and M5 to M7 stay under the plan's 12%. Each SRAM gets a macro grid of M5 and M6 straps onto its M4 supply pins, joined to M8 by one M7 pair. Vias from M6 to M7 and from M8 to M9 use cut pitches of 0.34 by 0.08 um and 0.114 um to meet the cut spacing rules.
+
+The drop budget is 5 mV in M9 and M8, 5 mV from M7 to M4, and 6.8 mV in the rows and the vias below.
