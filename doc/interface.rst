@@ -256,7 +256,7 @@ Registers are 32 bits wide. Bits not listed read as zero and ignore writes. Rese
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 ``BUSY``: a job list is running. Bit 1 ``WAITING``: the current job waits for or takes input.
+     - Bit 0 ``BUSY``: a job list is running. Bit 1 ``WAITING``: the current job's pass runs, from the cycle that ``JOB`` shows the job until the pass's last output has left (the side B end marker of a partition pass, the end beat or the overflow of a set pass). ``PASS_COUNT`` counts the end up to about 70 cycles later.
    * - 0x00C
      - ``JOB``
      - RO
