@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/sim.mk
 
 THREADS ?= 4
 SHELL := /bin/bash
@@ -29,12 +30,12 @@ endef
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS)
 
-.PHONY: all check-tools synth floorplan pdn scan place check-place check-floorplan equiv early bumps check-bumps ci signoff model clean FORCE
+.PHONY: all check-tools synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck ci signoff signoff-run model clean FORCE
 
 all: place
 
 check-tools:
-	@for command in $(SYNTH) $(PNR) $(EQUIV) signoff verilator python3; do \
+	@for command in $(SYNTH) $(PNR) $(EQUIV) $(SIM) signoff verilator python3; do \
 		command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; \
 	done
 	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing: $(FLOW_HOME)/platforms/asap7"; exit 1; }
@@ -81,6 +82,44 @@ $(LAYOUT)/4_scan.odb $(LAYOUT)/4_scan.def &: $(SIGNATURES)/scan
 $(LAYOUT)/5_place.odb $(LAYOUT)/5_place.def &: $(SIGNATURES)/place
 	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/4_scan.odb $(call stage_command,flow/place.tcl) > $(LOGS)/5_place.log 2>&1
 
+# clock tree, routing and the finished layout
+cts: $(LAYOUT)/6_cts.odb
+route: $(LAYOUT)/7_route.odb
+final: $(LAYOUT)/8_final.gds
+eco: $(LAYOUT)/9_eco.gds
+
+TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
+
+$(SIGNATURES)/cts: $(LAYOUT)/5_place.odb FORCE
+	$(call sign,$@,$(LAYOUT)/5_place.odb flow/cts.tcl flow/clock_arrival.tcl $(TIMING_SCRIPTS))
+
+$(SIGNATURES)/route: $(LAYOUT)/6_cts.odb FORCE
+	$(call sign,$@,$(LAYOUT)/6_cts.odb flow/route.tcl flow/pin_columns.tcl $(TIMING_SCRIPTS))
+
+$(SIGNATURES)/final: $(LAYOUT)/7_route.odb FORCE
+	$(call sign,$@,$(LAYOUT)/7_route.odb flow/setup.tcl flow/finish.tcl tools/tools.mk)
+
+$(SIGNATURES)/eco: $(LAYOUT)/8_final.odb FORCE
+	$(call sign,$@,$(LAYOUT)/8_final.odb flow/eco.tcl flow/pin_columns.tcl $(TIMING_SCRIPTS) $(ECO_SPEF))
+
+$(LAYOUT)/6_cts.odb $(LAYOUT)/6_cts.def &: $(SIGNATURES)/cts
+	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/5_place.odb $(call stage_command,flow/cts.tcl) > $(LOGS)/6_cts.log 2>&1
+
+$(LAYOUT)/7_route.odb $(LAYOUT)/7_route.def &: $(SIGNATURES)/route
+	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/6_cts.odb $(call stage_command,flow/route.tcl) > $(LOGS)/7_route.log 2>&1
+
+$(LAYOUT)/8_final.odb $(LAYOUT)/8_final.def $(LAYOUT)/8_final.v &: $(SIGNATURES)/final
+	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/7_route.odb $(call stage_command,flow/finish.tcl) > $(LOGS)/8_final.log 2>&1
+
+# The ECO round repairs the routed database. It reads sign-off's parasitics
+# when ECO_SPEF names them, and extracts its own otherwise.
+$(LAYOUT)/9_eco.odb $(LAYOUT)/9_eco.def $(LAYOUT)/9_eco.v &: $(SIGNATURES)/eco
+	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/8_final.odb ECO_SPEF=$(ECO_SPEF) $(call stage_command,flow/eco.tcl) > $(LOGS)/9_eco.log 2>&1
+
+# GDS from the DEF and the cell libraries' layouts
+$(LAYOUT)/%.gds: $(LAYOUT)/%.def flow/gds_merge.py
+	klayout -zz -rd layout_def=$< -rd layout_gds=$@ -r flow/gds_merge.py > $(LOGS)/$*_gds.log 2>&1
+
 # checks of the placed design
 $(PLACED_NETLIST): $(LAYOUT)/5_place.odb
 	@mkdir -p $(dir $@)
@@ -92,6 +131,12 @@ check-place: $(LAYOUT)/5_place.odb $(PLACED_NETLIST)
 	@comm -12 <(sort $(LAYOUT)/unconstrained_func.txt) <(sort $(LAYOUT)/unconstrained_shift.txt) > $(LAYOUT)/unconstrained.txt
 	@if [ -s $(LAYOUT)/unconstrained.txt ]; then echo "endpoints timed in no mode:"; head $(LAYOUT)/unconstrained.txt; exit 1; fi
 	python3 scripts/cell_mix.py $(PLACED_NETLIST)
+
+# skew and register file clock lead, on the built tree and on the routed one
+check-clock: $(LAYOUT)/6_cts.odb $(LAYOUT)/8_final.odb
+	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/6_cts.odb CLOCK_REPORT=$(LAYOUT)/6_cts_clock.csv $(call stage_command,flow/clock_report.tcl) > $(LOGS)/clock_cts.log 2>&1 || { tail -n 4 $(LOGS)/clock_cts.log; exit 1; }
+	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/8_final.odb CLOCK_REPORT=$(LAYOUT)/8_final_clock.csv $(call stage_command,flow/clock_report.tcl) > $(LOGS)/clock_final.log 2>&1 || { tail -n 4 $(LOGS)/clock_final.log; exit 1; }
+	@tail -n 3 $(LOGS)/clock_final.log
 
 check-floorplan: $(LAYOUT)/2_floorplan.def $(LAYOUT)/5_place.def
 	python3 flow/check_floorplan.py --floorplan $(LAYOUT)/2_floorplan.def $(LAYOUT)/5_place.def
@@ -110,10 +155,55 @@ check-bumps: $(LAYOUT)/3_pdn.def
 	python3 scripts/bump_sources.py $< $(LAYOUT)/bumps.csv $(OUT)/sie.bumps.toml
 	@cmp -s $(OUT)/sie.bumps.toml signoff/sie.bumps.toml || { echo "signoff/sie.bumps.toml is older than the grid: run make bumps"; exit 1; }
 
+# own simulations: scan shift through every chain, and no unknown control
+# output after reset on the RTL and the synthesized netlist
+SIM_OUT := $(OUT)/sim
+SIM_THREADS ?= 2
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CHAINS := $(LAYOUT)/scan_chains.csv
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+FINAL_NETLIST := $(LAYOUT)/8_final.v
+SCAN_SEED ?= 1
+XCHECK_SEED ?= 1
+
+# log, file list, top, seed, name of the pass line
+define simulate
+	$(call sim_command,$(2),$(3),$(4),$(SIM_THREADS)) > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
+	@grep -q '^$(5) PASS$$' $(1) || { tail -n 20 $(1); echo "$(1) has no $(5) PASS line"; exit 1; }
+	@tail -n 2 $(1)
+endef
+
+# netlist, chain record
+define scan_simulation
+	@mkdir -p $(SIM_OUT)/scan $(LOGS)
+	python3 tests/scan/chains.py $(2) $(SIM_OUT)/scan
+	python3 scripts/cell_models.py --kit $(CELL_MODELS) --own sim --output $(SIM_OUT)/scan/cells.v $(1)
+	printf '%s\n' +incdir+$(SIM_OUT)/scan $(SIM_OUT)/scan/cells.v $(1) tests/scan/scan_tb.sv > $(SIM_OUT)/scan/files.f
+	$(call simulate,$(LOGS)/scan_sim.log,$(SIM_OUT)/scan/files.f,scan_tb,$(SCAN_SEED),SCAN)
+endef
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(call scan_simulation,$(SCAN_NETLIST),$(SCAN_CHAINS))
+
+scan-sim-final: $(FINAL_NETLIST) $(SCAN_CHAINS)
+	$(call scan_simulation,$(FINAL_NETLIST),$(SCAN_CHAINS))
+
+xcheck: $(NETLIST)
+	@mkdir -p $(SIM_OUT)/xcheck $(LOGS)
+	printf '%s\n' $(RTL) sim/ICGx1_ASAP7_75t_L.sv sim/fakeregfile_128x64.sv tests/xcheck/xcheck_tb.sv > $(SIM_OUT)/xcheck/rtl.f
+	$(call simulate,$(LOGS)/xcheck_rtl.log,$(SIM_OUT)/xcheck/rtl.f,xcheck_tb,$(XCHECK_SEED),XCHECK)
+	python3 scripts/cell_models.py --kit $(CELL_MODELS) --own sim --output $(SIM_OUT)/xcheck/cells.v $(NETLIST)
+	printf '%s\n' $(SIM_OUT)/xcheck/cells.v $(NETLIST) tests/xcheck/xcheck_tb.sv > $(SIM_OUT)/xcheck/synth.f
+	$(call simulate,$(LOGS)/xcheck_synth.log,$(SIM_OUT)/xcheck/synth.f,xcheck_tb,$(XCHECK_SEED),XCHECK)
+
 ci:
 	bash .ci/run
 
-signoff: place
+# The sign-off command and the two simulations do not depend on each other,
+# so make -k signoff runs all three where one fails.
+signoff: signoff-run scan-sim-final xcheck
+
+signoff-run: final check-clock
 	signoff run signoff/sie.toml
 
 model:

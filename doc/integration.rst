@@ -36,3 +36,5 @@ Scan
 ----
 
 Sixteen chains from ``scan_in[15:0]`` to ``scan_out[15:0]``: fifteen of ``clk_core`` flip-flops and one of ``hclk`` flip-flops. Every scan flip-flop inverts its data, lockup latches join branches of different clock gates, and the reset synchronizers' first two stages are not on any chain. In test mode (``scan_mode`` high) the clock gates are open, the resets are held inactive and the SRAM writes are off.
+
+The layout records every chain, stage by stage, in ``scan_chains.csv`` beside its databases (chain, position, instance and output pin). The scan shift simulation holds the netlist to that record. It shifts each chain with both clocks at 10 ns and every functional input unknown, and checks that each ``scan_out`` bit stays unknown until exactly its chain's length of edges and then follows ``scan_in``, inverted when the chain has an odd number of flip-flops. The chains are loaded once for each bit of the longest chain's length, and every stage is read after each load, so that a flop out of the recorded order is found.
