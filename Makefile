@@ -103,7 +103,7 @@ $(SIGNATURES)/eco: $(LAYOUT)/8_final.odb FORCE
 	$(call sign,$@,$(LAYOUT)/8_final.odb flow/eco.tcl flow/pin_columns.tcl $(TIMING_SCRIPTS) $(ECO_SPEF))
 
 $(LAYOUT)/6_cts.odb $(LAYOUT)/6_cts.def &: $(SIGNATURES)/cts
-	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/5_place.odb $(call stage_command,flow/cts.tcl) > $(LOGS)/6_cts.log 2>&1
+	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/5_place.odb CTS_OPTIONS='$(CTS_OPTIONS)' $(call stage_command,flow/cts.tcl) > $(LOGS)/6_cts.log 2>&1
 
 $(LAYOUT)/7_route.odb $(LAYOUT)/7_route.def &: $(SIGNATURES)/route
 	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/6_cts.odb $(call stage_command,flow/route.tcl) > $(LOGS)/7_route.log 2>&1

@@ -1,3 +1,8 @@
 run,stage,clk_core_wns_ps,clk_core_tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 r0_first_synthesis,place,-72.5,-1092,,,,13236,66196,first full netlist; ideal clocks; statistics adder on the input path
 r1_place,place,0.0,0.0,,,,14376,68358,statistics events registered; counts read from the working bank; ideal clocks
+r2_clock_tree,cts,0.0,0.0,0.0,,,14749,70688,placement estimates; setup slack 94 ps; register file lead 83.9 ps at SS and 53.6 ps at FF; skew 18.2 ps
+r3_route,route,0.0,0.0,0.0,6,0,14840,71800,extracted; 18 gcell edges over the adjusted capacity before repair and 6 after; the first route left 1424 violations at register file pins
+r4_clock_skew,route,0.0,0.0,0.0,6,0,14844,,timing-driven tree on the 61912-cell netlist; routed skew 31.9 ps at SS failed the clock report
+r5_signoff,final,0.0,0.0,-0.2,6,0,14840,71800,whole sign-off; setup slack 103 ps; slew on the scan control nets and static drop failed
+r5_signoff_slack,final,0.0,0.0,0.0,8,0,14750,70888,slack and electrical only after the scan control repair; setup slack 113 ps and hold 8.9 ps

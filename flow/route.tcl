@@ -1,0 +1,64 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/timing.tcl
+
+set report $::env(STAGE_OUT)/7_route.rpt
+
+# global route
+# M8 and M9 carry only the grid, so every signal stays on M2 to M7 and the
+# clock trunk on M6 and M7.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route \
+  -guide_file $::env(STAGE_OUT)/7_route.guide \
+  -congestion_report_file $::env(STAGE_OUT)/7_congestion.rpt \
+  -congestion_iterations 100 \
+  -verbose
+
+file delete $report
+estimate_parasitics -global_routing
+timing_summary $report "global route, before repair"
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_scan_controls
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+global_connect
+
+estimate_parasitics -global_routing
+timing_summary $report "global route, after repair"
+
+# The kit has no antenna rules, so this only confirms that none applies.
+set antennas [check_antennas -report_file $::env(STAGE_OUT)/7_antenna.rpt]
+if {$antennas > 0} {
+  repair_antennas -jumper_only
+}
+
+# detailed route
+source [file dirname [info script]]/pin_columns.tcl
+set pin_blockages [block_pin_columns]
+detailed_route \
+  -output_drc $::env(STAGE_OUT)/7_route_drc.rpt \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -verbose 1
+unblock_pin_columns $pin_blockages
+
+write_db $::env(STAGE_OUT)/7_route.odb
+write_def $::env(STAGE_OUT)/7_route.def
+
+# routed timing
+extract_routed $::env(STAGE_OUT)/7_route.spef
+timing_summary $report "detailed route, extracted"
+tee -file $report -append -quiet {report_checks -path_delay max -scenes SS -format full_clock_expanded -fields {fanout cap slew}}
+tee -file $report -append -quiet {report_checks -path_delay min -scenes FF -format full_clock_expanded -fields {fanout cap slew}}
+tee -file $report -append {report_design_area}
+
+# a route that left violations stops the flow here
+if {[file size $::env(STAGE_OUT)/7_route_drc.rpt] > 0} {
+  error "detailed routing left violations, listed in 7_route_drc.rpt"
+}
