@@ -30,7 +30,7 @@ endef
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS)
 
-.PHONY: all check-tools synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck ci signoff signoff-run model clean FORCE
+.PHONY: check-ir all check-tools synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -201,7 +201,11 @@ ci:
 
 # The sign-off command and the two simulations do not depend on each other,
 # so make -k signoff runs all three where one fails.
-signoff: signoff-run scan-sim-final xcheck
+signoff: signoff-run scan-sim-final xcheck check-ir
+
+# static drop at 1.25 times the measured peak-workload power
+check-ir:
+	python3 scripts/ir_margin.py $(BUILD)/signoff/sie/report.json
 
 signoff-run: final check-clock
 	signoff run signoff/sie.toml
