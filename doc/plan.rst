@@ -184,6 +184,29 @@ Each reset asserts asynchronously in its synchronizer and then passes two plain 
 
 While the engine is in reset, the core half of the bridge still answers each request, with the acknowledge and an error flag together, so the AHB side ends the access with an ERROR response. An access whose request was raised before ``hresetn`` asserted completes once on the core side. The AHB slave captures an address phase in flip-flops that its reset does not hold, so a transfer that starts while the slave leaves reset is held with ``ahb_hreadyout`` low and performed once the reset has ended.
 
+Clock tree
+----------
+
+The ``clk_core`` tree starts at the west pin and is built for skew alone, with the skew bounded at 20 ps, because a tree built with the data paths in view spent its skew on them and read 31.9 ps at the flops after routing (run ``r4_clock_skew``). The register files take their read and write clocks from branches of their own, one for each group of four, tapped from the trunk ahead of the flops. The lead covers the macros' 50 ps input hold at FF with few hold buffers: it must be at least 40 ps at FF and at most 115 ps at SS, where it costs the flop-to-bank paths the same amount. Each macro clock pin has its own buffer, so that the router never joins the two pins of one macro inside its pin column. ``hclk`` has a small tree of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run ``r5_signoff``, after routing)
+     - SS
+     - FF
+   * - Skew at the flops
+     - 16.5 ps
+     - 18.8 ps
+   * - Insertion delay at the flops
+     - 251 to 268 ps
+     -
+   * - Register file lead
+     - 80.1 ps
+     - 47.2 ps
+
+The clock report of the flow records these figures and fails when the skew at the flops exceeds 30 ps or the lead at FF falls under 40 ps.
+
 Scan
 ----
 
