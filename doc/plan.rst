@@ -315,3 +315,50 @@ Bumps land at 50 um pitch, VDD and VSS alternating in a checkerboard, and feed t
 The 256-bit streams cross the strip on M5 and M7 and the results run east on M4 and M6, so M4 carries no strap and M5 to M7 stay under the plan's 12%. Each SRAM gets a macro grid of M5 and M6 straps onto its M4 supply pins, joined to M8 by one M7 pair. Vias from M6 to M7 and from M8 to M9 use cut pitches of 0.34 by 0.08 um and 0.114 um to meet the cut spacing rules.
 
 The drop budget is 5 mV in M9 and M8, 5 mV from M7 to M4, and 6.8 mV in the rows and the vias below.
+
+Verification
+------------
+
+The reference model in ``model/`` was written from this specification before the RTL. It gives the results, counts, decisions and job order of a whole job list, and the overflow, rank and cycle figures quoted above (``make model``).
+
+The top-level testbench was written from the specification by an engineer who did not write the RTL. It plays the software and both neighbours, keeps its own model, and checks everything at the ports. Its twelve runs take about 9 s together in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - Partition pass and set passes at full rate, the three figures, the activity for power
+   * - ``partition`` (two seeds)
+     - Back-pressure, stagers filled and held, partial groups, empty sides, side change, counts
+   * - ``recursion``
+     - Job lists with pairs over capacity, overflow at every level, slices down to unresolved pairs
+   * - ``duplicates``
+     - Copies of one key, back-to-back keys to one set, eight keys on one pipeline, the side barrier, dense codes
+   * - ``malformed``
+     - Mixed keep bits, reserved bits, TUSER against the job, START while busy
+   * - ``registers``
+     - Every register, unmapped and malformed accesses, the ERROR clear race
+   * - ``corereset``, ``ahbreset``, ``resets`` (two seeds)
+     - Each reset alone in mid-traffic, at its minimum length, both together, in every cycle of an AHB access, and an access in the first cycle after each
+   * - ``scan``
+     - A shift sequence, then a set pass as the first job
+
+The sign-off runs the bench on the RTL and on the synthesized and final netlists from random starts. In the run of ``r5_signoff`` it reached 99.8% of lines and 97.4% of branches, and 100% of both after the stall cases were added. Mutants are caught at 29 of 30 over all modules and 17 of 20 in control logic. Four survivors change nothing that this specification makes visible:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - ``drained`` stuck at 0 in the dispatcher's barrier
+     - Input resumes one cycle later after side A. The specification does not fix that cycle, and the set figure moves from 1984 to 1983.
+   * - ``partition == p`` stuck at 1 in a stager lane's list write (two lanes)
+     - Each partition's next free slot is rewritten every cycle, but no slot is read before the key that fills it writes the same value.
+   * - The AHB reset synchronizer's first stage without reset
+     - The slave leaves reset one ``hclk`` edge early, so an access sampled in the second or third edge after ``hresetn`` rises ends one wait cycle sooner. The number of wait cycles is not specified.
+   * - The spill arbiter's end flag set more often (second draw)
+     - The flag repeats the stager lanes' own flush flags, with the same set and clear conditions.
+
+The project's own checks cover what the sign-off does not: the scan shift simulation through every chain of the final netlist, the four-state simulation in which no control output is unknown after reset, the floorplan and scan targets of the placed design, the SLVT share, the clock report of skew and register file lead, and the static drop at 1.25 times the measured power.
