@@ -30,7 +30,7 @@ endef
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS)
 
-.PHONY: check-ir all check-tools synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck ci signoff signoff-run model clean FORCE
+.PHONY: check-ir all check-tools views synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -120,6 +120,16 @@ $(LAYOUT)/9_eco.odb $(LAYOUT)/9_eco.def $(LAYOUT)/9_eco.v &: $(SIGNATURES)/eco
 $(LAYOUT)/%.gds: $(LAYOUT)/%.def flow/gds_merge.py
 	klayout -zz -rd layout_def=$< -rd layout_gds=$@ -r flow/gds_merge.py > $(LOGS)/$*_gds.log 2>&1
 
+# Sign-off counts the register files at the specification's fixed power, so
+# it reads a copy of their Liberty without power data.
+MACRO_LIB := $(OUT)/views/fakeregfile_128x64.lib
+
+views: $(MACRO_LIB)
+
+$(MACRO_LIB): scripts/macro_liberty.py
+	@mkdir -p $(dir $@)
+	python3 scripts/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+
 # checks of the placed design
 $(PLACED_NETLIST): $(LAYOUT)/5_place.odb
 	@mkdir -p $(dir $@)
@@ -144,7 +154,7 @@ check-floorplan: $(LAYOUT)/2_floorplan.def $(LAYOUT)/5_place.def
 equiv: $(PLACED_NETLIST)
 	$(call equiv_command,$(OUT)/equiv/job,$<,$(OUT)/synth/stages,$(RTL)) > $(LOGS)/equiv.log 2>&1
 
-early: $(LAYOUT)/5_place.def
+early: $(LAYOUT)/5_place.def views
 	signoff run signoff/sie.toml --early $<
 
 # source points of the grid under the bump map, for the drop analysis
@@ -207,7 +217,7 @@ signoff: signoff-run scan-sim-final xcheck check-ir
 check-ir:
 	python3 scripts/ir_margin.py $(BUILD)/signoff/sie/report.json
 
-signoff-run: final check-clock
+signoff-run: final check-clock views
 	signoff run signoff/sie.toml
 
 model:

@@ -312,7 +312,7 @@ Bumps land at 50 um pitch, VDD and VSS alternating in a checkerboard, and feed t
      - 2.0 um pairs at 6.0 um
      - power only
 
-The 256-bit streams cross the strip on M5 and M7 and the results run east on M4 and M6, so M4 carries no strap and M5 to M7 stay under the plan's 12%. Each SRAM gets a macro grid of M5 and M6 straps onto its M4 supply pins, joined to M8 by one M7 pair. Vias from M6 to M7 and from M8 to M9 use cut pitches of 0.34 by 0.08 um and 0.114 um to meet the cut spacing rules.
+The 256-bit streams cross the strip on M5 and M7 and the results run east on M4 and M6, so M4 carries no strap and M5 to M7 stay under the plan's 12%. Each SRAM gets a macro grid of four M5 pairs (0.12 um at 2.09 um) onto its M4 supply rails, M6 pairs at 2.7 um, and two M7 pairs up to M8. The macros draw most of the power, so their grids are denser than the core grid, and with them M5, M6 and M7 carry 11.5%, 10.5% and 9.9% of their tracks over the die. Vias from M6 to M7 and from M8 to M9 use cut pitches of 0.34 by 0.08 um and 0.114 um to meet the cut spacing rules.
 
 The drop budget is 5 mV in M9 and M8, 5 mV from M7 to M4, and 6.8 mV in the rows and the vias below.
 

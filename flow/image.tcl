@@ -5,10 +5,23 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(LAYOUT_DEF)
 
-# the rails and straps would hide the cells
+# the rails and straps would hide the cells, unless IMAGE_LAYERS names some,
+# and then only the supply nets are drawn on them
+set shown {}
 set options {}
+if {[info exists ::env(IMAGE_LAYERS)]} {
+  set shown $::env(IMAGE_LAYERS)
+  foreach kind {Signal Clock} {
+    lappend options -display_option [list Nets/$kind false]
+  }
+}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9} {
-  lappend options -display_option [list Layers/$layer false]
+  if {$layer ni $shown} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+}
+if {[info exists ::env(IMAGE_AREA)]} {
+  lappend options -area $::env(IMAGE_AREA)
 }
 set width 1600
 if {[info exists ::env(IMAGE_WIDTH)]} {

@@ -29,14 +29,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs: two strap pairs across each macro onto its M4 supply pins. One M7
-# pair joins them to M8, whose straps are dense enough to meet any macro; the
-# core M7 straps are 10.8 um apart and can miss a macro's short M6 straps.
+# SRAMs: four M5 pairs across each macro onto its M4 supply rails, M6 pairs
+# every 2.7 um, and two M7 pairs up to M8. The macros draw most of the power,
+# and a single M7 pair with half the M5 and M6 straps left 13 mV of drop
+# between the rails and M8 in the south-east bank row.
 define_pdn_grid -name sram -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo 1.08 -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 4.18 -offset 1.0
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid sram -layer M7 -width 0.288 -spacing 3.0 -pitch 8.36 -offset 1.5
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.09 -offset 0.5
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -pitch 2.7 -offset 0.7
+add_pdn_stripe -grid sram -layer M7 -width 0.288 -spacing 1.5 -pitch 4.18 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -6,3 +6,7 @@ r3_route,route,0.0,0.0,0.0,6,0,14840,71800,extracted; 18 gcell edges over the ad
 r4_clock_skew,route,0.0,0.0,0.0,6,0,14844,,timing-driven tree on the 61912-cell netlist; routed skew 31.9 ps at SS failed the clock report
 r5_signoff,final,0.0,0.0,-0.2,6,0,14840,71800,whole sign-off; setup slack 103 ps; slew on the scan control nets and static drop failed
 r5_signoff_slack,final,0.0,0.0,0.0,8,0,14750,70888,slack and electrical only after the scan control repair; setup slack 113 ps and hold 8.9 ps
+r6_grid_macro,place,,,,,,,,drop on the placed DEF 1.27% VDD and 1.39% VSS at 73.1 mW (1.73% and 1.95% before); four M5 and two M7 pairs over each register file
+r6_grid_top,place,,,,,,,,M8 and M9 at 0.5 um spacing read 2.28% and 2.49% at 132 mW but break the 1.0 um spacing rule; not kept
+r6_grid_feed,place,,,,,,,,eight source points a strap under each pad; 1.25% VDD and 1.38% VSS at 73.1 mW
+r6_final,final,0.0,0.0,0.0,13,0,14749,70792,whole sign-off on the rebuilt layout; setup slack 120 ps and hold 9.0 ps; drop 1.86% VDD and 1.74% VSS at 82.3 mW; only the stale ir pending row failed

@@ -4,7 +4,7 @@ import re
 import sys
 
 PAD = 16.0
-OFFSETS = (-6.0, -2.0, 2.0, 6.0)
+OFFSETS = (-7.0, -5.0, -3.0, -1.0, 1.0, 3.0, 5.0, 7.0)
 SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(M\d)\s+(\d+)(?:\s+\+\s+SHAPE\s+\w+)?(?:\s+\+\s+MASK\s+\d+)?"
                      r"\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+\(\s*(\*|-?\d+)\s+(\*|-?\d+)[^)]*\)")
 

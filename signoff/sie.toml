@@ -1,10 +1,18 @@
 include = ["signoff/sie.limits.toml", "signoff/sie.bumps.toml"]
 design = "design.json"
+# a whole run takes about 27 minutes, and drop, power and routing take over ten each
+patience = 2
 
 [files]
 synth = "build/sie/synth/sie.v"
-def = "build/sie/layout/6_final.def"
-gds = "build/sie/layout/6_final.gds"
+def = "build/sie/layout/8_final.def"
+gds = "build/sie/layout/8_final.gds"
+
+# Peak power over the two windows of the workload run: 82.2 mW in the
+# partition pass (237 to 1202 ns) and 62.2 mW in the set pass (3633 to 3766 ns).
+[power]
+from_ns = "partition_window_start_ns"
+to_ns = "partition_window_end_ns"
 
 [[mode]]
 name = "func"
@@ -55,6 +63,9 @@ output_ns = [0.0, 2.0]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+# the kit's Liberty without its power tables, since each register file is
+# counted at the fixed power of the limits
+lib = { slow = "build/sie/views/fakeregfile_128x64.lib", typical = "build/sie/views/fakeregfile_128x64.lib", fast = "build/sie/views/fakeregfile_128x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
