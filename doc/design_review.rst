@@ -64,12 +64,12 @@ First round
      - At 63 um tall only one bump row lies over the outline, and M8 alone drops about 8 mV.
      - serious
      - Outline at least 66 um tall, two bump rows at 8 and 58 um, a bump column every 50 um.
-     - floorplan and power grid stages (outline 340 x 79 um); ``ir`` of the sign-off run
+     - floorplan and power grid stages (outline 330.4 x 77.2 um); ``ir`` of run ``r6_final``: 1.86% VDD and 1.74% VSS against 2.4%, and 2.33% at 1.25 times the power against 3%
    * - R11
      - A 40 ps SRAM clock lead at SS shrinks at FF and misses the macros' 50 ps input hold on about 950 pins.
      - moderate
      - Lead sized for FF, hold buffers budgeted for the rest.
-     - clock tree stage and ``slack`` hold at FF (not run yet)
+     - clock report of run ``r6_final`` (lead 80 ps at SS, 47 ps at FF after routing) and ``slack`` hold at FF (+9.0 ps)
    * - R12
      - Dense codes put a level-1 pair into 128 of 256 sets.
      - moderate
@@ -102,7 +102,7 @@ Second round
      - The reset synchronizer's output falls anywhere in a cycle and reaches ``in_tready`` and the bridge untimed.
      - serious
      - Each synchronizer is followed by two plain flip-flops, so both edges of the logic's reset are timed, and the minimum reset is 8 cycles.
-     - ``corereset``, ``resets``; ``slack`` of the sign-off run
+     - ``corereset``, ``resets``; ``slack`` of run ``r6_final``
    * - S3
      - A write in the first ``hclk`` cycle after ``hresetn`` rises is lost with OKAY while the slave's synchronized reset still holds it.
      - serious
@@ -140,5 +140,9 @@ Not reached by the review
      - The reference model shows that codes 0 to 19,999 give a level-1 pair whose set bits have rank 12, so it uses 128 of 256 sets. At the default capacity such pairs hold 625 keys and are partitioned again, so no set pass sees it.
    * - Bridge and clock ratio
      - The bridge completes a request raised before ``hresetn`` once only because the engine answers within about 6 ``clk_core`` cycles, well inside the 8 ``hclk`` cycles of the minimum AHB reset. With a ``clk_core`` period above about 2.9 ns the unit testbench of the bridge failed. The integration notes state the condition.
-   * - M7 to M4 share of the drop over the banks, shift-mode hold along the chains, chains ending on a synchronizer's first stage
-     - Layout items, covered by the layout runs (see ``runs/``).
+   * - M7 to M4 share of the drop over the banks
+     - With one M7 pair over each macro, 13 mV of the 33 mV on VSS lay between the macros' M4 rails and M8 (run ``r5_signoff``). The macro grids now have four M5 pairs and two M7 pairs, and the worst drop is no longer at a macro (``r6_grid_macro``, ``r6_final``).
+   * - Shift-mode hold along the chains
+     - Repaired in the flow with the shift constraints, and met in the sign-off's shift mode at every corner (run ``r6_final``).
+   * - A chain ending on a synchronizer's first stage
+     - Each first stage is stitched just ahead of its own second stage, and the sign-off's ``crossings`` check passes on the final netlist (run ``r6_final``).

@@ -248,7 +248,7 @@ Crossings between ``hclk`` and ``clk_core`` are the bridge's request and acknowl
 Floorplan
 ---------
 
-The outline follows from synthesis: the standard-cell and macro area over the starting utilization of 53%, at least 66 um tall so that two bump rows lie over it, and 4.5 times as long as tall. The netlist of run ``r1_place`` (9,239 um2 of cells and 3,371 um2 of macros) gives a die of 330.7 x 77.2 um with a 2.16 um margin around the core. The floorplan stage computes the outline again from each netlist, so these figures move with the RTL until the outline is frozen.
+The outline follows from synthesis: the standard-cell and macro area over the starting utilization of 53%, at least 66 um tall so that two bump rows lie over it, and 4.5 times as long as tall. The frozen netlist (62,085 cells, run ``r6_final``) gives a die of 330.4 x 77.2 um (25,515 um2) with a 2.16 um margin around the core, 53.5% starting utilization and 62.0% after routing. The floorplan stage computes the outline from the netlist, and the RTL is frozen, so the outline is fixed with it.
 
 Data runs from west to east, and from north to south inside the front end. Each region's width is its units' share of the cell area plus its macros:
 
@@ -293,16 +293,16 @@ Bumps land at 50 um pitch, VDD and VSS alternating in a checkerboard, and feed t
      -
    * - M5
      - vertical straps
-     - 0.12 um pairs at 5.4 um
-     - 9.7%
+     - 0.12 um pairs at 5.4 um, four pairs over each macro
+     - 11.5%
    * - M6
      - horizontal straps
-     - 0.288 um pairs at 10.8 um
-     - 7.2%
+     - 0.288 um pairs at 10.8 um, at 2.7 um over each macro
+     - 10.5%
    * - M7
      - vertical straps
-     - 0.288 um pairs at 10.8 um
-     - 7.8%
+     - 0.288 um pairs at 10.8 um, two pairs over each macro
+     - 9.9%
    * - M8
      - horizontal, along the length
      - 2.0 um pairs at 6.0 um
