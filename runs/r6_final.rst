@@ -102,3 +102,21 @@ The ``record`` item stays open until a run is recorded with ``--record``. DRC ra
 .. image:: r6_final.png
 
 The picture shows the south-east corner with the M5 to M7 supply straps: pipeline 1's four register files along the south edge and bank 3 of pipeline 0 above them, each with its macro grid.
+
+The whole die of this layout, with the M7 and M8 supply straps and the twelve register files, is in ``r6_final_die.png``.
+
+Recorded run
+------------
+
+With the stale rows gone from ``signoff/pending``, the whole sign-off was run again on the same layout with ``--record``, which wrote ``runs/signoff.csv``::
+
+    PASS  slack        39 of 39 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sie: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks passed on the same layout: the scan shift through all 16 chains of the final netlist, the four-state check, the clock report and the drop at 1.25 times the power (2.33% against 3%). These runs were made stage by stage in a working copy whose build folder had been through earlier stages. ``make signoff`` from a clean checkout was not run end to end; CI's clean-checkout run covered the stages through placement and its checks.
