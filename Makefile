@@ -1,7 +1,9 @@
 include tools/tools.mk
 include tools/sim.mk
 
-THREADS ?= 4
+# Every stage runs on a fixed number of threads, so that a rebuild repeats
+# the recorded layout.
+THREADS := 8
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
