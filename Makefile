@@ -32,7 +32,7 @@ endef
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS)
 
-.PHONY: check-ir all check-tools views synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck ci signoff signoff-run model clean FORCE
+.PHONY: check-ir all check-tools views macro-lib check-views synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -126,11 +126,61 @@ $(LAYOUT)/%.gds: $(LAYOUT)/%.def flow/gds_merge.py
 # it reads a copy of their Liberty without power data.
 MACRO_LIB := $(OUT)/views/fakeregfile_128x64.lib
 
-views: $(MACRO_LIB)
+macro-lib: $(MACRO_LIB)
 
 $(MACRO_LIB): scripts/macro_liberty.py
 	@mkdir -p $(dir $@)
 	python3 scripts/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $@
+
+# hand-off views of the finished layout: GDS, abstract, netlist, parasitics,
+# the constraints of each mode as written from the layout, a timing model of
+# each mode and corner, and the bump map
+HANDOFF := $(OUT)/handoff
+VIEW_WORK := $(OUT)/views_work
+MODELS := func_SS func_TT func_FF shift_SS shift_FF
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,sie.gds sie.lef sie.v sie.spef sie_func.sdc sie_shift.sdc sie_bumps.csv) \
+	$(foreach model,$(MODELS),$(HANDOFF)/sie_$(model).lib)
+VIEW_ENV = STAGE_IN=$(LAYOUT)/8_final.odb VIEW_OUT=$(HANDOFF) VIEW_WORK=$(VIEW_WORK) THREADS=$(THREADS)
+
+views: check-views
+
+check-views: $(HANDOFF_VIEWS)
+	python3 scripts/check_views.py --def $(LAYOUT)/8_final.def --lef $(HANDOFF)/sie.lef \
+		--netlist $(HANDOFF)/sie.v --spef $(HANDOFF)/sie.spef \
+		$(foreach model,$(MODELS),--lib $(subst _,:,$(model))=$(HANDOFF)/sie_$(model).lib) \
+		--sdc $(SDC_FUNC)=$(HANDOFF)/sie_func.sdc --sdc $(SDC_SHIFT)=$(HANDOFF)/sie_shift.sdc
+
+$(SIGNATURES)/views: $(LAYOUT)/8_final.odb FORCE
+	$(call sign,$@,$(LAYOUT)/8_final.odb flow/views.tcl tools/tools.mk)
+
+$(HANDOFF)/sie.lef $(HANDOFF)/sie.v $(HANDOFF)/sie.spef &: $(SIGNATURES)/views
+	@mkdir -p $(HANDOFF) $(LOGS)
+	$(VIEW_ENV) $(call stage_command,flow/views.tcl) > $(LOGS)/views.log 2>&1
+
+$(SIGNATURES)/view_%: $(HANDOFF)/sie.spef FORCE
+	$(call sign,$@,$(LAYOUT)/8_final.odb $(HANDOFF)/sie.spef flow/views_model.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk)
+
+.PRECIOUS: $(SIGNATURES)/view_%
+
+# mode_corner
+$(HANDOFF)/sie_%.lib: $(SIGNATURES)/view_%
+	@mkdir -p $(VIEW_WORK)
+	$(VIEW_ENV) VIEW_PART=model VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+		VIEW_SDC=constraints/sie_$(word 1,$(subst _, ,$*)).sdc $(call stage_command,flow/views_model.tcl) > $(LOGS)/views_$*.log 2>&1
+
+# The constraints are written at SS, so the port budgets name the register
+# nearest the mean clock arrival at that corner.
+$(HANDOFF)/sie_%.sdc: $(SIGNATURES)/view_%
+	$(VIEW_ENV) VIEW_PART=sdc VIEW_MODE=$* VIEW_CORNER=SS VIEW_SDC=constraints/sie_$*.sdc \
+		$(call stage_command,flow/views_model.tcl) > $(LOGS)/views_$*_sdc.log 2>&1
+
+$(HANDOFF)/sie.gds: $(LAYOUT)/8_final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/sie_bumps.csv: $(LAYOUT)/bumps.csv
+	@mkdir -p $(HANDOFF)
+	cp $< $@
 
 # checks of the placed design
 $(PLACED_NETLIST): $(LAYOUT)/5_place.odb
@@ -156,7 +206,7 @@ check-floorplan: $(LAYOUT)/2_floorplan.def $(LAYOUT)/5_place.def
 equiv: $(PLACED_NETLIST)
 	$(call equiv_command,$(OUT)/equiv/job,$<,$(OUT)/synth/stages,$(RTL)) > $(LOGS)/equiv.log 2>&1
 
-early: $(LAYOUT)/5_place.def views
+early: $(LAYOUT)/5_place.def macro-lib
 	signoff run signoff/sie.toml --early $<
 
 # source points of the grid under the bump map, for the drop analysis
@@ -211,15 +261,17 @@ xcheck: $(NETLIST)
 ci:
 	bash .ci/run
 
-# The sign-off command and the two simulations do not depend on each other,
-# so make -k signoff runs all three where one fails.
-signoff: signoff-run scan-sim-final xcheck check-ir
+# The sign-off command, the two simulations and the views do not depend on
+# each other, so make -k signoff runs all of them where one fails. The drop
+# check reads the report of the sign-off run.
+signoff: signoff-run scan-sim-final xcheck check-ir views
 
 # static drop at 1.25 times the measured peak-workload power
 check-ir:
-	python3 scripts/ir_margin.py $(BUILD)/signoff/sie/report.json
+	@mkdir -p $(HANDOFF)
+	python3 scripts/ir_margin.py $(BUILD)/signoff/sie/report.json | tee $(HANDOFF)/sie_ir.rpt
 
-signoff-run: final check-clock views
+signoff-run: final check-clock macro-lib
 	signoff run signoff/sie.toml
 
 model:

@@ -17,7 +17,7 @@ The rows ``sie:ir`` and ``ir_margin`` have been removed from ``signoff/pending``
 Register file power
 -------------------
 
-The kit's Liberty for ``fakeregfile_128x64`` carries internal power tables on both clocks and the data pins, and a leakage of 129 uW. In the earlier run they gave 5.8 mW a macro, and sign-off added the specification's 4 mW on top, so the twelve macros counted 118 mW of the 138 mW. Sign-off now reads a copy of that Liberty without its nine ``internal_power`` groups and its ``cell_leakage_power`` line, with every other line unchanged. ``scripts/macro_liberty.py`` writes it to ``build/sie/views/fakeregfile_128x64.lib`` (``make views``), and every corner's ``[[macro]] lib`` names it. The macros check still passes (7 of 7). The macro power is now 48.27 mW. The 0.27 mW over 48 is the switching power of the nets that the read ports drive, which sign-off books to the macros.
+The kit's Liberty for ``fakeregfile_128x64`` carries internal power tables on both clocks and the data pins, and a leakage of 129 uW. In the earlier run they gave 5.8 mW a macro, and sign-off added the specification's 4 mW on top, so the twelve macros counted 118 mW of the 138 mW. Sign-off now reads a copy of that Liberty without its nine ``internal_power`` groups and its ``cell_leakage_power`` line, with every other line unchanged. ``scripts/macro_liberty.py`` writes it to ``build/sie/views/fakeregfile_128x64.lib`` (``make macro-lib``), and every corner's ``[[macro]] lib`` names it. The macros check still passes (7 of 7). The macro power is now 48.27 mW. The 0.27 mW over 48 is the switching power of the nets that the read ports drive, which sign-off books to the macros.
 
 Power window
 ------------
