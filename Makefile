@@ -32,7 +32,7 @@ endef
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS)
 
-.PHONY: check-ir all check-tools views macro-lib check-views synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck ci signoff signoff-run model clean FORCE
+.PHONY: check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -203,6 +203,10 @@ check-clock: $(LAYOUT)/6_cts.odb $(LAYOUT)/8_final.odb
 check-floorplan: $(LAYOUT)/2_floorplan.def $(LAYOUT)/5_place.def
 	python3 flow/check_floorplan.py --floorplan $(LAYOUT)/2_floorplan.def $(LAYOUT)/5_place.def
 
+# SLVT share of the final netlist
+check-cells: $(LAYOUT)/8_final.v
+	python3 scripts/cell_mix.py $<
+
 equiv: $(PLACED_NETLIST)
 	$(call equiv_command,$(OUT)/equiv/job,$<,$(OUT)/synth/stages,$(RTL)) > $(LOGS)/equiv.log 2>&1
 
@@ -261,10 +265,10 @@ xcheck: $(NETLIST)
 ci:
 	bash .ci/run
 
-# The sign-off command, the two simulations and the views do not depend on
-# each other, so make -k signoff runs all of them where one fails. The drop
+# The sign-off command, the project's own checks and the views do not depend
+# on each other, so make -k signoff runs all of them where one fails. The drop
 # check reads the report of the sign-off run.
-signoff: signoff-run scan-sim-final xcheck check-ir views
+signoff: signoff-run scan-sim-final xcheck check-ir check-floorplan check-cells views
 
 # static drop at 1.25 times the measured peak-workload power
 check-ir:
