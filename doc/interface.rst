@@ -31,7 +31,7 @@ Each reset passes through its own synchronizer and then two more flip-flops of i
 
 A core reset alone clears the engine: the job, the pass state, the staged keys, the set contents, the counts, the statistics and every register but the AHB holding registers. While the engine is in reset, ``in_tready``, ``spill_tvalid`` and ``res_tvalid`` are low, so no stream transfer takes place. An AHB access that reaches the engine while it is in reset ends with an ERROR response. Reset does not restart software's job list: after a core reset, software starts again with ``CTRL.START``.
 
-An AHB reset alone clears the AHB slave. It does not disturb the engine. An access whose request was passed to the engine before ``hresetn`` asserted is completed once by the engine, with the address and data it was raised with, and its response is discarded. The slave is in reset from the third ``hclk`` edge after ``hresetn`` falls, and while it is in reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. While ``hresetn`` is low the bus must show no transfer, as AHB-Lite requires. A transfer in progress when ``hresetn`` falls is aborted by the reset, and its outcome is undefined: a transfer sampled, or a write data phase that ends, in the two ``hclk`` edges before the slave is in reset may still be performed once, with the write data on ``ahb_hwdata`` at the end of its data phase, and ``ahb_hreadyout`` then stays low until it has been performed after the reset. An access whose address phase comes while the slave is still leaving reset is held with ``ahb_hreadyout`` low and then performed normally.
+An AHB reset alone clears the AHB slave. It does not disturb the engine. An access whose request was passed to the engine before ``hresetn`` asserted is completed once by the engine, with the address and data it was raised with, and its response is discarded. The slave is in reset from the third ``hclk`` edge after ``hresetn`` falls, and while it is in reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. While ``hresetn`` is low the bus must show no transfer, as AHB-Lite requires. A transfer in progress when ``hresetn`` falls is aborted by the reset, and its outcome is undefined: a transfer sampled, or a write data phase that ends, in the two ``hclk`` edges before the slave is in reset may still be performed once, with the write data on ``ahb_hwdata`` at the end of its data phase, and ``ahb_hreadyout`` then stays low until it has been performed after the reset. An access whose address phase comes at one of the first four ``hclk`` edges after ``hresetn`` rises, while the slave is still leaving reset, is held with ``ahb_hreadyout`` low and then performed as if its address phase had come at the fourth edge to a slave out of reset. With the two clocks in a fixed phase to each other, such accesses therefore all end at the same edge, one ``hclk`` cycle before the same access would end with its address phase at the fifth edge.
 
 Key input stream (north)
 ------------------------
@@ -377,7 +377,7 @@ A set pass builds a set of the pair's side A keys in 256 sets of four entries (1
 Throughput and latency
 ----------------------
 
-A partition pass accepts one beat per cycle while ``spill_tready`` is high, apart from the flush at the end of each side. A set pass retires two keys per cycle when the keys of each beat divide evenly between the probe pipelines. Input is held while the engine cannot guarantee the latency bound above, and after the last beat of side A until every side A key has been decided.
+A partition pass accepts one beat per cycle while ``spill_tready`` is high, apart from the flush at the end of each side. A set pass retires two keys per cycle when the keys of each beat divide evenly between the probe pipelines. Input is held while the engine cannot guarantee the latency bound above, and after the last beat of side A until every side A key has been decided. In a set pass the first beat of side B is then accepted at most 9 rising edges of ``clk_core`` after the edge that accepted the last beat of side A, if ``in_tvalid`` is high from the edge after it.
 
 The workload run of the testbench reports three figures:
 
