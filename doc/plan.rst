@@ -321,7 +321,7 @@ Verification
 
 The reference model in ``model/`` was written from this specification before the RTL. It gives the results, counts, decisions and job order of a whole job list, and the overflow, rank and cycle figures quoted above (``make model``).
 
-The top-level testbench was written from the specification by an engineer who did not write the RTL. It plays the software and both neighbours, keeps its own model, and checks everything at the ports. Its twelve runs take about 9 s together in the simulator.
+The top-level testbench was written from the specification by an engineer who did not write the RTL. It plays the software and both neighbours, keeps its own model, and checks everything at the ports. Its thirteen runs take about 9 s together in the simulator.
 
 .. list-table::
    :header-rows: 1
@@ -342,22 +342,22 @@ The top-level testbench was written from the specification by an engineer who di
      - Every register, unmapped and malformed accesses, the ERROR clear race
    * - ``corereset``, ``ahbreset``, ``resets`` (two seeds)
      - Each reset alone in mid-traffic, at its minimum length, both together, in every cycle of an AHB access, and an access in the first cycle after each
+   * - ``ahbexit``
+     - A read and a write sampled at each of the first five ``hclk`` edges after ``hresetn`` rises, with ``clk_core`` at half the ``hclk`` period in a fixed phase, and the edge at which each ends
    * - ``scan``
      - A shift sequence, then a set pass as the first job
 
-The sign-off runs the bench on the RTL and on the synthesized and final netlists from random starts. In the run of ``r5_signoff`` it reached 99.8% of lines and 97.4% of branches, and 100% of both after the stall cases were added. Mutants are caught at 29 of 30 over all modules and 17 of 20 in control logic. Four survivors change nothing that this specification makes visible:
+The sign-off runs the bench on the RTL and on the synthesized and final netlists from random starts. In the run of ``r5_signoff`` it reached 99.8% of lines and 97.4% of branches, and 100% of both after the stall cases were added. Every set pass of every run also holds the side barrier to its bound of 9 edges, where the bench keeps a beat on the input. The largest barrier is 9 edges in nine runs and 8 in ``workload``, ``corereset`` and ``scan``.
+
+Mutants are caught at 30 of 30 over all modules and 18 of 20 in control logic (``r8_mutants``). Two earlier survivors are now caught by checks added for them. ``drained`` stuck at 0 in the dispatcher's barrier takes side B one edge later and fails the barrier bound in those nine runs. The AHB reset synchronizer's first stage without reset lets the slave leave reset one edge early, so that accesses sampled at the first three edges end at edge 12 instead of 13, and it fails ``ahbexit``. The survivors left, and those of the earlier draw, change nothing that this specification makes visible:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no port shows it
-   * - ``drained`` stuck at 0 in the dispatcher's barrier
-     - Input resumes one cycle later after side A. The specification does not fix that cycle, and the set figure moves from 1984 to 1983.
    * - ``partition == p`` stuck at 1 in a stager lane's list write (two lanes)
-     - Each partition's next free slot is rewritten every cycle, but no slot is read before the key that fills it writes the same value.
-   * - The AHB reset synchronizer's first stage without reset
-     - The slave leaves reset one ``hclk`` edge early, so an access sampled in the second or third edge after ``hresetn`` rises ends one wait cycle sooner. The number of wait cycles is not specified.
+     - Each partition's next free slot is rewritten every cycle, but no slot is read before the key that fills it writes the same value. This is an argument from the RTL, not a proof.
    * - The spill arbiter's end flag set more often (second draw)
      - The flag repeats the stager lanes' own flush flags, with the same set and clear conditions.
 
