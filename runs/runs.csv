@@ -13,3 +13,4 @@ r6_final,final,0.0,0.0,0.0,13,0,14749,70792,whole sign-off on the rebuilt layout
 r6_record,final,0.0,0.0,0.0,13,0,14749,70792,whole sign-off with --record on the r6_final layout; SIGNOFF PASS
 r7_clean,final,0.0,0.0,0.0,13,0,14749,70792,make signoff from a clean clone of ae7ebc8 in 27 minutes; the same netlist and DEFs as r6_final; SIGNOFF PASS and every own check passed
 r8_mutants,bench,,,,,,,,bench coverage and mutants only; side barrier bound and AHB reset exit run; mutants 30 of 30 and 18 of 20 (29 and 17 before)
+r9_clean,final,0.0,0.0,0.0,13,0,14749,70792,make signoff from a clean clone of 777fb77; same layout; SIGNOFF FAIL on design (13 bench runs where 12 are allowed)
