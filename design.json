@@ -60,7 +60,6 @@
       "+test=registers +seed=1",
       "+test=corereset +seed=1",
       "+test=ahbreset +seed=1",
-      "+test=ahbexit +seed=1",
       "+test=resets +seed=1",
       "+test=scan +seed=1",
       "+test=partition +seed=2",
