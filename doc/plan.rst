@@ -321,7 +321,7 @@ Verification
 
 The reference model in ``model/`` was written from this specification before the RTL. It gives the results, counts, decisions and job order of a whole job list, and the overflow, rank and cycle figures quoted above (``make model``).
 
-The top-level testbench was written from the specification by an engineer who did not write the RTL. It plays the software and both neighbours, keeps its own model, and checks everything at the ports. Its thirteen runs take about 9 s together in the simulator.
+The top-level testbench was written from the specification by an engineer who did not write the RTL. It plays the software and both neighbours, keeps its own model, and checks everything at the ports. Its twelve runs take about 10 s together in the simulator.
 
 .. list-table::
    :header-rows: 1
@@ -341,15 +341,13 @@ The top-level testbench was written from the specification by an engineer who di
    * - ``registers``
      - Every register, unmapped and malformed accesses, the ERROR clear race
    * - ``corereset``, ``ahbreset``, ``resets`` (two seeds)
-     - Each reset alone in mid-traffic, at its minimum length, both together, in every cycle of an AHB access, and an access in the first cycle after each
-   * - ``ahbexit``
-     - A read and a write sampled at each of the first five ``hclk`` edges after ``hresetn`` rises, with ``clk_core`` at half the ``hclk`` period in a fixed phase, and the edge at which each ends
+     - Each reset alone in mid-traffic, at its minimum length, both together, in every cycle of an AHB access, and an access in the first cycle after each. ``ahbreset`` ends with a read and a write sampled at each of the first five ``hclk`` edges after ``hresetn`` rises, with ``clk_core`` switched to half the ``hclk`` period in a fixed phase, and checks the edge at which each ends.
    * - ``scan``
      - A shift sequence, then a set pass as the first job
 
 The sign-off runs the bench on the RTL and on the synthesized and final netlists from random starts. In the run of ``r5_signoff`` it reached 99.8% of lines and 97.4% of branches, and 100% of both after the stall cases were added. Every set pass of every run also holds the side barrier to its bound of 9 edges, where the bench keeps a beat on the input. The largest barrier is 9 edges in nine runs and 8 in ``workload``, ``corereset`` and ``scan``.
 
-Mutants are caught at 30 of 30 over all modules and 18 of 20 in control logic (``r8_mutants``). Two earlier survivors are now caught by checks added for them. ``drained`` stuck at 0 in the dispatcher's barrier takes side B one edge later and fails the barrier bound in those nine runs. The AHB reset synchronizer's first stage without reset lets the slave leave reset one edge early, so that accesses sampled at the first three edges end at edge 12 instead of 13, and it fails ``ahbexit``. The survivors left, and those of the earlier draw, change nothing that this specification makes visible:
+Mutants are caught at 30 of 30 over all modules and 18 of 20 in control logic (``r8_mutants``). Two earlier survivors are now caught by checks added for them. ``drained`` stuck at 0 in the dispatcher's barrier takes side B one edge later and fails the barrier bound in those nine runs. The AHB reset synchronizer's first stage without reset lets the slave leave reset one edge early, so that accesses sampled at the first three edges end at edge 12 instead of 13, and it fails ``ahbreset``. The survivors left, and those of the earlier draw, change nothing that this specification makes visible:
 
 .. list-table::
    :header-rows: 1

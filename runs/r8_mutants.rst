@@ -38,3 +38,5 @@ The bench times the side barrier in every set pass of every run, and a new run, 
 In ``ahbexit`` the accesses sampled at edges 1 to 4 end at edge 13 and the one at edge 5 at edge 14, for reads and writes alike. On the mutated RTL the first three end at edge 12. The largest side barrier is 9 edges in nine of the twelve runs with set passes and 8 in ``workload``, ``corereset`` and ``scan``. On the mutated RTL every one of them is one edge longer. Both mutants were also run by hand in the simulator on a copy of the RTL, and each failed only the new check.
 
 Mutants 93 and 94 remain. They rewrite a partition's next free slot in the stager lane's address list every cycle instead of only when the lane's key is of that partition, and no slot is read before the key that fills it writes it, so no test can tell them apart. That is an argument from the RTL, not a proof.
+
+The sign-off allows twelve bench runs, so ``ahbexit`` was a run too many (``r9_clean``). Its procedure is now the last part of the ``ahbreset`` run, which switches ``clk_core`` to 1.0 ns at the same fixed phase for that part only and back afterwards. The exit edges are unchanged, and mutant 14 now fails ``ahbreset``.
