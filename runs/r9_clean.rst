@@ -11,4 +11,4 @@ Clean rebuild with the new bench: design check failed
 
 The sign-off allows a bench of at most twelve runs, and the reset exit run of ``r8_mutants`` was a thirteenth. That run had been checked with ``--only bench,coverage,mutants``, which leaves the design check out. Every other check passed, the new bench included. ``make`` stopped at the sign-off, so the project's own checks that follow it in ``make signoff`` did not run here.
 
-The fix folds the reset exit procedure into the end of the ``ahbreset`` run, which switches ``clk_core`` to the fixed phase only for that part, and takes the thirteenth run out (``r10_clean``).
+The fix folds the reset exit procedure into the end of the ``ahbreset`` run, which switches ``clk_core`` to the fixed phase only for that part, and takes the thirteenth run out. The clean rebuild that followed is ``r10_clean``.

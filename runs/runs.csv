@@ -14,3 +14,4 @@ r6_record,final,0.0,0.0,0.0,13,0,14749,70792,whole sign-off with --record on the
 r7_clean,final,0.0,0.0,0.0,13,0,14749,70792,make signoff from a clean clone of ae7ebc8 in 27 minutes; the same netlist and DEFs as r6_final; SIGNOFF PASS and every own check passed
 r8_mutants,bench,,,,,,,,bench coverage and mutants only; side barrier bound and AHB reset exit run; mutants 30 of 30 and 18 of 20 (29 and 17 before)
 r9_clean,final,0.0,0.0,0.0,13,0,14749,70792,make signoff from a clean clone of 777fb77; same layout; SIGNOFF FAIL on design (13 bench runs where 12 are allowed)
+r10_clean,final,0.0,0.0,0.0,13,0,14749,70792,make signoff from a clean clone of b32de3c in 31 minutes; same layout; SIGNOFF PASS with the twelve-run bench; every own check and the hand-off views passed
