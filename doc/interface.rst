@@ -27,7 +27,7 @@ Clocks and resets
 
 Each reset passes through its own synchronizer and then two more flip-flops of its clock, so that the reset seen by the logic both rises and falls on a clock edge and every path from it is timed. The logic of a domain is in reset from the third rising edge after its reset pin falls until the fourth rising edge after the pin rises.
 
-``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles, and ``hresetn`` for at least 8 ``hclk`` cycles. The two may assert and release in any order and at any time.
+``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles. ``hresetn`` must stay low for at least 8 ``hclk`` cycles and at least 8 ``clk_core`` cycles, with both clocks running, whatever the ratio of the two clock periods. The two resets may assert and release in any order and at any time.
 
 A core reset alone clears the engine: the job, the pass state, the staged keys, the set contents, the counts, the statistics and every register but the AHB holding registers. While the engine is in reset, ``in_tready``, ``spill_tvalid`` and ``res_tvalid`` are low, so no stream transfer takes place. An AHB access that reaches the engine while it is in reset ends with an ERROR response. Reset does not restart software's job list: after a core reset, software starts again with ``CTRL.START``.
 

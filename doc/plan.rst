@@ -39,7 +39,7 @@ Parameters
      - 16 entries
      - Stager cycle model (see Partition pass).
 
-Macros are ``4 + 4 * PROBE_PIPELINES`` copies of the kit's two-port ``fakeregfile_128x64`` (8.36 x 33.6 um, every signal pin on the left edge in M4, separate read and write clock pins, both on ``clk_core``). The kit has a typical view only, so every SRAM figure in this document is an estimate, derated by 10%.
+Macros are ``4 + 4 * PROBE_PIPELINES`` copies of the kit's two-port ``fakeregfile_128x64`` (8.36 x 33.6 um, every signal pin on the left edge in M4, separate read and write clock pins, both on ``clk_core``). The kit has a typical view only, so every SRAM figure in this document is an estimate, derated by 10%. A macro that replaces the register file must return the read word one edge after its address (stager lanes and probe pipelines) and hold it while the read enable is low, even when that word is written meanwhile (stager lanes), and it may return any word when a read meets a write of the same word (probe pipelines only, which then use their bypass register).
 
 Hashing
 -------
@@ -182,7 +182,9 @@ Clocks and resets
 
 Each reset asserts asynchronously in its synchronizer and then passes two plain flip-flops of its clock. The reset that the logic sees therefore rises and falls on a clock edge, and every path from it, to the ports included, is timed. The port ``in_tready`` is its flop gated by that reset, so no beat is accepted in a cycle in which the logic behind it is in reset. The minimum reset length of 8 cycles of its clock covers the two synchronizer stages, the two timed stages and one edge with the reset active, with margin.
 
-While the engine is in reset, the core half of the bridge still answers each request, with the acknowledge and an error flag together, so the AHB side ends the access with an ERROR response. An access whose request was raised before ``hresetn`` asserted completes once on the core side. The AHB slave captures an address phase in flip-flops that its reset does not hold, so a transfer that starts while the slave leaves reset is held with ``ahb_hreadyout`` low and performed once the reset has ended.
+The AHB reset must also outlast the bridge's handshake, which runs on both clocks. The AHB side drops its request at the third ``hclk`` edge after ``hresetn`` falls, and the engine may still answer that request. Its request synchronizer can hold the old request for up to two ``clk_core`` edges after the drop, and the access it starts raises the acknowledge three edges later, so the last acknowledge for the old request rises at most 5 ``clk_core`` cycles after the drop. The acknowledge synchronizer needs up to 3 ``hclk`` cycles to show it. The earliest new request is raised at the sixth ``hclk`` edge after ``hresetn`` rises, for an access held through the reset exit, and it is raised only while the synchronized acknowledge is low. That acknowledge is therefore seen in time when the reset length L meets L >= 5 T(clk_core) + 2 T(hclk). The bound allows for a metastable first stage in each synchronizer. With ``hclk`` at 2 ns, the 8 ``hclk`` cycles alone therefore cover ``clk_core`` periods up to 2.4 ns, and beyond that the AHB side may take the old acknowledge for the new request. The simulator shows no metastability, so the bridge testbench with 8 ``hclk`` cycles alone first fails at 4.6 ns. The minimum is therefore 8 cycles of each clock. Where ``clk_core`` is the slower clock, 8 of its cycles leave 3 of them for the 2 ``hclk`` cycles, and where ``hclk`` is the slower, 8 of its cycles leave 6 for the 5 ``clk_core`` cycles, so the rule holds at any ratio.
+
+While the engine is in reset, the core half of the bridge still answers each request, with the acknowledge and an error flag together, so the AHB side ends the access with an ERROR response. An access whose request a ``clk_core`` edge has taken before the AHB reset drops it completes once on the core side. A request dropped before that is lost. The AHB slave captures an address phase in flip-flops that its reset does not hold, so a transfer that starts while the slave leaves reset is held with ``ahb_hreadyout`` low and performed once the reset has ended.
 
 Clock tree
 ----------
@@ -248,7 +250,21 @@ Crossings between ``hclk`` and ``clk_core`` are the bridge's request and acknowl
 Floorplan
 ---------
 
-The outline follows from synthesis: the standard-cell and macro area over the starting utilization of 53%, at least 66 um tall so that two bump rows lie over it, and 4.5 times as long as tall. The frozen netlist (62,085 cells, run ``r6_final``) gives a die of 330.4 x 77.2 um (25,515 um2) with a 2.16 um margin around the core, 53.5% starting utilization and 62.0% after routing. The floorplan stage computes the outline from the netlist, and the RTL is frozen, so the outline is fixed with it.
+The outline is fixed. The frozen netlist (62,085 cells, run ``r6_final``) holds 9,228 um2 of standard cells and 3,371 um2 of macros, which at the starting utilization of 53% give a core of about 23,770 um2 and, with a 2.16 um margin around it, a die of 25,515 um2. The requirements place the engine in a strip about five times as long as tall, so the die is sqrt(25,515 / 5) = 71.4 um tall and 357 um long. On the placement grid the core is 248 rows of 0.27 um (66.96 um) by 6,549 sites of 0.054 um (353.646 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 357.966 x 71.28 um, 25,515.8 um2, 5.02 times as long as tall
+   * - Core
+     - 353.646 x 66.96 um, origin at (2.16, 2.16) um
+   * - Starting utilization
+     - 53.2% of the core in cells and macros
+
+The floorplan stage takes these figures as given, so a change of the netlist moves the regions inside the core but never the outline, and the floorplan targets check holds the die to them. The height leaves room for two bump rows 50 um apart, with each 16 um pad over the die.
 
 Data runs from west to east, and from north to south inside the front end. Each region's width is its units' share of the cell area plus its macros:
 
@@ -278,7 +294,7 @@ Power
 
 The peak workload is the higher of a partition pass and a set pass on random distinct keys at full rate, with each SRAM counted as 4 mW (48 mW for twelve). The static drop limit is 3% per rail at 1.25 times that power. Drop scales with current, so this is 2.4% at the measured power, or 16.8 mV at TT (0.7 V), which is the figure that the sign-off checks.
 
-Bumps land at 50 um pitch, VDD and VSS alternating in a checkerboard, and feed the grid only where their pads lie over the outline. The two rows sit at 8 and 58 um from the south edge, and the columns are centred on the length so that no end runs more than 25 um beyond a bump. Each bump feeds the grid at source points spread over its 16 um pad on the M9 straps under it. The floorplan stage writes the bump map, and ``signoff/sie.bumps.toml`` is generated from it.
+Bumps land at 50 um pitch, VDD and VSS alternating in a checkerboard, and feed the grid only where their pads lie over the outline. The two rows are centred on the height, at 10.64 and 60.64 um from the south edge, and the eight columns are centred on the length, from x = 3.983 um, so that no end runs more than 25 um beyond a bump. Each bump feeds the grid at source points spread over its 16 um pad on the M9 straps under it. The floorplan stage writes the bump map, and ``signoff/sie.bumps.toml`` is generated from it.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +357,7 @@ The top-level testbench was written from the specification by an engineer who di
    * - ``registers``
      - Every register, unmapped and malformed accesses, the ERROR clear race
    * - ``corereset``, ``ahbreset``, ``resets`` (two seeds)
-     - Each reset alone in mid-traffic, at its minimum length, both together, in every cycle of an AHB access, and an access in the first cycle after each. ``ahbreset`` ends with a read and a write sampled at each of the first five ``hclk`` edges after ``hresetn`` rises, with ``clk_core`` switched to half the ``hclk`` period in a fixed phase, and checks the edge at which each ends.
+     - Each reset alone in mid-traffic, at its minimum length, both together, in every cycle of an AHB access, and an access in the first cycle after each. ``ahbreset`` then samples a read and a write at each of the first five ``hclk`` edges after ``hresetn`` rises, with ``clk_core`` switched to half the ``hclk`` period in a fixed phase, and checks the edge at which each ends. It ends by repeating its AHB reset sweep across a read and a write at ``clk_core`` periods of 2.9 and 10 ns, with ``hresetn`` held for 8 cycles of the slower clock, back-to-back accesses before and after, and ``CAPACITY`` read twice after each reset.
    * - ``scan``
      - A shift sequence, then a set pass as the first job
 
