@@ -32,7 +32,7 @@ endef
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS)
 
-.PHONY: check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck ci signoff signoff-run model clean FORCE
+.PHONY: check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -231,6 +231,7 @@ SCAN_NETLIST ?= $(PLACED_NETLIST)
 FINAL_NETLIST := $(LAYOUT)/8_final.v
 SCAN_SEED ?= 1
 XCHECK_SEED ?= 1
+BRIDGE_SEED ?= 1
 
 # log, file list, top, seed, name of the pass line
 define simulate
@@ -261,6 +262,10 @@ xcheck: $(NETLIST)
 	python3 scripts/cell_models.py --kit $(CELL_MODELS) --own sim --output $(SIM_OUT)/xcheck/cells.v $(NETLIST)
 	printf '%s\n' $(SIM_OUT)/xcheck/cells.v $(NETLIST) tests/xcheck/xcheck_tb.sv > $(SIM_OUT)/xcheck/synth.f
 	$(call simulate,$(LOGS)/xcheck_synth.log,$(SIM_OUT)/xcheck/synth.f,xcheck_tb,$(XCHECK_SEED),XCHECK)
+
+# the AHB bridge alone at three clk_core periods, with resets across its accesses
+bridge-sim:
+	$(call bridge_simulation,$(BUILD)/bridge,tests/bridge/bridge.f,0.943 2.9 10,$(BRIDGE_SEED))
 
 ci:
 	bash .ci/run

@@ -1,0 +1,6 @@
+rtl/sie_pkg.sv
+rtl/sie_sync.sv
+rtl/sie_reset_sync.sv
+rtl/sie_registers.sv
+rtl/sie_ahb_slave.sv
+tests/bridge/bridge_tb.sv
