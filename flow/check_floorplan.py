@@ -11,6 +11,9 @@ FLOW = os.path.dirname(os.path.abspath(__file__))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
 START_UTILIZATION = (0.51, 0.55)
+# the fixed outline of the specification and its area goal
+DIE_UM = (357.966, 71.28)
+DIE_AREA_MAX_UM2 = 25516.0
 STRAP_TRACK_SHARE = 0.12
 TOP_SIGNAL_LAYER = 7
 CHAINS = 16
@@ -131,16 +134,20 @@ def check_outline(placed, floorplan, sizes):
     x1, y1, x2, y2 = placed["die"]
     width, height = x2 - x1, y2 - y1
     problems = []
-    if height < 66.0:
-        problems.append("die is %.2f um tall, under 66" % height)
-    if not 4.0 <= width / height <= 5.0:
-        problems.append("die is %.2f times as long as tall" % (width / height))
+    if (x1, y1) != (0.0, 0.0) or abs(width - DIE_UM[0]) > 1e-3 or abs(height - DIE_UM[1]) > 1e-3:
+        problems.append("die is %.3f x %.3f um at (%.3f, %.3f), not the fixed %.3f x %.3f um"
+                        % (width, height, x1, y1, DIE_UM[0], DIE_UM[1]))
+    if width * height > DIE_AREA_MAX_UM2:
+        problems.append("die area %.1f um2 over %.0f" % (width * height, DIE_AREA_MAX_UM2))
+    if floorplan["die"] != placed["die"]:
+        problems.append("placed die differs from the floorplan's")
     cx1, cy1, cx2, cy2 = core_box(floorplan)
     area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"].values())
     utilization = area / ((cx2 - cx1) * (cy2 - cy1))
     if not START_UTILIZATION[0] <= utilization <= START_UTILIZATION[1]:
         problems.append("starting utilization %.1f%%" % (100 * utilization))
-    return problems, "%.1f x %.1f um, starting utilization %.1f%%" % (width, height, 100 * utilization)
+    return problems, "%.3f x %.3f um (%.1f um2, %.2f times as long as tall), starting utilization %.1f%%" % (
+        width, height, width * height, width / height, 100 * utilization)
 
 
 def overlaps(a, b, tolerance=1e-6):
@@ -227,9 +234,10 @@ def check_macros(placed, sizes):
             if boxes[east][0] - boxes[west][2] < NARROW_UM:
                 problems.append("group %s pins face a channel under %.0f um" % (group, NARROW_UM))
         if group != "stager":
-            edge = abs(boxes[0][3] - cy2) if group % 2 == 0 else abs(boxes[0][1] - cy1)
-            if edge > EDGE_UM:
-                problems.append("probe pipeline %s is not against its edge" % group)
+            for bank, (x1, y1, x2, y2) in zip(sorted(members), boxes):
+                edge = abs(y2 - cy2) if group % 2 == 0 else abs(y1 - cy1)
+                if edge > EDGE_UM:
+                    problems.append("probe pipeline %s bank %d is not against its edge" % (group, bank))
             spans.append((boxes[0][0], boxes[3][2]))
     spans.sort()
     if any(spans[i][1] > spans[i + 1][0] for i in range(len(spans) - 1)):

@@ -5,7 +5,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.27
 
-# outline from the netlist
+# cell and macro area of the netlist
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -17,18 +17,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.53
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# the height carries two bump rows; the length follows from the area
+# The outline is fixed (specification and plan, "Outline"): the frozen area
+# of 25,515 um2 in a strip five times as long as tall, with a 2.16 um margin
+# around a core of 248 rows of 0.27 um and 6,549 sites of 0.054 um. A change
+# of the netlist moves the regions below, never the outline.
 set margin 2.16
-set core_height [expr {max(66.0 - 2 * $margin, sqrt($core_area / 4.5))}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "outline %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
-  $die_width $die_height $cell_area $macro_area]
+set core_width 353.646
+set core_height 66.96
+set die_width 357.966
+set die_height 71.28
+puts [format "outline %.3f x %.3f um, cells %.0f um2, macros %.0f um2, starting utilization %.1f%%" \
+  $die_width $die_height $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

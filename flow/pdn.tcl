@@ -51,15 +51,17 @@ foreach net {VDD VSS} {
 write_db $::env(STAGE_OUT)/3_pdn.odb
 write_def $::env(STAGE_OUT)/3_pdn.def
 
-# Bump map: 50 um pitch, rows at 8 and 58 um, columns centred on the length so
-# that neither end runs over 25 um, VDD and VSS alternating in a checkerboard.
+# Bump map: 50 um pitch, the two rows and the columns centred on the outline,
+# so that neither end runs over 25 um beyond a bump, VDD and VSS alternating in
+# a checkerboard.
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
 set columns [expr {int(ceil($die_width / 50.0))}]
 set first_column [expr {($die_width - 50.0 * ($columns - 1)) / 2}]
 set bumps [open $::env(STAGE_OUT)/bumps.csv w]
 puts $bumps "bump,net,x_um,y_um"
-foreach row {0 1} y {8.0 58.0} {
+foreach row {0 1} y [list [expr {$die_height / 2 - 25.0}] [expr {$die_height / 2 + 25.0}]] {
   for {set column 0} {$column < $columns} {incr column} {
     set net [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
     puts $bumps [format "B%d_%d,%s,%.3f,%.3f" $row $column $net \
