@@ -46,4 +46,22 @@ close $sink
 
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name sie_${mode}_${corner} -cell_name sie $out/sie_${mode}_${corner}.lib
+set model $out/sie_${mode}_${corner}.lib
+write_timing_model -library_name sie_${mode}_${corner} -cell_name sie $model
+
+# The writer gives the cell the placed cell area, but the top budgets the
+# outline, so the cell takes the die area instead.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set units [$block getDefUnits]
+set die_area [format %.6f [expr {double([$die dx]) * [$die dy] / ($units * $units)}]]
+
+set source [open $model]
+set text [read $source]
+close $source
+if {[regsub {(\n\s*cell \("sie"\) \{\s*\n\s*area : )[-+0-9.eE]+ *;} $text "\\1$die_area;" text] != 1} {
+  error "no area line at the head of cell sie in $model"
+}
+set sink [open $model w]
+puts -nonewline $sink $text
+close $sink

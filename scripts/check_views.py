@@ -36,6 +36,7 @@ units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", layout, re.M).group(1)
 die = [int(value) for value in re.search(
     r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", layout, re.M).groups()]
 die_um = ((die[2] - die[0]) / units, (die[3] - die[1]) / units)
+die_area = (die[2] - die[0]) * (die[3] - die[1]) / units ** 2
 pins_section = re.search(r"^PINS \d+ ;(.*?)^END PINS", layout, re.M | re.S).group(1)
 layout_pins = {}
 for statement in pins_section.split(";"):
@@ -120,6 +121,12 @@ for entry in arguments.lib:
     cells = re.findall(r'^\s*cell \("?([^")]+)"?\)', text, re.M)
     if cells != ["sie"]:
         fail(f"{path} holds cells {cells}, expected sie alone")
+    # the top budgets the outline, so the model's area is the die's
+    area = re.search(r'^\s*cell \("?sie"?\) \{\s*area : ([-+\d.eE]+)\s*;', text, re.M)
+    if not area:
+        fail(f"{path} gives no area for cell sie")
+    elif abs(float(area.group(1)) - die_area) > 0.001:
+        fail(f"{path} area {float(area.group(1)):.3f} um2 differs from the die's {die_area:.3f} um2")
     model_pins = set(re.findall(r'^\s*pin\("([^"]+)"\)', text, re.M))
     if model_pins != signal_pins:
         fail(f"{path} pins differ from the layout's: {sorted(model_pins ^ signal_pins)[:8]}")
@@ -154,4 +161,5 @@ summary = ", ".join(f"{mode} " + " ".join(f"{corner} {delay:.1f} ps" for corner,
 if failures:
     sys.exit(1)
 print(f"VIEWS PASS: LEF {die_um[0]} x {die_um[1]} um with {len(lef_pins)} pins, "
+      f"models of {die_area:.3f} um2, "
       f"{len(spef_nets)} extracted nets, mean clock-to-output {summary}")
