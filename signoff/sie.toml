@@ -3,10 +3,13 @@ design = "design.json"
 # a whole run takes about 27 minutes, and drop, power and routing take over ten each
 patience = 2
 
+[vars]
+out = "build/sie"
+
 [files]
-synth = "build/sie/synth/sie.v"
-def = "build/sie/layout/8_final.def"
-gds = "build/sie/layout/8_final.gds"
+synth = "$out/synth/sie.v"
+def = "$out/layout/8_final.def"
+gds = "$out/layout/8_final.gds"
 
 # Peak power over the two windows of the workload run: 82.2 mW in the
 # partition pass (237 to 1202 ns) and 62.2 mW in the set pass (3633 to 3766 ns).
@@ -65,7 +68,7 @@ name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 # the kit's Liberty without its power tables, since each register file is
 # counted at the fixed power of the limits
-lib = { slow = "build/sie/views/fakeregfile_128x64.lib", typical = "build/sie/views/fakeregfile_128x64.lib", fast = "build/sie/views/fakeregfile_128x64.lib" }
+lib = { slow = "$out/views/fakeregfile_128x64.lib", typical = "$out/views/fakeregfile_128x64.lib", fast = "$out/views/fakeregfile_128x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
