@@ -273,12 +273,14 @@ ci:
 # The sign-off command, the project's own checks and the views do not depend
 # on each other, so make -k signoff runs all of them where one fails. The drop
 # check reads the report of the sign-off run.
-signoff: signoff-run scan-sim-final xcheck check-ir check-floorplan check-cells views
+signoff: signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells views
 
 # static drop at 1.25 times the measured peak-workload power
+IR_REPORT ?= $(BUILD)/signoff/sie/report.json
+
 check-ir:
 	@mkdir -p $(HANDOFF)
-	python3 scripts/ir_margin.py $(BUILD)/signoff/sie/report.json | tee $(HANDOFF)/sie_ir.rpt
+	python3 scripts/ir_margin.py $(IR_REPORT) | tee $(HANDOFF)/sie_ir.rpt
 
 signoff-run: final check-clock macro-lib
 	signoff run signoff/sie.toml
