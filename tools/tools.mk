@@ -17,7 +17,7 @@ stage_command = $(PNR) -threads $(THREADS) -exit $(1)
 # Options of the router's own tree builder, beyond OpenROAD's: a skew bound,
 # and a tree built without regard to the data paths, since the timing-driven
 # one spent skew on them and ran 32 ps apart after routing.
-CTS_OPTIONS := -max_skew 20 -no_timing -distance_between_buffers 80
+CTS_OPTIONS := -max_skew 20 -no_timing -distance_between_buffers 110
 
 # placed database to a Verilog netlist: database, netlist
 netlist_command = STAGE_IN=$(1) NETLIST_OUT=$(2) $(PNR) -threads $(THREADS) -exit tools/write_netlist.tcl
