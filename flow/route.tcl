@@ -18,6 +18,19 @@ file delete $report
 estimate_parasitics -global_routing
 timing_summary $report "global route, before repair"
 
+# The ports are timed from the register nearest the mean clock arrival, which
+# each session picks with its own parasitics. Sign-off picked another register
+# and read 1 ps of hold on the scan inputs where the flow read 6 ps, so the
+# repair holds every input port 10 ps earlier than its budget.
+set core_inputs [get_ports {in_tdata[*] in_tkeep[*] in_tuser[*] in_tlast in_tvalid spill_tready scan_in[*]}]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready scan_in[*]}]
+foreach mode {func shift} {
+  set_mode $mode
+  set_input_delay {*}[at_mean_arrival clk_core] -min -10 -add_delay $core_inputs
+  set_input_delay {*}[at_mean_arrival hclk] -min -10 -add_delay $ahb_inputs
+}
+set_mode func
+
 # repair on the global routes
 global_route -start_incremental
 repair_design
