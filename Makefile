@@ -32,7 +32,7 @@ endef
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS)
 
-.PHONY: check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim ci signoff signoff-run model clean FORCE
+.PHONY: check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -196,6 +196,7 @@ check-place: $(LAYOUT)/5_place.odb $(PLACED_NETLIST)
 
 # skew and register file clock lead, on the built tree and on the routed one
 check-clock: $(LAYOUT)/6_cts.odb $(LAYOUT)/8_final.odb
+	@mkdir -p $(LOGS)
 	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/6_cts.odb CLOCK_REPORT=$(LAYOUT)/6_cts_clock.csv $(call stage_command,flow/clock_report.tcl) > $(LOGS)/clock_cts.log 2>&1 || { tail -n 4 $(LOGS)/clock_cts.log; exit 1; }
 	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/8_final.odb CLOCK_REPORT=$(LAYOUT)/8_final_clock.csv $(call stage_command,flow/clock_report.tcl) > $(LOGS)/clock_final.log 2>&1 || { tail -n 4 $(LOGS)/clock_final.log; exit 1; }
 	@tail -n 3 $(LOGS)/clock_final.log
@@ -266,6 +267,10 @@ xcheck: $(NETLIST)
 # the AHB bridge alone at three clk_core periods, with resets across its accesses
 bridge-sim:
 	$(call bridge_simulation,$(BUILD)/bridge,tests/bridge/bridge.f,0.943 2.9 10,$(BRIDGE_SEED))
+
+# the stager's two surviving mutants, proved equivalent (outside CI, about 7 minutes)
+mutant-proof:
+	bash tests/mutants/proof.sh $(BUILD)/mutproof $(RTL)
 
 ci:
 	bash .ci/run
