@@ -207,7 +207,7 @@ The ``clk_core`` tree starts at the west pin and is built for skew alone, with t
      - 80.1 ps
      - 47.2 ps
 
-The clock report of the flow records these figures and fails when the skew at the flops exceeds 30 ps or the lead at FF falls under 40 ps.
+The clock report of the flow records these figures and fails when the skew at the flops exceeds 30 ps, the lead at FF falls under 40 ps or the lead at SS exceeds 115 ps.
 
 Scan
 ----

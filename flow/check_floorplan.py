@@ -234,8 +234,8 @@ def check_macros(placed, sizes):
             if boxes[east][0] - boxes[west][2] < NARROW_UM:
                 problems.append("group %s pins face a channel under %.0f um" % (group, NARROW_UM))
         if group != "stager":
-            for bank, (x1, y1, x2, y2) in zip(sorted(members), boxes):
-                edge = abs(y2 - cy2) if group % 2 == 0 else abs(y1 - cy1)
+            for bank, (_, bottom, _, top) in zip(sorted(members), boxes):
+                edge = abs(top - cy2) if group % 2 == 0 else abs(bottom - cy1)
                 if edge > EDGE_UM:
                     problems.append("probe pipeline %s bank %d is not against its edge" % (group, bank))
             spans.append((boxes[0][0], boxes[3][2]))

@@ -47,6 +47,9 @@ foreach corner {SS FF} {
   if {$corner eq "FF" && $lead < 40.0} {
     lappend failures [format "register file clock lead is %.1f ps at FF, under 40" $lead]
   }
+  if {$corner eq "SS" && $lead > 115.0} {
+    lappend failures [format "register file clock lead is %.1f ps at SS, over 115" $lead]
+  }
 }
 close $report
 

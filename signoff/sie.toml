@@ -161,3 +161,62 @@ names = [
   "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
 ]
 reason = "htrans bit 0 only tells SEQ from NONSEQ, which the slave treats alike, and no register has a writable bit above bit 10"
+
+# Faults of the project's own checks. Each command checks the built files as
+# they stand and keeps make from remaking them, since a copy holds only the
+# large built files that its fault needs. The drop check reads a committed
+# excerpt of a sign-off report, because a whole run empties its own report
+# before the faults are planted.
+[[fault]]
+name = "scan_record_swap"
+build = "python3 tests/faults/swap_scan_flops.py $out/layout/scan_chains.csv 5 100"
+command = "make OUT=$out scan-sim-final -o $out/layout/8_final.v -o $out/layout/scan_chains.csv"
+says = "chain 5 position"
+needs = ["$out/layout/8_final.v", "$out/layout/scan_chains.csv"]
+release = true
+
+[[fault]]
+patch = "tests/faults/result_keep_reset.patch"
+command = "make OUT=$out xcheck -o $out/synth/sie.v"
+says = "res_tkeep unknown"
+needs = ["$out/synth/sie.v"]
+release = true
+
+[[fault]]
+name = "stager_clock_buffer"
+build = "make OUT=$out THREADS=2 --eval 'stager-clock-buffer: ; STAGE_IN=$(LAYOUT)/6_cts.odb $(call stage_command,tests/faults/stager_clock_buffer.tcl)' stager-clock-buffer"
+command = "make OUT=$out THREADS=2 check-clock -o $out/layout/6_cts.odb -o $out/layout/8_final.odb"
+says = "FAIL register file clock lead is"
+needs = ["$out/layout/6_cts.odb", "$out/layout/8_final.odb"]
+release = true
+
+[[fault]]
+patch = "tests/faults/ir_over_limit.patch"
+command = "make OUT=$out check-ir IR_REPORT=tests/fixtures/ir_report.json"
+says = "IR FAIL"
+
+[[fault]]
+name = "macro_off_edge"
+build = "python3 tests/faults/macro_off_edge.py 'gen_probe[1].u_probe_pipeline.gen_bank[2].u_bank.u_macro' 4.32 $out/layout/2_floorplan.def $out/layout/5_place.def"
+command = "make OUT=$out check-floorplan -o $out/layout/2_floorplan.def -o $out/layout/5_place.def"
+says = "probe pipeline 1 bank 2 is not against its edge"
+needs = ["$out/layout/2_floorplan.def", "$out/layout/5_place.def"]
+
+[[fault]]
+name = "slvt_buffers"
+build = "python3 tests/faults/slvt_buffers.py $out/layout/8_final.v"
+command = "make OUT=$out check-cells -o $out/layout/8_final.v"
+says = "is over 28%"
+needs = ["$out/layout/8_final.v"]
+
+[[fault]]
+name = "slow_fast_model"
+build = "python3 tests/faults/slow_fast_model.py $out/handoff/sie_func_SS.lib $out/handoff/sie_func_FF.lib"
+command = "make OUT=$out check-views HANDOFF_VIEWS="
+says = "at FF is not below"
+needs = ["$out/layout/8_final.def", "$out/handoff/sie.v", "$out/handoff/sie.spef", "$out/handoff/sie_*.lib"]
+
+[[fault]]
+patch = "tests/faults/bridge_raise_early.patch"
+command = "make bridge-sim"
+says = "BRIDGE FAIL"
