@@ -15,3 +15,7 @@ r7_clean,final,0.0,0.0,0.0,13,0,14749,70792,make signoff from a clean clone of a
 r8_mutants,bench,,,,,,,,bench coverage and mutants only; side barrier bound and AHB reset exit run; mutants 30 of 30 and 18 of 20 (29 and 17 before)
 r9_clean,final,0.0,0.0,0.0,13,0,14749,70792,make signoff from a clean clone of 777fb77; same layout; SIGNOFF FAIL on design (13 bench runs where 12 are allowed)
 r10_clean,final,0.0,0.0,0.0,13,0,14749,70792,make signoff from a clean clone of b32de3c in 31 minutes; same layout; SIGNOFF PASS with the twelve-run bench; every own check and the hand-off views passed
+r11_outline,final,0.0,0.0,0.0,24,0,14957,72822,fixed outline 357.966 x 71.28 um with centred bump rows; flow setup 113.7 ps; routed skew 38.5 ps failed the clock report; VSS drop 2.41% over the 2.4% bound
+r12_skew_grid,final,0.0,0.0,0.0,29,0,14814,71585,tree cells at most 110 um apart and M6 and M7 pairs at 8.64 um; clean rebuild of 12e5661; skew 23.1 ps; drop 1.90% VDD and 1.82% VSS; setup 101 ps and hold 1.1 ps at sign-off; only the record failed
+r13_mutant_proof,rtl,,,,,,,,stager mutants 93 and 94 proved equivalent by k-induction; dispatcher queue bound enabled from the first reset
+r14_closure,final,0.0,0.0,0.0,29,0,14871,72012,clean rebuild of a5c8f3b with the flow's port hold margin; setup 86.8 ps and hold 9.2 ps at sign-off; skew 24.4 ps; drop 2.01% VDD and 1.82% VSS at 83.6 mW; only the record failed
