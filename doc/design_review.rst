@@ -119,6 +119,56 @@ Second round
      - A completed set pass ends with one beat with ``res_tkeep`` zero and ``res_tlast`` high. An overflowed pass sends none.
      - ``workload``, ``recursion``, ``duplicates``
 
+Post-freeze reading
+-------------------
+
+A reading of the frozen design, its specification, constraints, flow and run records against the requirements found the cases below. Each was fixed at its cause, or shown wrong by the test named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With ``clk_core`` at 2.9 ns and ``hresetn`` low for 8 ``hclk`` cycles, the engine answers a request that the AHB reset dropped after the AHB side has raised the next one, which then ends with the old acknowledge.
+     - serious
+     - ``hresetn`` must stay low for 8 cycles of each clock, derived in the specification (Clocks and resets) from the handshake, L >= 5 T(clk_core) + 2 T(hclk), so the bridge works at any ratio. The bridge is unchanged. The case as stated was not reproduced: with 8 ``hclk`` cycles alone the bridge testbench first fails at 4.6 ns, since the simulator shows no metastable capture, which the derivation allows for.
+     - ``make bridge-sim`` at 0.943, 2.9 and 10 ns; ``ahbreset`` at the same periods; both fail at 10 ns with 8 ``hclk`` cycles alone
+   * - P2
+     - The strip is 4.28 times as long as tall where the requirements place it in one about five times as long, and its outline follows from the netlist.
+     - moderate
+     - A fixed outline of 357.966 x 71.28 um with the frozen area, derived in the plan (Floorplan) and given to the floorplan as figures. The floorplan targets check holds the die to them.
+     - ``make check-floorplan``; run ``r12_skew_grid``
+   * - P3
+     - The bump rows at 8 and 58 um sit off the centre of the outline.
+     - low
+     - Rows centred at 10.64 and 60.64 um. The drop on VSS then rose to 2.41% at the north edge beside pipeline 0's banks (``r11_outline``), and the M6 and M7 straps stand closer.
+     - ``ir`` of run ``r12_skew_grid``
+   * - P4
+     - The timing models carry the placed cell area, while integration budgets the outline.
+     - low
+     - Each model gives the die area of the layout, and the view check holds it to the DEF.
+     - ``make check-views``
+   * - P5
+     - Two control mutants in the stager lanes' address-list write survive on an argument from the RTL.
+     - low
+     - Both proved equivalent by k-induction on a miter of the lane against the mutated copy, with the top's take restriction checked on the whole block. The equivalence checker gave no answer on them within 15 minutes, so SymbiYosys stands in for this proof.
+     - ``make mutant-proof``; run ``r13_mutant_proof``
+   * - P6
+     - The dispatcher's queue bound assertion fires from a random start before any reset.
+     - low
+     - The assertion is enabled once a core reset has been seen. In 96 bench runs and 8 unknown-output runs from random starts it no longer fires, and a raised admission threshold still trips it after reset.
+     - random-start runs of the bench; run ``r13_mutant_proof``
+   * - P7
+     - The stager lanes rely on the register file holding its read data while the read enable is low, which only the project's model states.
+     - low
+     - A requirement on any replacement register file, beside its read latency and read-during-write outcome, naming the units that depend on each (Integration notes, register file).
+     - the bench with variant register file models
+
 Not reached by the review
 -------------------------
 
@@ -139,7 +189,7 @@ Not reached by the review
    * - Dense codes at level 1
      - The reference model shows that codes 0 to 19,999 give a level-1 pair whose set bits have rank 12, so it uses 128 of 256 sets. At the default capacity such pairs hold 625 keys and are partitioned again, so no set pass sees it.
    * - Bridge and clock ratio
-     - The bridge completes a request raised before ``hresetn`` once only because the engine answers within about 6 ``clk_core`` cycles, well inside the 8 ``hclk`` cycles of the minimum AHB reset. With a ``clk_core`` period above about 2.9 ns the unit testbench of the bridge failed. The integration notes state the condition.
+     - See P1.
    * - M7 to M4 share of the drop over the banks
      - With one M7 pair over each macro, 13 mV of the 33 mV on VSS lay between the macros' M4 rails and M8 (run ``r5_signoff``). The macro grids now have four M5 pairs and two M7 pairs, and the worst drop is no longer at a macro (``r6_grid_macro``, ``r6_final``).
    * - Shift-mode hold along the chains

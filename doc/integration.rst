@@ -3,41 +3,260 @@ Integration notes
 
 ``sie`` is one flat block with twelve ``fakeregfile_128x64`` macros inside. It sits between the column decoder (north) and the spill DMA (south), with results leaving east to the next operator and AHB-Lite, clocks, resets and scan on the west edge. Its ports and registers are specified in *Interface*.
 
+Outline and pins
+----------------
+
+The outline is fixed at 357.966 x 71.28 um (25,515.8 um2), with the origin at its south-west corner. The core is 353.646 x 66.96 um, 2.16 um inside every edge. The block is placed unrotated (R0).
+
+Every signal pin lies on the outline, on M5 on the north and south edges and on M4 on the east and west edges. The spans below run between the outermost pin centres of each group, along the edge, as the floorplan of this outline places them. The LEF gives the exact shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span (um)
+   * - North
+     - M5
+     - ``in_tuser``
+     - 18
+     - x 59.6 to 69.0
+   * - North
+     - M5
+     - ``in_tkeep``, ``in_tdata``
+     - 288
+     - x 121.4 to 210.6
+   * - North
+     - M5
+     - ``in_tlast``, ``in_tready``, ``in_tvalid``
+     - 3
+     - x 178.0 to 181.4
+   * - South
+     - M5
+     - ``spill_tuser``, ``spill_tlast``
+     - 19
+     - x 65.1 to 70.4
+   * - South
+     - M5
+     - ``spill_tkeep``, ``spill_tvalid``, ``spill_tready``
+     - 34
+     - x 81.0 to 88.2
+   * - South
+     - M5
+     - ``spill_tdata``
+     - 256
+     - x 88.3 to 210.6
+   * - East
+     - M4
+     - ``res_tdata``, ``res_tkeep``, ``res_tvalid``, ``res_tlast``
+     - 290
+     - y 18.3 to 51.2
+   * - West
+     - M4
+     - ``scan_in``, ``scan_en``
+     - 17
+     - y 0.8 to 2.3
+   * - West
+     - M4
+     - ``scan_out``, ``scan_mode``
+     - 17
+     - y 16.6 to 23.7
+   * - West
+     - M4
+     - ``rst_core_n``, ``hresetn``, ``clk_core``
+     - 3
+     - y 34.6 to 36.6
+   * - West
+     - M4
+     - ``hclk`` and the AHB-Lite ports but the bits below
+     - 65
+     - y 38.0 to 50.3
+   * - West
+     - M4
+     - ``ahb_hwdata[31:11]`` and ``ahb_htrans[0]``, which the block does not read
+     - 22
+     - y 2.4 to 3.1 and 69.2 to 70.5
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps. The abstract blocks M1 to M9 and the cells' threshold-voltage layers (``LVTN``, ``LVTP``, ``SLVTN``, ``SLVTP``) over the whole outline, so the top routes nothing across the block. The supplies reach the grid only through the bumps over the outline, and the grid takes no current across the block's edges.
+
+Bumps
+-----
+
+Sixteen package bumps lie over the outline, in two rows. Positions are bump centres from the block's origin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bumps
+     - y (um)
+     - x (um)
+     - Supplies, from the west
+   * - ``B0_0`` to ``B0_7``
+     - 10.64
+     - 3.983 + 50 k, k = 0 to 7
+     - ``VDD``, ``VSS``, alternating
+   * - ``B1_0`` to ``B1_7``
+     - 60.64
+     - 3.983 + 50 k, k = 0 to 7
+     - ``VSS``, ``VDD``, alternating
+
+The package's bumps lie on a 50 um grid with ``VDD`` and ``VSS`` in a checkerboard. The block's bumps land on it when the origin sits 3.983 um west and 10.64 um south of a ``VDD`` grid point, which ``B0_0`` then meets. A mirrored placement would put ``VSS`` bumps where the grid has ``VDD``. The pads of the first and last columns reach 4.0 um beyond the west and east edges.
+
+Supply
+------
+
+The figures below are those of the whole sign-off of the final layout, at TT and 0.7 V:
+
+.. list-table:: Run ``r14_closure``, repeated by ``r15_release``
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - At 1.25 times
+   * - Peak power, partition pass from 237 to 1202 ns of the workload run
+     - 83.6 mW
+     - 104.5 mW
+   * - Supply current
+     - 119 mA
+     - 149 mA
+   * - Worst static drop inside the block (``VDD``)
+     - 2.01% (14.1 mV)
+     - 2.51% (17.6 mV)
+
+The peak workload is the higher of a partition pass and a set pass of the testbench's workload run. On the previous outline (run ``r6_final``) the set pass of the same run (3633 to 3766 ns) drew 62.2 mW against 82.3 mW for the partition pass, and it was not measured again. The twelve register files are counted at 4 mW each and glitches are not counted, so the power is an estimate. The drop assumes ideal supplies at the bumps, so the drop in the package and the bumps comes on top of it.
+
 Clocks
 ------
 
-``clk_core`` (943 ps) clocks the engine and both ports of every SRAM. ``hclk`` (2 ns) clocks only the AHB slave. The two are asynchronous. The AHB bridge completes an access raised before ``hresetn`` once, and never mistakes an old acknowledge for a new one, because the engine answers a request within about 6 ``clk_core`` cycles while the AHB side stays in reset for at least 8 ``hclk`` cycles. The bridge's own testbench passed with the 943 ps period and failed with a ``clk_core`` period of 2.9 ns. Periods in between were not tried, so ``clk_core`` must not run slower than 943 ps while ``hclk`` runs at 2 ns.
+``clk_core`` (943 ps) clocks the engine and both ports of every SRAM. ``hclk`` (2 ns) clocks only the AHB slave. The two are asynchronous, and the AHB bridge works at any ratio of their periods, provided that ``hresetn`` meets its minimum length in cycles of both clocks (see Resets).
 
-Port budgets count from the mean clock arrival at the block's registers, as the specification gives them: 380 ps outside on the north edge, 425 ps on the south, 470 ps on the east and 1.0 ns on AHB-Lite, in both directions where the edge has both.
+Port budgets
+------------
+
+The constraints give each port its delay outside the block, at most the figure below and at least 0, counted from the mean clock arrival at the block's registers. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 4 fF. Both modes take 30 ps of setup and 8 ps of hold uncertainty, and in ``shift`` both clocks run at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``in_tdata``, ``in_tkeep``, ``in_tuser``, ``in_tlast``, ``in_tvalid`` (inputs), ``in_tready`` (output)
+     - ``clk_core``
+     - 380 ps
+     - 380 ps
+   * - ``spill_tdata``, ``spill_tkeep``, ``spill_tuser``, ``spill_tlast``, ``spill_tvalid`` (outputs), ``spill_tready`` (input)
+     - ``clk_core``
+     - 425 ps
+     - 425 ps
+   * - ``res_tdata``, ``res_tkeep``, ``res_tlast``, ``res_tvalid`` (outputs)
+     - ``clk_core``
+     - 470 ps
+     - 470 ps
+   * - ``ahb_*``, both directions
+     - ``hclk``
+     - 1.0 ns
+     - 1.0 ns
+   * - ``scan_in``
+     - ``clk_core`` and ``hclk``
+     - 190 ps
+     - 2.0 ns
+   * - ``scan_out``
+     - ``clk_core`` and ``hclk``
+     - not timed
+     - 2.0 ns
+   * - ``rst_core_n``
+     - none
+     - at most 943 ps to its synchronizer, no hold check
+     - held inactive
+   * - ``hresetn``
+     - none
+     - at most 2.0 ns to its synchronizer, no hold check
+     - held inactive
+
+``scan_en`` and ``scan_mode`` are constants in each mode and are not timed. The written constraints of the hand-off name the register whose clock arrival lies nearest the mean at SS as the reference of every port budget.
 
 Resets
 ------
 
-Each reset must be held low for at least 8 cycles of its own clock and may be asserted at any time. A core reset does not restart software: after it, software writes ``CTRL.START`` again and streams the job list from its start. While the engine is in reset, ``in_tready``, ``spill_tvalid`` and ``res_tvalid`` are low, and AHB accesses end with ERROR.
+``rst_core_n`` must be held low for at least 8 ``clk_core`` cycles. ``hresetn`` must be held low for at least 8 ``hclk`` cycles and at least 8 ``clk_core`` cycles, with both clocks running, because the engine may still answer a request that the AHB side dropped at its reset. Either reset may be asserted at any time. A core reset alone clears the engine and its registers and leaves the AHB slave running. A core reset does not restart software: after it, software writes ``CTRL.START`` again and streams the job list from its start. While the engine is in reset, ``in_tready``, ``spill_tvalid`` and ``res_tvalid`` are low, and AHB accesses end with ERROR. An AHB reset alone clears only the AHB slave and leaves the engine running. An access that had reached the engine before the AHB reset is completed there once, and its response is discarded.
 
 The AHB-Lite master must drive IDLE while ``hresetn`` is low. A transfer in progress when ``hresetn`` falls is aborted, and the register it targets is undefined until it is written again.
-
-Software sequence
------------------
-
-1. Write ``CAPACITY`` if the default of 128 is not wanted.
-2. Write ``CTRL.START``.
-3. Read ``JOB``. While its kind is not zero, stream the pair that it names on the input (side A, then side B, each ending with ``in_tlast``), taking the keys from the spill beats tagged with that level and path, and wait for ``PASS_COUNT`` to increment.
-4. When ``JOB`` reads zero the intersection is complete. ``ERROR.UNRESOLVED`` tells that a slice could not be resolved, and ``UNRESOLVED`` names the last one.
-
-The result stream has no ready: the receiver must take one beat per cycle.
-
-SRAM model
-----------
-
-The kit's register file has a typical timing view only and no simulation model with the LEF's pins, so the project's model in ``sim/`` stands for it. It reads one edge after the address, returns the old word on a read in the same edge as a write to that word, and holds its read data while the read enable is low. The stager lanes rely on the last of these. Timing figures that involve the SRAMs are estimates from the typical view, derated by 10%.
 
 Scan
 ----
 
-Sixteen chains from ``scan_in[15:0]`` to ``scan_out[15:0]``: fifteen of ``clk_core`` flip-flops and one of ``hclk`` flip-flops. Every scan flip-flop inverts its data, lockup latches join branches of different clock gates, and the reset synchronizers' first two stages are not on any chain. In test mode (``scan_mode`` high) the clock gates are open, the resets are held inactive and the SRAM writes are off.
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the ``clk_core`` flip-flops and chain 15 the ``hclk`` flip-flops, so no chain passes between the clocks. A chain shifts one stage per edge, and its length is its count of flip-flops:
 
-The layout records every chain, stage by stage, in ``scan_chains.csv`` beside its databases (chain, position, instance and output pin). The scan shift simulation holds the netlist to that record. It shifts each chain with both clocks at 10 ns and every functional input unknown, and checks that each ``scan_out`` bit stays unknown until exactly its chain's length of edges and then follows ``scan_in``, inverted when the chain has an odd number of flip-flops. The chains are loaded once for each bit of the longest chain's length, and every stage is read after each load, so that a flop out of the recorded order is found.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - ``scan_out``
+   * - 0, 1, 3 to 6, 8 to 11, 13, 14
+     - ``clk_core``
+     - 1,057
+     - inverted
+   * - 2, 7, 12
+     - ``clk_core``
+     - 1,058
+     - not inverted
+   * - 15
+     - ``hclk``
+     - 81
+     - inverted
+
+The lengths are those of run ``r14_closure``. Every scan flip-flop passes its data inverted, so a chain of odd length shows ``scan_in`` inverted at ``scan_out``. Where a chain passes from one clock-gate branch to another, a lockup latch on the launching branch holds the data for half a cycle and adds no stage. The layout records every chain, stage by stage, in ``scan_chains.csv`` beside its databases (chain, position, instance and output pin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - Functional
+     - 0
+     - 0
+     - ``clk_core`` 943 ps, ``hclk`` 2 ns
+   * - Shift
+     - 1
+     - 1
+     - both 10 ns
+   * - Capture
+     - 1
+     - 0
+     - both 10 ns
+
+With ``scan_mode`` high the clock gates are open through their test pins, both resets are held inactive and the register files are not written. Capture has no constraints of its own, and its paths are the functional ones at the shift rate. The register files have no memory test, and scan covers neither their contents nor the paths to and from their pins.
+
+Register file
+-------------
+
+The kit's ``fakeregfile_128x64`` comes with no simulation model and states no read behaviour, so the project's model in ``sim/`` stands for it. A macro that replaces it must behave as below on the ports that the wrapper ``sie_sram_2p`` uses, which are one read and one write port, both on ``clk_core``, with the write mask tied to ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Requirement
+     - Units that depend on it
+   * - Read latency
+     - A read enabled at a rising edge returns its word after that edge, for the whole next cycle. A word written at one edge is returned by a read at the next.
+     - Stager lanes and probe pipelines.
+   * - Read hold
+     - While the read enable is low, the read data keeps the word of the last enabled read, even when that word has been written since.
+     - Stager lanes. A lane takes a group's last word from the read data until the spill arbiter takes the group, and the read has already freed that word for a new key. The probe pipelines use the read data only in the cycle after an enabled read.
+   * - Read during write
+     - A read and a write of the same word at one edge complete the write. The read word may be the old word, the new word or unknown.
+     - Probe pipelines, whenever two consecutive keys fall in one set, and they then take the set from their bypass register. The stager lanes never read a word at the edge that writes it.
+
+The project's model meets all three, and returns the old word on a read during a write. The replacement's clock to read data and write setup must fit the one-cycle loop of the probe pipelines that the specification budgets (*Set-intersection engine*, Set pass). Its contents need no reset, because the probe pipelines' fresh bits and the stager lanes' free maps decide which words are read. The wrapper holds the write enable low in test mode.
 
 Hand-off views
 --------------
@@ -52,20 +271,20 @@ Hand-off views
    * - ``sie.gds``
      - Layout, merged with the layouts of the cells and macros
    * - ``sie.lef``
-     - Abstract: the 330.426 x 77.22 um outline, signal pins on M4 (west and east edges) and M5 (north and south edges), ``VDD`` and ``VSS`` on the M9 straps, and every layer that the block uses blocked over the whole outline
+     - Abstract: the outline, the signal pins, ``VDD`` and ``VSS`` on the M9 straps, and the layers named under Outline and pins blocked over the whole outline
    * - ``sie.v``
      - Netlist of the final layout without fill and tap cells
    * - ``sie.spef``
      - Parasitics of the routed wires. ASAP7 has one set of extraction rules, so the one file serves every corner.
    * - ``sie_func.sdc``, ``sie_shift.sdc``
-     - Constraints of each mode, written from the layout at SS. The port budgets are resolved against the register whose clock arrival lies nearest the mean, by name.
+     - Constraints of each mode, written from the layout at SS
    * - ``sie_func_SS.lib``, ``sie_func_TT.lib``, ``sie_func_FF.lib``, ``sie_shift_SS.lib``, ``sie_shift_FF.lib``
-     - Timing model of the block as one cell, for each mode and corner
+     - Timing model of the block as one cell, for each mode and corner, with the die area as its area
    * - ``sie_bumps.csv``
      - Bump map: name, supply and centre of every bump over the outline
    * - ``sie_ir.rpt``
-     - Static drop at 1.25 times the peak-workload power
+     - Static drop: the workload run and window, the power, and each rail's worst drop with its place and instance, at the measured power and at 1.25 times, against the limits
 
-Each timing model is written in a session that reads only its own corner's libraries, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the top. The models are written from the mode's constraints without ``set_driving_cell``, since the driving cell of the clock ports would otherwise be counted into every arc, and the top applies its own drivers. The model leaves out exceptions given with ``-to`` or ``-through``, so it times the paths to ``scan_out`` in ``func`` mode that the block's own constraints exclude, and it is in that respect tighter than the block. The area in the models is the placed cell area, not the outline, which is the abstract's ``SIZE``. Paths through the register files rest on their typical view and are estimates.
+Each timing model reads only its own corner's libraries. The models are written without the constraints' input drivers, so the top applies its own. They leave out exceptions given with ``-to`` or ``-through``, so in ``func`` mode they time the paths to ``scan_out`` that the block's constraints exclude, and are tighter than the block there. Each reset pin has a setup check to its own clock in place of the maximum delay to its synchronizer. The outputs that are tied low (the reserved key bits and the result stream's lanes 2 and 3) have no arc, and the inputs that the block does not read have no check. Arcs through the register files rest on the kit's timing view and are estimates, for the reason that the specification gives (*Set-intersection engine*, Parameters). The models carry no power.
 
-``scripts/check_views.py`` fails where the abstract's size or pins differ from the layout's, the netlist's ports differ from the pins, a routed net has no parasitics, a model's pins differ from the layout's, a written SDC's clocks differ from its source, or the mean clock-to-output of the models of one mode does not fall from SS to TT to FF.
+``scripts/check_views.py`` fails where the abstract's size or pins differ from the layout's, the netlist's ports differ from the pins, a routed net has no parasitics, a model's pins differ from the layout's or its area from the layout's die area, a written SDC's clocks differ from its source, or the mean clock-to-output of the models of one mode does not fall from SS to TT to FF.
