@@ -13,7 +13,16 @@ Closure on the fixed outline
             fail setup_slack_ns: 0.086761, recorded as 0.12021 (within 0.0189)
     SIGNOFF FAIL sie (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The same commit built in the working copy gave a final DEF and a synthesized netlist with the same SHA-256 as the clone's, and its hand-off views passed their check (``VIEWS PASS: LEF 357.966 x 71.28 um with 1034 pins, models of 25515.816 um2``). The record was then written from a whole run of that layout, and the release runs (``r15_release``) judge it.
+The same commit built in the working copy gave a final DEF and a synthesized netlist with the same SHA-256 as the clone's, and its hand-off views passed their check (``VIEWS PASS: LEF 357.966 x 71.28 um with 1034 pins, models of 25515.816 um2``). The record was then written from a whole run of that layout in the working copy at commit 9b05c75 (``signoff run signoff/sie.toml --record``, 25.5 minutes), which passed every check, the five faults that a normal run plants included::
+
+    PASS  mutants      2 of 2 items passed, 672 s
+    PASS  ir           2 of 2 items passed, 742 s
+    PASS  faults       5 of 5 items passed, 13 s
+            note: 3 faults are planted only at a release
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sie: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The release runs (``r15_release``) judge the layout against that record.
 
 .. image:: r14_closure.png
 

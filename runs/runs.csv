@@ -19,3 +19,4 @@ r11_outline,final,0.0,0.0,0.0,24,0,14957,72822,fixed outline 357.966 x 71.28 um 
 r12_skew_grid,final,0.0,0.0,0.0,29,0,14814,71585,tree cells at most 110 um apart and M6 and M7 pairs at 8.64 um; clean rebuild of 12e5661; skew 23.1 ps; drop 1.90% VDD and 1.82% VSS; setup 101 ps and hold 1.1 ps at sign-off; only the record failed
 r13_mutant_proof,rtl,,,,,,,,stager mutants 93 and 94 proved equivalent by k-induction; dispatcher queue bound enabled from the first reset
 r14_closure,final,0.0,0.0,0.0,29,0,14871,72012,clean rebuild of a5c8f3b with the flow's port hold margin; setup 86.8 ps and hold 9.2 ps at sign-off; skew 24.4 ps; drop 2.01% VDD and 1.82% VSS at 83.6 mW; only the record failed
+r14_record,final,0.0,0.0,0.0,29,0,14871,72012,whole sign-off with --record on the r14_closure layout at 9b05c75 in 25.5 minutes; SIGNOFF PASS with five faults caught
