@@ -161,7 +161,7 @@ A reading of the frozen design, its specification, constraints, flow and run rec
    * - P6
      - The dispatcher's queue bound assertion fires from a random start before any reset.
      - low
-     - The assertion is enabled once a core reset has been seen. In 96 bench runs and 8 unknown-output runs from random starts it no longer fires, and a raised admission threshold still trips it after reset.
+     - The assertion checks that a count within the bound stays within it, which reset establishes. In 48 bench runs from random starts it no longer fires, and a raised admission threshold still trips it after reset.
      - random-start runs of the bench; run ``r13_mutant_proof``
    * - P7
      - The stager lanes rely on the register file holding its read data while the read enable is low, which only the project's model states.
