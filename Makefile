@@ -275,9 +275,10 @@ mutant-proof:
 ci:
 	bash .ci/run
 
-# The sign-off command, the project's own checks and the views do not depend
-# on each other, so make -k signoff runs all of them where one fails. The drop
-# check reads the report of the sign-off run.
+# The own checks and the views do not depend on the sign-off command, so make
+# -k signoff runs all of them where one fails. The sign-off run comes after the
+# views, since one of its planted faults damages a view, and the drop check
+# reads the report of the sign-off run.
 signoff: signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells views
 
 # static drop at 1.25 times the measured peak-workload power
@@ -287,7 +288,7 @@ check-ir:
 	@mkdir -p $(HANDOFF)
 	python3 scripts/ir_margin.py $(IR_REPORT) | tee $(HANDOFF)/sie_ir.rpt
 
-signoff-run: final check-clock macro-lib
+signoff-run: final check-clock macro-lib views
 	signoff run signoff/sie.toml
 
 model:

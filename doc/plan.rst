@@ -264,7 +264,7 @@ The outline is fixed. The frozen netlist (62,085 cells, run ``r6_final``) holds 
    * - Starting utilization
      - 53.2% of the core in cells and macros
 
-The floorplan stage takes these figures as given, so a change of the netlist moves the regions inside the core but never the outline, and the floorplan targets check holds the die to them. The height leaves room for two bump rows 50 um apart, with each 16 um pad over the die.
+The floorplan stage takes these figures as given, so a change of the netlist moves the regions inside the core but never the outline, and the floorplan targets check holds the die to them. The height leaves room for two bump rows 50 um apart, with each 16 um pad within the die's height.
 
 Data runs from west to east, and from north to south inside the front end. Each region's width is its units' share of the cell area plus its macros:
 
@@ -272,19 +272,19 @@ Data runs from west to east, and from north to south inside the front end. Each 
    :header-rows: 1
 
    * - Region, from west
-     - Width in ``r1_place``
+     - Width in ``r14_closure``
      - Contents
    * - Control
-     - 31 um
+     - 36 um
      - AHB slave, registers, pass controller and counts. Clock, reset, scan and AHB pins on the west edge, ``clk_core`` at mid-height.
    * - Front end
-     - 150 um
+     - 172 um
      - Input register and hash lanes under the ``in_`` pins. The four stager SRAMs at mid-height as two facing pairs (MY and R0) with their lanes' logic between the pin edges. Spill arbiter above the ``spill_`` pins.
    * - Probe
      - 143 um
      - Dispatcher at the west end. Pipeline 0's banks as two facing pairs against the north edge, pipeline 1's against the south edge, offset in x, since two 33.6 um banks exceed the height.
    * - Result
-     - 1 um and the east margin
+     - 2 um and the east margin
      - Result packer and output register at the ``res_`` pins.
 
 Macros sit on the placement grid with their M4 pins on tracks and a 2.16 um halo. Placement blockages fill the channels between macros and the slivers at the core edge. Pins sit on the tracks over the logic that drives or reads them.
