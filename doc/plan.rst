@@ -189,23 +189,23 @@ While the engine is in reset, the core half of the bridge still answers each req
 Clock tree
 ----------
 
-The ``clk_core`` tree starts at the west pin and is built for skew alone, with the skew bounded at 20 ps, because a tree built with the data paths in view spent its skew on them and read 31.9 ps at the flops after routing (run ``r4_clock_skew``). The register files take their read and write clocks from branches of their own, one for each group of four, tapped from the trunk ahead of the flops. The lead covers the macros' 50 ps input hold at FF with few hold buffers: it must be at least 40 ps at FF and at most 115 ps at SS, where it costs the flop-to-bank paths the same amount. Each macro clock pin has its own buffer, so that the router never joins the two pins of one macro inside its pin column. ``hclk`` has a small tree of its own.
+The ``clk_core`` tree starts at the west pin and is built for skew alone, with the skew bounded at 20 ps, because a tree built with the data paths in view spent its skew on them and read 31.9 ps at the flops after routing (run ``r4_clock_skew``). The register files take their read and write clocks from branches of their own, one for each group of four, tapped from the trunk ahead of the flops. The lead covers the macros' 50 ps input hold at FF with few hold buffers: it must be at least 40 ps at FF and at most 115 ps at SS, where it costs the flop-to-bank paths the same amount. Each macro clock pin has its own buffer, so that the router never joins the two pins of one macro inside its pin column. ``hclk`` has a small tree of its own. On the 357 um strip the tree keeps at most 110 um of wire between two of its cells, because its longest nets, to the dispatcher and pipeline 0 at the far end, came out 20 ps slower after routing than the tree builder had estimated (runs ``r11_outline`` and ``r12_skew_grid``).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run ``r5_signoff``, after routing)
+   * - Figure (run ``r14_closure``, after routing)
      - SS
      - FF
    * - Skew at the flops
-     - 16.5 ps
-     - 18.8 ps
+     - 24.4 ps
+     - 22.8 ps
    * - Insertion delay at the flops
-     - 251 to 268 ps
-     -
+     - 278.6 to 303.0 ps (mean 289.5 ps)
+     - 185.5 to 208.3 ps
    * - Register file lead
-     - 80.1 ps
-     - 47.2 ps
+     - 74.3 ps
+     - 44.7 ps
 
 The clock report of the flow records these figures and fails when the skew at the flops exceeds 30 ps, the lead at FF falls under 40 ps or the lead at SS exceeds 115 ps.
 
