@@ -207,7 +207,7 @@ The ``clk_core`` tree starts at the west pin and is built for skew alone, with t
      - 74.3 ps
      - 44.7 ps
 
-The clock report of the flow records these figures and fails when the skew at the flops exceeds 30 ps, the lead at FF falls under 40 ps or the lead at SS exceeds 115 ps.
+The clock report of the flow records these figures and fails when the skew at the flops exceeds 30 ps, the lead at FF falls under 40 ps or the lead at SS exceeds 115 ps. It does not judge the insertion delay, whose target is 300 ps at SS: the mean meets it, and the latest flops, in the dispatcher and pipeline 0, arrive 3 ps past it.
 
 Scan
 ----
