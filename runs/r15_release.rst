@@ -78,6 +78,11 @@ Clean rebuild
 
 It exited 0 after 39 minutes of wall time (2,320 s), beside the release run. The clone holds no lock folder, so ``lock`` is not applicable there, and the three slow faults run only with ``--release``. The final DEF and the synthesized netlist have the same SHA-256 as those of the working copy and of ``r14_closure`` (173c9bdfc943... and 2770f552d054...), so the layout repeats exactly. The hand-off views are in ``build/sie/handoff/``.
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of ccb47d7, which adds only this record and the README to the release commit, with ``PATH`` and ``FLOW_HOME`` as its whole environment, passed 15 of 15 steps in 7 minutes, the equivalence of the placed netlist with the RTL included.
+
 Earlier attempt
 ---------------
 
