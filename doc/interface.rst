@@ -251,7 +251,7 @@ Registers are 32 bits wide. Bits not listed read as zero and ignore writes. Rese
      - ``CTRL``
      - WO
      - 0
-     - Bit 0 ``START``: writing 1 starts a job list with a partition pass at level 0. Reads as zero.
+     - Bit 0 ``START``: writing 1 starts a job list with a partition pass at level 0. Bit 1 ``CLEAR``: writing 1 sets ``KEYS_IN``, ``SPILL_BEATS`` and ``RESULTS`` to zero. Reads as zero.
    * - 0x008
      - ``STATUS``
      - RO
@@ -286,17 +286,17 @@ Registers are 32 bits wide. Bits not listed read as zero and ignore writes. Rese
      - ``KEYS_IN``
      - RO
      - 0
-     - Valid input lanes accepted since reset, modulo 2^32.
+     - Valid input lanes accepted since reset or the last ``CLEAR``, modulo 2^32.
    * - 0x024
      - ``SPILL_BEATS``
      - RO
      - 0
-     - Spill beats sent since reset, end markers included, modulo 2^32.
+     - Spill beats sent since reset or the last ``CLEAR``, end markers included, modulo 2^32.
    * - 0x028
      - ``RESULTS``
      - RO
      - 0
-     - Result keys sent since reset, modulo 2^32.
+     - Result keys sent since reset or the last ``CLEAR``, modulo 2^32.
    * - 0x02C
      - ``LAST_PASS``
      - RO
@@ -363,6 +363,33 @@ Job format, used by ``JOB`` and ``UNRESOLVED``:
      - ``UNRESOLVED``
      - A slice at the last slice level overflowed. Its keys are not in the result.
 
+Statistics counters
+~~~~~~~~~~~~~~~~~~~
+
+``KEYS_IN``, ``SPILL_BEATS`` and ``RESULTS`` each add their events at a fixed rising edge of ``clk_core`` after the transfer, the event's counting edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Event
+     - Counting edge
+   * - ``KEYS_IN``
+     - Valid lanes of an input beat accepted at edge *t*
+     - *t* + 1
+   * - ``SPILL_BEATS``
+     - Spill beat taken at edge *t*
+     - *t* + 2
+   * - ``RESULTS``
+     - Keys of a result beat sampled at edge *t*
+     - *t* + 1
+
+An AHB access that is performed takes place at one rising edge of ``clk_core``, its perform edge, at which a write takes effect and a read samples its register. The AHB side passes the access to the engine at the second rising ``hclk`` edge after its address phase, and the perform edge is the fourth rising ``clk_core`` edge after that ``hclk`` edge. This holds for every access at the specified clock periods, back-to-back accesses included. Where a ``clk_core`` edge falls within a setup time of that ``hclk`` edge, the perform edge may come one ``clk_core`` cycle later. Accesses held through an AHB reset exit are passed later, as described under Clocks and resets.
+
+A write of 1 to ``CTRL.CLEAR`` sets the three counters to zero at its perform edge *E*. An event whose counting edge is *E* is lost, and every event whose counting edge comes after *E* is counted. A read returns the counter as it stands before the read's own perform edge, so a read performed after *E* returns the events counted after *E*. The first read after the clearing write, even one whose address phase comes in the first ``hclk`` cycle after the write's OKAY, therefore returns zero when no event has been counted since *E*.
+
+``CLEAR`` does not disturb the engine. It may be written while a job list runs, with no error, and the job list goes on. ``PASS_COUNT``, ``COUNT_A``, ``COUNT_B``, ``ERROR``, ``UNRESOLVED``, ``LAST_PASS`` and ``CAPACITY`` keep their values. A write of 0 to ``CLEAR`` has no effect. A write with ``START`` and ``CLEAR`` both set clears the counters and starts a job list at the same perform edge, so the counters hold exactly the new job list's events. If ``STATUS.BUSY`` is set, ``START`` is ignored and sets ``ERROR.START``, and ``CLEAR`` still takes effect. A write of ``CLEAR`` that reaches the engine while it is in reset ends with an ERROR response and has no effect, as any access does, and the reset has already cleared the counters.
+
 Operation
 ---------
 
@@ -421,6 +448,14 @@ Where requests meet
      - Returns the old or the new value; the order is free.
    * - ``CTRL.START`` while ``STATUS.BUSY`` is set
      - Ignored, and ``ERROR.START`` is set.
+   * - ``CTRL.CLEAR`` at the counting edge of an event
+     - The event is lost. The counter reads zero after the clear.
+   * - ``CTRL.START`` and ``CTRL.CLEAR`` in one write
+     - Both take effect at the same edge, and the counters count the new job list from zero.
+   * - ``CTRL.CLEAR`` while a job list runs
+     - The counters restart from zero, with no error, and the job list goes on.
+   * - ``CTRL.CLEAR`` during a core reset
+     - The access ends with ERROR and has no effect.
    * - Input beat while no job waits
      - Not accepted: ``in_tready`` is low.
    * - Core reset during an AHB access

@@ -332,6 +332,36 @@ The 256-bit streams cross the strip on M5 and M7 and the results run east on M4 
 
 The drop budget is 5 mV in M9 and M8, 5 mV from M7 to M4, and 6.8 mV in the rows and the vias below.
 
+Release 1.1: statistics clear
+-----------------------------
+
+Release 1.1 adds ``CTRL.CLEAR`` (specified in the interface document, Statistics counters) as a functional ECO on the layout of release 1.0. The RTL and scripts of release 1.0 stay as they are, so that make rebuilds its database exactly. The RTL and testbench changes are patches in ``eco/clear/``, which make applies to a copy under the build folder. The patched RTL is synthesized there only as the reference for equivalence and for the testbench on a netlist, and the layout is never rebuilt from it.
+
+In the RTL the clear joins the core reset of the three 32-bit counters, so it wins over an event counted at the same edge. In the netlist each counter flip-flop keeps its name, and an AND2 is placed between its present D driver and its D pin, with the inverted clear on the other input. This works whatever gates synthesis merged the reset into, which differ from bit to bit, and it needs no register, so the clock tree and the scan chains are unchanged. Keeping the event instead would mean masking the counter's own output at the adder, whose loads are shared with the read mux and are not separable by query. The clear is decoded from 13 existing flip-flops of the register block, which have only inverted outputs: the decode stage, the write flag, the ten address bits and data bit 1. The decode takes five gates (OR4, AND4, AND5, an inverter and a NAND3), and one buffer for each counter drives its 32 AND2 inputs.
+
+The ECO's goals follow from that change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Reason
+   * - ``cells_added``
+     - at most 110
+     - 96 AND2, five decode gates and three buffers make 104, and six more cover a repair of the new nets
+   * - ``cells_removed``
+     - 0
+     - the change removes no gate, because every present D driver stays and feeds its AND2
+   * - ``cells_moved``
+     - 0
+     - only the new cells are placed, with every other cell locked
+   * - ``nets_rerouted``
+     - at most 260
+     - 96 new D nets, 96 former D nets that now end at an AND2, 13 decode inputs that gain a load and 7 new decode and buffer nets make 212, and the rest allows for neighbouring wires that the router moves aside
+
+The AND2 adds about 20 ps at SS to the counters' add paths, which had over 300 ps of slack in release 1.0, and the decode path starts at a flip-flop and ends at the counters one cycle later.
+
 Verification
 ------------
 
