@@ -10,12 +10,46 @@ SHELL := /bin/bash
 
 # build is a link to a cache folder; a fresh checkout gets a plain folder
 BUILD := $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; elif [ ! -e build ]; then mkdir build; fi; echo build)
-OUT := $(BUILD)/sie
+RELEASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RELEASE_OUT := $(BUILD)/sie
+RELEASE_LAYOUT := $(RELEASE_OUT)/layout
+
+# Release 1.1 adds CTRL.CLEAR as a functional ECO on the layout of release
+# 1.0. Its RTL and bench changes are patches applied to a copy of the sources.
+ECO_OUT := $(BUILD)/clear
+ECO_SOURCE := $(ECO_OUT)/src
+ECO_LAYOUT := $(ECO_OUT)/layout
+ECO_PATCHES := eco/clear/rtl.patch eco/clear/tb.patch
+ECO_DESIGN := $(ECO_SOURCE)/design.json
+
+# With ECO=clear the checks, views and sign-off judge release 1.1: the patched
+# RTL, its synthesis as the reference, and the layout of the ECO stage.
+ECO ?=
+ifeq ($(ECO),clear)
+OUT := $(ECO_OUT)
+RTL := $(addprefix $(ECO_SOURCE)/,$(RELEASE_RTL))
+FINAL := $(ECO_LAYOUT)/9_clear
+CLOCK_STAGES := $(FINAL)
+FLOORPLAN_DEF := $(RELEASE_LAYOUT)/2_floorplan.def
+PLACED_DEF := $(FINAL).def
+SCAN_CHAINS := $(RELEASE_LAYOUT)/scan_chains.csv
+BUMP_MAP := $(RELEASE_LAYOUT)/bumps.csv
+SIGNOFF_CONFIG := signoff/sie_clear.toml
+else
+OUT := $(RELEASE_OUT)
+RTL := $(RELEASE_RTL)
+FINAL := $(OUT)/layout/8_final
+CLOCK_STAGES := $(OUT)/layout/6_cts $(FINAL)
+FLOORPLAN_DEF := $(OUT)/layout/2_floorplan.def
+PLACED_DEF := $(OUT)/layout/5_place.def
+SCAN_CHAINS := $(OUT)/layout/scan_chains.csv
+BUMP_MAP := $(OUT)/layout/bumps.csv
+SIGNOFF_CONFIG := signoff/sie.toml
+endif
+
 SIGNATURES := $(OUT)/signatures
 LOGS := $(OUT)/logs
 LAYOUT := $(OUT)/layout
-
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FUNC := constraints/sie_func.sdc
 SDC_SHIFT := constraints/sie_shift.sdc
 NETLIST := $(OUT)/synth/sie.v
@@ -32,7 +66,7 @@ endef
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS)
 
-.PHONY: check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
+.PHONY: clear clear-source clear-signoff check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -45,7 +79,7 @@ check-tools:
 # synthesis
 synth: $(NETLIST)
 
-$(SIGNATURES)/synth: FORCE
+$(SIGNATURES)/synth: $(if $(ECO),$(ECO_DESIGN)) FORCE
 	$(call sign,$@,design.json $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
 
 $(NETLIST): $(SIGNATURES)/synth
@@ -140,25 +174,25 @@ VIEW_WORK := $(OUT)/views_work
 MODELS := func_SS func_TT func_FF shift_SS shift_FF
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,sie.gds sie.lef sie.v sie.spef sie_func.sdc sie_shift.sdc sie_bumps.csv) \
 	$(foreach model,$(MODELS),$(HANDOFF)/sie_$(model).lib)
-VIEW_ENV = STAGE_IN=$(LAYOUT)/8_final.odb VIEW_OUT=$(HANDOFF) VIEW_WORK=$(VIEW_WORK) THREADS=$(THREADS)
+VIEW_ENV = STAGE_IN=$(FINAL).odb VIEW_OUT=$(HANDOFF) VIEW_WORK=$(VIEW_WORK) THREADS=$(THREADS)
 
 views: check-views
 
 check-views: $(HANDOFF_VIEWS)
-	python3 scripts/check_views.py --def $(LAYOUT)/8_final.def --lef $(HANDOFF)/sie.lef \
+	python3 scripts/check_views.py --def $(FINAL).def --lef $(HANDOFF)/sie.lef \
 		--netlist $(HANDOFF)/sie.v --spef $(HANDOFF)/sie.spef \
 		$(foreach model,$(MODELS),--lib $(subst _,:,$(model))=$(HANDOFF)/sie_$(model).lib) \
 		--sdc $(SDC_FUNC)=$(HANDOFF)/sie_func.sdc --sdc $(SDC_SHIFT)=$(HANDOFF)/sie_shift.sdc
 
-$(SIGNATURES)/views: $(LAYOUT)/8_final.odb FORCE
-	$(call sign,$@,$(LAYOUT)/8_final.odb flow/views.tcl tools/tools.mk)
+$(SIGNATURES)/views: $(FINAL).odb FORCE
+	$(call sign,$@,$(FINAL).odb flow/views.tcl tools/tools.mk)
 
 $(HANDOFF)/sie.lef $(HANDOFF)/sie.v $(HANDOFF)/sie.spef &: $(SIGNATURES)/views
 	@mkdir -p $(HANDOFF) $(LOGS)
 	$(VIEW_ENV) $(call stage_command,flow/views.tcl) > $(LOGS)/views.log 2>&1
 
 $(SIGNATURES)/view_%: $(HANDOFF)/sie.spef FORCE
-	$(call sign,$@,$(LAYOUT)/8_final.odb $(HANDOFF)/sie.spef flow/views_model.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk)
+	$(call sign,$@,$(FINAL).odb $(HANDOFF)/sie.spef flow/views_model.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk)
 
 .PRECIOUS: $(SIGNATURES)/view_%
 
@@ -174,11 +208,11 @@ $(HANDOFF)/sie_%.sdc: $(SIGNATURES)/view_%
 	$(VIEW_ENV) VIEW_PART=sdc VIEW_MODE=$* VIEW_CORNER=SS VIEW_SDC=constraints/sie_$*.sdc \
 		$(call stage_command,flow/views_model.tcl) > $(LOGS)/views_$*_sdc.log 2>&1
 
-$(HANDOFF)/sie.gds: $(LAYOUT)/8_final.gds
+$(HANDOFF)/sie.gds: $(FINAL).gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/sie_bumps.csv: $(LAYOUT)/bumps.csv
+$(HANDOFF)/sie_bumps.csv: $(BUMP_MAP)
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -195,17 +229,20 @@ check-place: $(LAYOUT)/5_place.odb $(PLACED_NETLIST)
 	python3 scripts/cell_mix.py $(PLACED_NETLIST)
 
 # skew and register file clock lead, on the built tree and on the routed one
-check-clock: $(LAYOUT)/6_cts.odb $(LAYOUT)/8_final.odb
+check-clock: $(addsuffix .odb,$(CLOCK_STAGES))
 	@mkdir -p $(LOGS)
-	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/6_cts.odb CLOCK_REPORT=$(LAYOUT)/6_cts_clock.csv $(call stage_command,flow/clock_report.tcl) > $(LOGS)/clock_cts.log 2>&1 || { tail -n 4 $(LOGS)/clock_cts.log; exit 1; }
-	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/8_final.odb CLOCK_REPORT=$(LAYOUT)/8_final_clock.csv $(call stage_command,flow/clock_report.tcl) > $(LOGS)/clock_final.log 2>&1 || { tail -n 4 $(LOGS)/clock_final.log; exit 1; }
-	@tail -n 3 $(LOGS)/clock_final.log
+	@for stage in $(CLOCK_STAGES); do \
+		log=$(LOGS)/clock_$$(basename $$stage).log; \
+		echo "clock report of $$stage.odb"; \
+		$(STAGE_ENV) STAGE_IN=$$stage.odb CLOCK_REPORT=$${stage}_clock.csv $(call stage_command,flow/clock_report.tcl) > $$log 2>&1 || { tail -n 4 $$log; exit 1; }; \
+	done
+	@tail -n 3 $(LOGS)/clock_$(notdir $(FINAL)).log
 
-check-floorplan: $(LAYOUT)/2_floorplan.def $(LAYOUT)/5_place.def
-	python3 flow/check_floorplan.py --floorplan $(LAYOUT)/2_floorplan.def $(LAYOUT)/5_place.def
+check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
+	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) $(PLACED_DEF)
 
 # SLVT share of the final netlist
-check-cells: $(LAYOUT)/8_final.v
+check-cells: $(FINAL).v
 	python3 scripts/cell_mix.py $<
 
 equiv: $(PLACED_NETLIST)
@@ -227,9 +264,8 @@ check-bumps: $(LAYOUT)/3_pdn.def
 SIM_OUT := $(OUT)/sim
 SIM_THREADS ?= 2
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_CHAINS := $(LAYOUT)/scan_chains.csv
 SCAN_NETLIST ?= $(PLACED_NETLIST)
-FINAL_NETLIST := $(LAYOUT)/8_final.v
+FINAL_NETLIST := $(FINAL).v
 SCAN_SEED ?= 1
 XCHECK_SEED ?= 1
 BRIDGE_SEED ?= 1
@@ -256,7 +292,7 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 scan-sim-final: $(FINAL_NETLIST) $(SCAN_CHAINS)
 	$(call scan_simulation,$(FINAL_NETLIST),$(SCAN_CHAINS))
 
-xcheck: $(NETLIST)
+xcheck: $(NETLIST) $(if $(ECO),$(ECO_DESIGN))
 	@mkdir -p $(SIM_OUT)/xcheck $(LOGS)
 	printf '%s\n' $(RTL) sim/ICGx1_ASAP7_75t_L.sv sim/fakeregfile_128x64.sv tests/xcheck/xcheck_tb.sv > $(SIM_OUT)/xcheck/rtl.f
 	$(call simulate,$(LOGS)/xcheck_rtl.log,$(SIM_OUT)/xcheck/rtl.f,xcheck_tb,$(XCHECK_SEED),XCHECK)
@@ -272,6 +308,35 @@ bridge-sim:
 mutant-proof:
 	bash tests/mutants/proof.sh $(BUILD)/mutproof $(RTL)
 
+# patched sources of release 1.1
+clear-source: $(ECO_DESIGN)
+
+$(ECO_OUT)/signatures/source: FORCE
+	$(call sign,$@,design.json $(RELEASE_RTL) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') $(ECO_PATCHES) scripts/eco_design.py)
+
+$(ECO_DESIGN): $(ECO_OUT)/signatures/source
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch; done
+	python3 scripts/eco_design.py design.json $(ECO_SOURCE) $@
+
+# The ECO stage starts from release 1.0's finished database and writes its
+# own database, DEF, netlist and GDS.
+
+clear: $(ECO_LAYOUT)/9_clear.gds
+
+$(ECO_OUT)/signatures/clear: $(RELEASE_LAYOUT)/8_final.odb FORCE
+	$(call sign,$@,$(RELEASE_LAYOUT)/8_final.odb flow/eco_clear.tcl flow/pin_columns.tcl $(TIMING_SCRIPTS))
+
+$(ECO_LAYOUT)/9_clear.odb $(ECO_LAYOUT)/9_clear.def $(ECO_LAYOUT)/9_clear.v &: $(ECO_OUT)/signatures/clear
+	@mkdir -p $(ECO_LAYOUT) $(ECO_OUT)/logs
+	$(STAGE_ENV) STAGE_IN=$(RELEASE_LAYOUT)/8_final.odb STAGE_OUT=$(ECO_LAYOUT) \
+		$(call stage_command,flow/eco_clear.tcl) > $(ECO_OUT)/logs/9_clear.log 2>&1
+
+$(ECO_LAYOUT)/%.gds: $(ECO_LAYOUT)/%.def flow/gds_merge.py
+	klayout -zz -rd layout_def=$< -rd layout_gds=$@ -r flow/gds_merge.py > $(ECO_OUT)/logs/$*_gds.log 2>&1
+
 ci:
 	bash .ci/run
 
@@ -279,17 +344,25 @@ ci:
 # -k signoff runs all of them where one fails. The sign-off run comes after the
 # views, since one of its planted faults damages a view, and the drop check
 # reads the report of the sign-off run.
-signoff: signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells views
+ifeq ($(ECO),clear)
+signoff: signoff-run scan-sim-final xcheck check-ir check-floorplan check-cells views
+else
+signoff: signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells views clear-signoff
+endif
+
+# release 1.1, after release 1.0
+clear-signoff: clear
+	$(MAKE) ECO=clear signoff
 
 # static drop at 1.25 times the measured peak-workload power
-IR_REPORT ?= $(BUILD)/signoff/sie/report.json
+IR_REPORT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
 
 check-ir:
 	@mkdir -p $(HANDOFF)
-	python3 scripts/ir_margin.py $(IR_REPORT) | tee $(HANDOFF)/sie_ir.rpt
+	python3 scripts/ir_margin.py $(IR_REPORT) --config $(SIGNOFF_CONFIG) | tee $(HANDOFF)/sie_ir.rpt
 
-signoff-run: final check-clock macro-lib views
-	signoff run signoff/sie.toml
+signoff-run: $(FINAL).gds check-clock macro-lib views
+	signoff run $(SIGNOFF_CONFIG)
 
 model:
 	cd model && python3 sie_model.py selftest
