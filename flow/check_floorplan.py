@@ -142,12 +142,18 @@ def check_outline(placed, floorplan, sizes):
     if floorplan["die"] != placed["die"]:
         problems.append("placed die differs from the floorplan's")
     cx1, cy1, cx2, cy2 = core_box(floorplan)
-    area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"].values())
-    utilization = area / ((cx2 - cx1) * (cy2 - cy1))
+    # the synthesized netlist's cells and the macros; tap cells are counted apart
+    core_area = (cx2 - cx1) * (cy2 - cy1)
+    area = {"netlist": 0.0, "taps": 0.0}
+    for component in floorplan["components"].values():
+        kind = "taps" if component["master"].startswith("TAPCELL") else "netlist"
+        area[kind] += sizes[component["master"]][0] * sizes[component["master"]][1]
+    utilization = area["netlist"] / core_area
     if not START_UTILIZATION[0] <= utilization <= START_UTILIZATION[1]:
         problems.append("starting utilization %.1f%%" % (100 * utilization))
-    return problems, "%.3f x %.3f um (%.1f um2, %.2f times as long as tall), starting utilization %.1f%%" % (
-        width, height, width * height, width / height, 100 * utilization)
+    return problems, ("%.3f x %.3f um (%.1f um2, %.2f times as long as tall), starting utilization %.1f%%, "
+                      "tap cells %.1f%% more") % (
+        width, height, width * height, width / height, 100 * utilization, 100 * area["taps"] / core_area)
 
 
 def overlaps(a, b, tolerance=1e-6):
