@@ -384,11 +384,11 @@ Statistics counters
      - Keys of a result beat sampled at edge *t*
      - *t* + 1
 
-An AHB access that is performed takes place at one rising edge of ``clk_core``, its perform edge, at which a write takes effect and a read samples its register. The AHB side passes the access to the engine at the second rising ``hclk`` edge after its address phase, and the perform edge is the fourth rising ``clk_core`` edge after that ``hclk`` edge. This holds for every access at the specified clock periods, back-to-back accesses included. Where a ``clk_core`` edge falls within a setup time of that ``hclk`` edge, the perform edge may come one ``clk_core`` cycle later. Accesses held through an AHB reset exit are passed later, as described under Clocks and resets.
+An AHB access that is performed takes place at one rising edge of ``clk_core``, its perform edge, at which a write takes effect and a read samples its register. The AHB side passes the access to the engine at the second rising ``hclk`` edge after its address phase, and the perform edge is the fourth rising ``clk_core`` edge after that ``hclk`` edge. This holds for every access at the specified clock periods, back-to-back accesses included, as the specification derives (*Set-intersection engine*, Clocks and resets). The request crosses between asynchronous clocks, so where a ``clk_core`` edge falls within 0.2 ns of that ``hclk`` edge at the pins, the engine may take the request at that edge or the next, and the perform edge may come one ``clk_core`` cycle earlier or later. A simulation without cell delays takes the request at the first ``clk_core`` edge strictly after the ``hclk`` edge. Accesses held through an AHB reset exit are passed later, as described under Clocks and resets.
 
-A write of 1 to ``CTRL.CLEAR`` sets the three counters to zero at its perform edge *E*. An event whose counting edge is *E* is lost, and every event whose counting edge comes after *E* is counted. A read returns the counter as it stands before the read's own perform edge, so a read performed after *E* returns the events counted after *E*. The first read after the clearing write, even one whose address phase comes in the first ``hclk`` cycle after the write's OKAY, therefore returns zero when no event has been counted since *E*.
+A write of 1 to ``CTRL.CLEAR`` sets the three counters to zero at its perform edge *E*. An event whose counting edge is *E* is lost, and every event whose counting edge comes after *E* is counted. A read returns the counter as it stands before the read's own perform edge, so a read performed after *E* returns the events counted after *E*. The first read after the clearing write, even a back-to-back one whose address phase is sampled at the edge that ends the write's OKAY, therefore returns zero when no event has been counted since *E*.
 
-``CLEAR`` does not disturb the engine. It may be written while a job list runs, with no error, and the job list goes on. ``PASS_COUNT``, ``COUNT_A``, ``COUNT_B``, ``ERROR``, ``UNRESOLVED``, ``LAST_PASS`` and ``CAPACITY`` keep their values. A write of 0 to ``CLEAR`` has no effect. A write with ``START`` and ``CLEAR`` both set clears the counters and starts a job list at the same perform edge, so the counters hold exactly the new job list's events. If ``STATUS.BUSY`` is set, ``START`` is ignored and sets ``ERROR.START``, and ``CLEAR`` still takes effect. A write of ``CLEAR`` that reaches the engine while it is in reset ends with an ERROR response and has no effect, as any access does, and the reset has already cleared the counters.
+``CLEAR`` does not disturb the engine. It may be written while a job list runs, with no error, and the job list goes on. ``PASS_COUNT``, ``COUNT_A``, ``COUNT_B``, ``ERROR``, ``UNRESOLVED``, ``LAST_PASS`` and ``CAPACITY`` keep their values. A write of 0 to ``CLEAR`` has no effect. A write with ``START`` and ``CLEAR`` both set clears the counters and starts a job list at the same perform edge, so the counters hold exactly the new job list's events. No event of the previous job list is counted after that edge, because ``STATUS.BUSY`` clears at least two edges after the counting edge of a job list's last event, and ``START`` is taken only while ``BUSY`` is clear. If ``STATUS.BUSY`` is set, ``START`` is ignored and sets ``ERROR.START``, and ``CLEAR`` still takes effect. A write of ``CLEAR`` that reaches the engine while it is in reset ends with an ERROR response and has no effect, as any access does, and the reset has already cleared the counters.
 
 Operation
 ---------
@@ -444,12 +444,12 @@ Where requests meet
      - The bit stays set.
    * - AHB write to ``CAPACITY`` during a pass
      - Takes effect at the next decision, which uses the value at the end of the pass.
-   * - AHB read of a counter in the cycle that it changes
-     - Returns the old or the new value; the order is free.
+   * - AHB read of a counter at the counting edge of an event
+     - Returns the value without the event, since the read samples at its perform edge.
    * - ``CTRL.START`` while ``STATUS.BUSY`` is set
      - Ignored, and ``ERROR.START`` is set.
    * - ``CTRL.CLEAR`` at the counting edge of an event
-     - The event is lost. The counter reads zero after the clear.
+     - The event is lost. The counter counts from zero the events whose counting edges come after the clear.
    * - ``CTRL.START`` and ``CTRL.CLEAR`` in one write
      - Both take effect at the same edge, and the counters count the new job list from zero.
    * - ``CTRL.CLEAR`` while a job list runs

@@ -184,6 +184,8 @@ Each reset asserts asynchronously in its synchronizer and then passes two plain 
 
 The AHB reset must also outlast the bridge's handshake, which runs on both clocks. The AHB side drops its request at the third ``hclk`` edge after ``hresetn`` falls, and the engine may still answer that request. Its request synchronizer can hold the old request for up to two ``clk_core`` edges after the drop, and the access it starts raises the acknowledge three edges later, so the last acknowledge for the old request rises at most 5 ``clk_core`` cycles after the drop. The acknowledge synchronizer needs up to 3 ``hclk`` cycles to show it. The earliest new request is raised at the sixth ``hclk`` edge after ``hresetn`` rises, for an access held through the reset exit, and it is raised only while the synchronized acknowledge is low. That acknowledge is therefore seen in time when the reset length L meets L >= 5 T(clk_core) + 2 T(hclk). The bound allows for a metastable first stage in each synchronizer. With ``hclk`` at 2 ns, the 8 ``hclk`` cycles alone therefore cover ``clk_core`` periods up to 2.4 ns, and beyond that the AHB side may take the old acknowledge for the new request. The simulator shows no metastability, so the bridge testbench with 8 ``hclk`` cycles alone first fails at 4.6 ns. The minimum is therefore 8 cycles of each clock. Where ``clk_core`` is the slower clock, 8 of its cycles leave 3 of them for the 2 ``hclk`` cycles, and where ``hclk`` is the slower, 8 of its cycles leave 6 for the 5 ``clk_core`` cycles, so the rule holds at any ratio.
 
+An access is passed to the engine at the second ``hclk`` edge after its address phase, when the AHB side raises its request, and the engine performs it at the fourth ``clk_core`` edge after that: two edges synchronize the request, the third starts the access and the fourth performs it. The request is raised only while the synchronized acknowledge of the previous access is low. That access ended at ``hclk`` edge A, where the request fell, and the next address phase comes at A + 2 at the earliest, so the next request can rise at A + 4. The core takes the fall at most one ``clk_core`` period and the crossing delay d1 after A, sees it two edges later and drops the acknowledge at the third, by A + 3 T(clk_core) + d1 = A + 2.83 ns + d1. The acknowledge must reach the first stage of the ``hclk`` synchronizer by A + 2, one setup time and crossing delay d2 ahead of that edge, so the rule holds while d1 + d2 < 4 ns - 2.83 ns = 1.17 ns. In the routed block (run ``r16_clear``) the request crossing takes 97 ps and the acknowledge crossing 106 ps at SS, each with about 27 ps of setup, so 0.26 ns of the 1.17 ns are used. The ``hclk`` tree reaches the request flip-flop about 60 ps after the pin and the ``clk_core`` tree reaches the synchronizer about 290 ps after its pin (SS), so a ``clk_core`` edge up to about 0.1 ns ahead of the ``hclk`` edge at the pins already takes the request, and the interface gives a window of 0.2 ns either side of that edge.
+
 While the engine is in reset, the core half of the bridge still answers each request, with the acknowledge and an error flag together, so the AHB side ends the access with an ERROR response. An access whose request a ``clk_core`` edge has taken before the AHB reset drops it completes once on the core side. A request dropped before that is lost. The AHB slave captures an address phase in flip-flops that its reset does not hold, so a transfer that starts while the slave leaves reset is held with ``ahb_hreadyout`` low and performed once the reset has ended.
 
 Clock tree
@@ -339,7 +341,7 @@ Release 1.1 adds ``CTRL.CLEAR`` (specified in the interface document, Statistics
 
 In the RTL the clear joins the core reset of the three 32-bit counters, so it wins over an event counted at the same edge. In the netlist each counter flip-flop keeps its name, and an AND2 is placed between its present D driver and its D pin, with the inverted clear on the other input. This works whatever gates synthesis merged the reset into, which differ from bit to bit, and it needs no register, so the clock tree and the scan chains are unchanged. Keeping the event instead would mean masking the counter's own output at the adder, whose loads are shared with the read mux and are not separable by query. The clear is decoded from 13 existing flip-flops of the register block, which have only inverted outputs: the decode stage, the write flag, the ten address bits and data bit 1. The decode takes five gates (OR4, AND4, AND5, an inverter and a NAND3), and one buffer for each counter drives its 32 AND2 inputs.
 
-The ECO's goals follow from that change:
+The final database of release 1.0 is filled. The ECO removes the fill, places the new cells with every other cell locked and fills again, and the frozen comparison leaves fill cells out of its figures and of its placement check. The ECO's goals follow from the change:
 
 .. list-table::
    :header-rows: 1
@@ -358,9 +360,9 @@ The ECO's goals follow from that change:
      - only the new cells are placed, with every other cell locked
    * - ``nets_rerouted``
      - at most 260
-     - 96 new D nets, 96 former D nets that now end at an AND2, 13 decode inputs that gain a load and 7 new decode and buffer nets make 212, and the rest allows for neighbouring wires that the router moves aside
+     - 96 new D nets, 96 former D nets that now end at an AND2, 13 decode inputs that gain a load and 8 new decode and buffer nets make 213, and the rest allows for neighbouring wires that the router moves aside
 
-The AND2 adds about 20 ps at SS to the counters' add paths, which had over 300 ps of slack in release 1.0, and the decode path starts at a flip-flop and ends at the counters one cycle later.
+The AND2 adds about 22 ps at SS to the counters' add paths, whose least setup slack falls from 108.7 to 86.6 ps (run ``r16_clear``, the flow's extraction), and hold at FF gains as much. The decode path starts at a flip-flop and ends at the counters one cycle later.
 
 Verification
 ------------
