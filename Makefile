@@ -35,6 +35,7 @@ PLACED_DEF := $(FINAL).def
 SCAN_CHAINS := $(RELEASE_LAYOUT)/scan_chains.csv
 BUMP_MAP := $(RELEASE_LAYOUT)/bumps.csv
 SIGNOFF_CONFIG := signoff/sie_clear.toml
+OTHER_WINDOW := $(BUILD)/signoff/sie_clear_set/report.json
 else
 OUT := $(RELEASE_OUT)
 RTL := $(RELEASE_RTL)
@@ -66,7 +67,7 @@ endef
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS)
 
-.PHONY: clear clear-source clear-signoff check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
+.PHONY: clear clear-source clear-signoff set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -345,7 +346,7 @@ ci:
 # views, since one of its planted faults damages a view, and the drop check
 # reads the report of the sign-off run.
 ifeq ($(ECO),clear)
-signoff: signoff-run scan-sim-final xcheck check-ir check-floorplan check-cells views
+signoff: signoff-run set-power scan-sim-final xcheck check-ir check-floorplan check-cells views
 else
 signoff: signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells views clear-signoff
 endif
@@ -359,7 +360,14 @@ IR_REPORT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.jso
 
 check-ir:
 	@mkdir -p $(HANDOFF)
-	python3 scripts/ir_margin.py $(IR_REPORT) --config $(SIGNOFF_CONFIG) | tee $(HANDOFF)/sie_ir.rpt
+	python3 scripts/ir_margin.py $(IR_REPORT) --config $(SIGNOFF_CONFIG) $(if $(OTHER_WINDOW),--other-window $(OTHER_WINDOW)) \
+		| tee $(HANDOFF)/sie_ir.rpt
+
+# power over the workload run's set pass, the window that the drop is not
+# judged at, to show that the partition pass is the peak
+set-power: $(FINAL).gds macro-lib
+	signoff run $(SIGNOFF_CONFIG) --only power -D power_from=set_window_start_ns -D power_to=set_window_end_ns \
+		--out $(dir $(OTHER_WINDOW))
 
 signoff-run: $(FINAL).gds check-clock macro-lib views
 	signoff run $(SIGNOFF_CONFIG)

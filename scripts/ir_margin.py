@@ -10,6 +10,7 @@ parser.add_argument("report", help="report.json of a whole sign-off run")
 parser.add_argument("--config", default="signoff/sie.toml", help="sign-off configuration with the power window")
 parser.add_argument("--margin", type=float, default=1.25)
 parser.add_argument("--limit-pct", type=float, default=3.0)
+parser.add_argument("--other-window", help="report.json of a power run over the workload's other window")
 arguments = parser.parse_args()
 
 
@@ -32,10 +33,14 @@ for name in ("power", "ir"):
     if checks.get(name, {}).get("status") not in ("pass", "fail"):
         stop(f"the {name} check did not run in {arguments.report}")
 
-# workload window, as a time or as the name of a figure that the bench prints
+# workload window, as a time or as the name of a figure that the bench prints,
+# either of which may come from the configuration's variables
+variables = config.get("vars", {})
 window = []
 for key in ("from_ns", "to_ns"):
     bound = config.get("power", {}).get(key)
+    if isinstance(bound, str) and bound.startswith("$"):
+        bound = variables.get(bound[1:], bound)
     if isinstance(bound, (int, float)):
         window.append((float(bound), None))
     elif isinstance(bound, str) and f"bench_{bound}" in figures:
@@ -43,12 +48,16 @@ for key in ("from_ns", "to_ns"):
     else:
         stop(f"no power window: [power] {key} = {bound!r} in {arguments.config} names no figure of the report")
 
+def counted_window(power_check):
+    for note in power_check.get("notes", []):
+        match = re.match(r"activity is counted from ([\d.]+) to ([\d.]+) ns", note)
+        if match:
+            return (float(match.group(1)), float(match.group(2)))
+    return None
+
+
 # the window that the power check counted must be the one configured
-counted = None
-for note in checks["power"].get("notes", []):
-    match = re.match(r"activity is counted from ([\d.]+) to ([\d.]+) ns", note)
-    if match:
-        counted = (float(match.group(1)), float(match.group(2)))
+counted = counted_window(checks["power"])
 if counted != (window[0][0], window[1][0]):
     stop(f"the power check counted the window {counted}, the configuration gives "
          f"{window[0][0]} to {window[1][0]} ns")
@@ -67,6 +76,28 @@ try:
     worst_mv = float(figures["ir_drop_mv"])
 except (KeyError, TypeError, ValueError) as error:
     stop(f"no power or drop figure in {arguments.report}: {error}")
+# The drop is judged at the peak, so the other window must draw less power.
+other = None
+if arguments.other_window:
+    try:
+        with open(arguments.other_window) as handle:
+            other_report = json.load(handle)
+        other_check = other_report["checks"]["power"]
+        other_mw = float(other_report["figures"]["power_mw"])
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        stop(f"cannot read the power of the other window from {arguments.other_window}: {error}")
+    if other_check.get("status") not in ("pass", "fail"):
+        stop(f"the power check did not run in {arguments.other_window}")
+    other_window = counted_window(other_check)
+    if other_window is None:
+        stop(f"{arguments.other_window} gives no counted window")
+    if other_window == counted:
+        stop(f"{arguments.other_window} counts the same window as {arguments.report}")
+    other = (other_window, other_mw)
+    if other_mw > power_mw:
+        stop(f"the window {other_window[0]:g} to {other_window[1]:g} ns draws {other_mw:.2f} mW, more than "
+             f"the {power_mw:.2f} mW of the window at which the drop was judged")
+
 if not worst_pct > 0:
     stop(f"drop of {worst_pct}% cannot give the supply")
 mv_per_pct = worst_mv / worst_pct
@@ -104,6 +135,9 @@ print(f"workload  run {workload[0]}, mode {workload[1]}, corner {workload[2]}")
 print(f"window    {start[0]:g} to {end[0]:g} ns of that run" +
       (f" (figures {start[1]} and {end[1]})" if start[1] and end[1] else ""))
 print(f"power     {power_mw:.2f} mW measured, {scaled_mw:.2f} mW at {arguments.margin} times")
+if other:
+    print(f"other     {other[1]:.2f} mW from {other[0][0]:g} to {other[0][1]:g} ns of the same run, "
+          f"below the peak, from {arguments.other_window}")
 print(f"supply    {mv_per_pct * 100:.0f} mV")
 print()
 print(f"{'rail':6}{f'at {power_mw:.2f} mW':18}{'limit':8}{f'at {scaled_mw:.2f} mW':18}{'limit':8}"

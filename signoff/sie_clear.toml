@@ -5,6 +5,9 @@ patience = 2
 [vars]
 out = "build/clear"
 release = "build/sie"
+# the partition pass is the peak; make set-power measures the set pass
+power_from = "partition_window_start_ns"
+power_to = "partition_window_end_ns"
 
 [files]
 synth = "$out/synth/sie.v"
@@ -12,8 +15,8 @@ def = "$out/layout/9_clear.def"
 gds = "$out/layout/9_clear.gds"
 
 [power]
-from_ns = "partition_window_start_ns"
-to_ns = "partition_window_end_ns"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # Only the new cells of the CTRL.CLEAR decode and gating may differ from
 # release 1.0's finished layout.
