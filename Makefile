@@ -346,7 +346,7 @@ ci:
 # views, since one of its planted faults damages a view, and the drop check
 # reads the report of the sign-off run.
 ifeq ($(ECO),clear)
-signoff: signoff-run set-power scan-sim-final xcheck check-ir check-floorplan check-cells views
+signoff: set-power signoff-run scan-sim-final xcheck check-ir check-floorplan check-cells views
 else
 signoff: signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells views clear-signoff
 endif

@@ -73,6 +73,13 @@ command = "make ECO=clear OUT=$out check-ir IR_REPORT=tests/fixtures/ir_report.j
 says = "IR FAIL"
 
 [[fault]]
+name = "other_window_peak"
+build = "python3 tests/faults/other_window_peak.py build/signoff/sie_clear_set/report.json"
+command = "make ECO=clear OUT=$out check-ir IR_REPORT=tests/fixtures/ir_report.json"
+says = "more than the"
+needs = ["build/signoff/sie_clear_set/report.json"]
+
+[[fault]]
 name = "macro_off_edge"
 build = "python3 tests/faults/macro_off_edge.py 'gen_probe[1].u_probe_pipeline.gen_bank[2].u_bank.u_macro' 4.32 $release/layout/2_floorplan.def $out/layout/9_clear.def"
 command = "make ECO=clear OUT=$out check-floorplan -o $out/layout/9_clear.def"
