@@ -5,6 +5,16 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(LAYOUT_DEF)
 
+# With IMAGE_KEEP only the macros and the cells of that name pattern stay, to
+# show where a change landed.
+if {[info exists ::env(IMAGE_KEEP)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match $::env(IMAGE_KEEP) [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 # the rails and straps would hide the cells, unless IMAGE_LAYERS names some,
 # and then only the supply nets are drawn on them
 set shown {}
