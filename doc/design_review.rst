@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading, in two rounds, against concrete failing cases. Each finding below was checked against the plan and fixed in the specification; none eases a requirement. The last column names the bench run (``+test=NAME`` of the testbench), model analysis or layout run that covers it. Results are recorded in the run records under ``runs/``.
+The plan was reviewed by reading, in two rounds before the RTL and again after the freeze and for release 1.1, against concrete failing cases. Each finding below was checked against the plan and fixed in the specification; none eases a requirement. The last column names the bench run (``+test=NAME`` of the testbench), model analysis or layout run that covers it. Results are recorded in the run records under ``runs/``.
 
 First round
 -----------
@@ -168,6 +168,86 @@ A reading of the frozen design, its specification, constraints, flow and run rec
      - low
      - A requirement on any replacement register file, beside its read latency and read-during-write outcome, naming the units that depend on each (Integration notes, register file).
      - the bench with variant register file models
+
+Release 1.0 reading
+-------------------
+
+A reading of release 1.0 after its clean rebuild found three low cases, each fixed in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan sets a 300 ps insertion delay at SS, which the latest flops miss at 303.0 ps, with no check.
+     - low
+     - The plan drops the target: port budgets count from the mean arrival and the timing models carry the latency, so only skew and the register file lead enter the block's timing, and the clock report judges those. The integration notes give the routed figure.
+     - ``make check-clock``; runs ``r14_closure`` and ``r16_clear``
+   * - E2
+     - The set pass's power was last measured on the previous outline, while the peak workload is the higher of the two passes.
+     - low
+     - Both windows are measured on the ECO layout, and the drop report fails when the set pass draws more than the partition pass at which the drop is judged.
+     - ``make set-power check-ir``; run ``r16_clear``
+   * - E3
+     - The starting utilization reads 53.2% in the plan and 53.7% in the floorplan check of the same layout.
+     - low
+     - The figure counts the synthesized netlist's cells and the macros (53.2%). The floorplan check now counts the same and prints the 4,001 tap cells' 0.5% apart.
+     - ``make check-floorplan``
+
+Release 1.1 change
+------------------
+
+``CTRL.CLEAR`` changes the register map, so its specification and the plan of its ECO were read by a reviewer who had no part in them, with the requirements, the plan and the interface alone. No serious case was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The perform edge of back-to-back accesses holds only while the request and acknowledge crossings together take under 1.17 ns, and the constraints allow up to 943 ps each. The uncertain window lies a tree latency away from the pins.
+     - moderate
+     - The plan derives the 1.17 ns and measures 0.26 ns in the ECO layout. The interface gives a window of 0.2 ns either side of the ``hclk`` edge at the pins, from the routed tree latencies. The constraints are release 1.0's and stay as they are, so a new layout must be measured again.
+     - run ``r16_clear`` (crossing delays); the testbench keeps its clears 0.2 ns clear of a ``clk_core`` edge
+   * - X2
+     - If release 1.0's database is filled, the new cells displace fill, and the goals of no removed cell and at most 110 added cannot both hold.
+     - moderate
+     - The plan states that the database is filled and that the ECO refills it, and the frozen comparison leaves fill out of its figures.
+     - ``frozen`` of run ``r16_clear``: 104 added, 0 removed, 0 moved
+   * - X3
+     - The plan counts 7 new decode and buffer nets where there are 8, so 212 nets for 213.
+     - low
+     - Corrected to 213. The router moved one more net aside (214).
+     - ``frozen`` of run ``r16_clear``
+   * - X4
+     - A read of a counter in the cycle that it changes returns "old or new" in one table and the old value in the text.
+     - low
+     - The table now gives the value without the event, as the read samples at its perform edge.
+     - reading
+   * - X5
+     - "The counter reads zero after the clear" is false while traffic runs, since a spill beat taken at E - 1 counts at E + 1.
+     - low
+     - The row now says that the counter counts from zero the events whose counting edges follow the clear.
+     - ``partition`` (mid-traffic clears)
+   * - X6
+     - "Exactly the new job list's events" for START with CLEAR needs ``BUSY`` to clear after the previous list's last counted event, which was not stated.
+     - low
+     - The interface states that ``BUSY`` clears at least two edges after that event, as the pass controller's states give it.
+     - ``registers`` (START with CLEAR after a job list); the earliest edge is not tested
+   * - X7
+     - "The first ``hclk`` cycle after the write's OKAY" is ambiguous, and the counting edge of ``KEYS_IN`` was not confirmed.
+     - low
+     - The interface now speaks of a back-to-back read. The input unit counts accepted lanes without a register and the register block registers them once, so ``KEYS_IN`` counts at *t* + 1.
+     - ``registers`` (back-to-back reads), ``partition`` (clear at the counting edge)
 
 Not reached by the review
 -------------------------

@@ -3,6 +3,11 @@ Integration notes
 
 ``sie`` is one flat block with twelve ``fakeregfile_128x64`` macros inside. It sits between the column decoder (north) and the spill DMA (south), with results leaving east to the next operator and AHB-Lite, clocks, resets and scan on the west edge. Its ports and registers are specified in *Interface*.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``CTRL.CLEAR`` (bit 1 of ``CTRL``), which sets ``KEYS_IN``, ``SPILL_BEATS`` and ``RESULTS`` to zero, as specified in *Interface* (Statistics counters). Software that writes only ``START`` behaves as before. The change is a functional ECO on the layout of release 1.0: 104 cells were added near the register block and 214 nets routed again, and no other cell was moved or removed (run ``r16_clear``). The ports, pins, outline, bump map and LEF abstract are those of release 1.0, bit for bit, and so is the clock tree. The netlist, parasitics, timing models and GDS are new. The timing models differ from release 1.0's by at most 3.3 ps, at the setup check of ``scan_in[8]``, and by under 0.7 ps at every functional port, from wires near the new cells. The written constraints name another reference register of the same mean clock arrival. ``make ECO=clear views`` writes the views of release 1.1 to ``build/clear/handoff/``.
+
 Outline and pins
 ----------------
 
@@ -107,9 +112,9 @@ The package's bumps lie on a 50 um grid with ``VDD`` and ``VSS`` in a checkerboa
 Supply
 ------
 
-The figures below are those of the whole sign-off of the final layout, at TT and 0.7 V:
+The figures below are those of the whole sign-off of the release 1.1 layout, at TT and 0.7 V. Release 1.0 gave the same power and drop to the shown digits (run ``r14_closure``).
 
-.. list-table:: Run ``r14_closure``, repeated by ``r15_release``
+.. list-table:: Run ``r16_clear``
    :header-rows: 1
 
    * - Figure
@@ -118,6 +123,9 @@ The figures below are those of the whole sign-off of the final layout, at TT and
    * - Peak power, partition pass from 237 to 1202 ns of the workload run
      - 83.6 mW
      - 104.5 mW
+   * - Power of the set pass from 3633 to 3766 ns of the same run
+     - 62.9 mW
+     - 78.6 mW
    * - Supply current
      - 119 mA
      - 149 mA
@@ -125,12 +133,14 @@ The figures below are those of the whole sign-off of the final layout, at TT and
      - 2.01% (14.1 mV)
      - 2.51% (17.6 mV)
 
-The peak workload is the higher of a partition pass and a set pass of the testbench's workload run. On the previous outline (run ``r6_final``) the set pass of the same run (3633 to 3766 ns) drew 62.2 mW against 82.3 mW for the partition pass, and it was not measured again. The twelve register files are counted at 4 mW each and glitches are not counted, so the power is an estimate. The drop assumes ideal supplies at the bumps, so the drop in the package and the bumps comes on top of it.
+The peak workload is the higher of a partition pass and a set pass of the testbench's workload run, which is the partition pass. The drop report gives both windows and fails if the set pass ever draws more than the window at which the drop is judged. The twelve register files are counted at 4 mW each and glitches are not counted, so the power is an estimate. The drop assumes ideal supplies at the bumps, so the drop in the package and the bumps comes on top of it.
 
 Clocks
 ------
 
 ``clk_core`` (943 ps) clocks the engine and both ports of every SRAM. ``hclk`` (2 ns) clocks only the AHB slave. The two are asynchronous, and the AHB bridge works at any ratio of their periods, provided that ``hresetn`` meets its minimum length in cycles of both clocks (see Resets).
+
+The ``clk_core`` tree reaches the flip-flops 278.6 to 303.0 ps after the pin at SS and 185.5 to 208.3 ps at FF, and the register files 177.0 to 215.2 ps and 118.7 to 149.6 ps. The ``hclk`` tree takes about 55 ps at SS. The timing models fold these latencies into their arcs, so the chip's clock tree is balanced against the models, not against a separate latency figure.
 
 Port budgets
 ------------

@@ -393,9 +393,11 @@ The top-level testbench was written from the specification by an engineer who di
    * - ``scan``
      - A shift sequence, then a set pass as the first job
 
+In release 1.1 the testbench patch adds the ``CTRL.CLEAR`` cases to existing runs. ``partition`` clears in mid-traffic of a partition pass and of a set pass, and at the counting edge of a spill beat, an input beat and a result, with the event at the next edge counted. ``registers`` starts a job list with ``START`` and ``CLEAR`` and reads the counters back to back behind a clear, ``malformed`` writes both bits while busy, ``corereset`` writes ``CLEAR`` in reset, and ``recursion`` checks that a clear leaves every other register as it was. The testbench predicts each clear's perform edge and keeps it 0.2 ns away from any ``clk_core`` edge.
+
 The sign-off runs the bench on the RTL and on the synthesized and final netlists from random starts. In the run of ``r5_signoff`` it reached 99.8% of lines and 97.4% of branches, and 100% of both after the stall cases were added. Every set pass of every run also holds the side barrier to its bound of 9 edges, where the bench keeps a beat on the input. The largest barrier is 9 edges in nine runs and 8 in ``workload``, ``corereset`` and ``scan``.
 
-Mutants are caught at 30 of 30 over all modules and 18 of 20 in control logic (``r8_mutants``). Two earlier survivors are now caught by checks added for them. ``drained`` stuck at 0 in the dispatcher's barrier takes side B one edge later and fails the barrier bound in those nine runs. The AHB reset synchronizer's first stage without reset lets the slave leave reset one edge early, so that accesses sampled at the first three edges end at edge 12 instead of 13, and it fails ``ahbreset``. The survivors left, and those of the earlier draw, change nothing that this specification makes visible:
+Mutants are caught at 30 of 30 over all modules and 18 of 20 in control logic (``r8_mutants``), and so on the RTL of release 1.1 (run ``r16_clear``), where the draw placed no mutant in the clear logic. Two earlier survivors are now caught by checks added for them. ``drained`` stuck at 0 in the dispatcher's barrier takes side B one edge later and fails the barrier bound in those nine runs. The AHB reset synchronizer's first stage without reset lets the slave leave reset one edge early, so that accesses sampled at the first three edges end at edge 12 instead of 13, and it fails ``ahbreset``. The survivors left, and those of the earlier draw, change nothing that this specification makes visible:
 
 .. list-table::
    :header-rows: 1

@@ -19,3 +19,23 @@ sie,setup_slack_ns,0.086761
 sie,synth_cells,62085
 sie,timed_endpoints,66866
 sie,wire_length_um,510833
+sie_clear,bench_partition_beats_per_kcycle,1000
+sie_clear,bench_partition_window_end_ns,1202
+sie_clear,bench_partition_window_start_ns,237
+sie_clear,bench_result_latency_max_cycles,9
+sie_clear,bench_set_keys_per_kcycle,1984
+sie_clear,bench_set_window_end_ns,3766
+sie_clear,bench_set_window_start_ns,3633
+sie_clear,cell_area_um2,11393.1
+sie_clear,core_area_um2,23680.1
+sie_clear,die_area_um2,25515.8
+sie_clear,excepted_endpoints,380
+sie_clear,exceptions,16
+sie_clear,hold_slack_ns,0.009203
+sie_clear,max_delays_ns,12.943
+sie_clear,period_ns,0.943
+sie_clear,power_mw,83.6081
+sie_clear,setup_slack_ns,0.086761
+sie_clear,synth_cells,62174
+sie_clear,timed_endpoints,66866
+sie_clear,wire_length_um,511222
