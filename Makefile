@@ -365,11 +365,11 @@ check-ir:
 
 # power over the workload run's set pass, the window that the drop is not
 # judged at, to show that the partition pass is the peak
-set-power: $(FINAL).gds macro-lib
+set-power: $(NETLIST) $(FINAL).gds macro-lib
 	signoff run $(SIGNOFF_CONFIG) --only power -D power_from=set_window_start_ns -D power_to=set_window_end_ns \
 		--out $(dir $(OTHER_WINDOW))
 
-signoff-run: $(FINAL).gds check-clock macro-lib views
+signoff-run: $(NETLIST) $(FINAL).gds check-clock macro-lib views
 	signoff run $(SIGNOFF_CONFIG)
 
 model:
