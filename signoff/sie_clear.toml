@@ -59,9 +59,11 @@ says = "res_tkeep unknown"
 needs = ["$out/synth/sie.v"]
 release = true
 
+# The ECO layout is routed, so the smaller buffer's nets are routed again,
+# or the extraction of the clock report stops at the open pins.
 [[fault]]
 name = "stager_clock_buffer"
-build = "make ECO=clear OUT=$out THREADS=2 --eval 'stager-clock-buffer: ; STAGE_IN=$(FINAL).odb $(call stage_command,tests/faults/stager_clock_buffer.tcl)' stager-clock-buffer"
+build = "make ECO=clear OUT=$out THREADS=2 --eval 'stager-clock-buffer: ; STAGE_IN=$(FINAL).odb $(call stage_command,tests/faults/stager_clock_buffer_routed.tcl)' stager-clock-buffer"
 command = "make ECO=clear OUT=$out THREADS=2 check-clock -o $out/layout/9_clear.odb"
 says = "FAIL register file clock lead is"
 needs = ["$out/layout/9_clear.odb"]
