@@ -10,35 +10,8 @@ SHELL := /bin/bash
 
 # build is a link to a cache folder; a fresh checkout gets a plain folder
 BUILD := $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; elif [ ! -e build ]; then mkdir build; fi; echo build)
-RELEASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-RELEASE_OUT := $(BUILD)/sie
-RELEASE_LAYOUT := $(RELEASE_OUT)/layout
-
-# Release 1.1 adds CTRL.CLEAR as a functional ECO on the layout of release
-# 1.0. Its RTL and bench changes are patches applied to a copy of the sources.
-ECO_OUT := $(BUILD)/clear
-ECO_SOURCE := $(ECO_OUT)/src
-ECO_LAYOUT := $(ECO_OUT)/layout
-ECO_PATCHES := eco/clear/rtl.patch eco/clear/tb.patch
-ECO_DESIGN := $(ECO_SOURCE)/design.json
-
-# With ECO=clear the checks, views and sign-off judge release 1.1: the patched
-# RTL, its synthesis as the reference, and the layout of the ECO stage.
-ECO ?=
-ifeq ($(ECO),clear)
-OUT := $(ECO_OUT)
-RTL := $(addprefix $(ECO_SOURCE)/,$(RELEASE_RTL))
-FINAL := $(ECO_LAYOUT)/9_clear
-CLOCK_STAGES := $(FINAL)
-FLOORPLAN_DEF := $(RELEASE_LAYOUT)/2_floorplan.def
-PLACED_DEF := $(FINAL).def
-SCAN_CHAINS := $(RELEASE_LAYOUT)/scan_chains.csv
-BUMP_MAP := $(RELEASE_LAYOUT)/bumps.csv
-SIGNOFF_CONFIG := signoff/sie_clear.toml
-OTHER_WINDOW := $(BUILD)/signoff/sie_clear_set/report.json
-else
-OUT := $(RELEASE_OUT)
-RTL := $(RELEASE_RTL)
+OUT := $(BUILD)/sie
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FINAL := $(OUT)/layout/8_final
 CLOCK_STAGES := $(OUT)/layout/6_cts $(FINAL)
 FLOORPLAN_DEF := $(OUT)/layout/2_floorplan.def
@@ -46,7 +19,7 @@ PLACED_DEF := $(OUT)/layout/5_place.def
 SCAN_CHAINS := $(OUT)/layout/scan_chains.csv
 BUMP_MAP := $(OUT)/layout/bumps.csv
 SIGNOFF_CONFIG := signoff/sie.toml
-endif
+OTHER_WINDOW := $(BUILD)/signoff/sie_set/report.json
 
 SIGNATURES := $(OUT)/signatures
 LOGS := $(OUT)/logs
@@ -67,7 +40,7 @@ endef
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS)
 
-.PHONY: clear clear-source clear-signoff set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
+.PHONY: set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -80,7 +53,7 @@ check-tools:
 # synthesis
 synth: $(NETLIST)
 
-$(SIGNATURES)/synth: $(if $(ECO),$(ECO_DESIGN)) FORCE
+$(SIGNATURES)/synth: FORCE
 	$(call sign,$@,design.json $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
 
 $(NETLIST): $(SIGNATURES)/synth
@@ -293,7 +266,7 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
 scan-sim-final: $(FINAL_NETLIST) $(SCAN_CHAINS)
 	$(call scan_simulation,$(FINAL_NETLIST),$(SCAN_CHAINS))
 
-xcheck: $(NETLIST) $(if $(ECO),$(ECO_DESIGN))
+xcheck: $(NETLIST)
 	@mkdir -p $(SIM_OUT)/xcheck $(LOGS)
 	printf '%s\n' $(RTL) sim/ICGx1_ASAP7_75t_L.sv sim/fakeregfile_128x64.sv tests/xcheck/xcheck_tb.sv > $(SIM_OUT)/xcheck/rtl.f
 	$(call simulate,$(LOGS)/xcheck_rtl.log,$(SIM_OUT)/xcheck/rtl.f,xcheck_tb,$(XCHECK_SEED),XCHECK)
@@ -309,35 +282,6 @@ bridge-sim:
 mutant-proof:
 	bash tests/mutants/proof.sh $(BUILD)/mutproof $(RTL)
 
-# patched sources of release 1.1
-clear-source: $(ECO_DESIGN)
-
-$(ECO_OUT)/signatures/source: FORCE
-	$(call sign,$@,design.json $(RELEASE_RTL) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') $(ECO_PATCHES) scripts/eco_design.py)
-
-$(ECO_DESIGN): $(ECO_OUT)/signatures/source
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch; done
-	python3 scripts/eco_design.py design.json $(ECO_SOURCE) $@
-
-# The ECO stage starts from release 1.0's finished database and writes its
-# own database, DEF, netlist and GDS.
-
-clear: $(ECO_LAYOUT)/9_clear.gds
-
-$(ECO_OUT)/signatures/clear: $(RELEASE_LAYOUT)/8_final.odb FORCE
-	$(call sign,$@,$(RELEASE_LAYOUT)/8_final.odb flow/eco_clear.tcl flow/pin_columns.tcl $(TIMING_SCRIPTS))
-
-$(ECO_LAYOUT)/9_clear.odb $(ECO_LAYOUT)/9_clear.def $(ECO_LAYOUT)/9_clear.v &: $(ECO_OUT)/signatures/clear
-	@mkdir -p $(ECO_LAYOUT) $(ECO_OUT)/logs
-	$(STAGE_ENV) STAGE_IN=$(RELEASE_LAYOUT)/8_final.odb STAGE_OUT=$(ECO_LAYOUT) \
-		$(call stage_command,flow/eco_clear.tcl) > $(ECO_OUT)/logs/9_clear.log 2>&1
-
-$(ECO_LAYOUT)/%.gds: $(ECO_LAYOUT)/%.def flow/gds_merge.py
-	klayout -zz -rd layout_def=$< -rd layout_gds=$@ -r flow/gds_merge.py > $(ECO_OUT)/logs/$*_gds.log 2>&1
-
 ci:
 	bash .ci/run
 
@@ -345,22 +289,14 @@ ci:
 # -k signoff runs all of them where one fails. The sign-off run comes after the
 # views, since one of its planted faults damages a view, and the drop check
 # reads the report of the sign-off run.
-ifeq ($(ECO),clear)
-signoff: set-power signoff-run scan-sim-final xcheck check-ir check-floorplan check-cells views
-else
-signoff: signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells views clear-signoff
-endif
-
-# release 1.1, after release 1.0
-clear-signoff: clear
-	$(MAKE) ECO=clear signoff
+signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells views
 
 # static drop at 1.25 times the measured peak-workload power
 IR_REPORT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
 
 check-ir:
 	@mkdir -p $(HANDOFF)
-	python3 scripts/ir_margin.py $(IR_REPORT) --config $(SIGNOFF_CONFIG) $(if $(OTHER_WINDOW),--other-window $(OTHER_WINDOW)) \
+	python3 scripts/ir_margin.py $(IR_REPORT) --config $(SIGNOFF_CONFIG) --other-window $(OTHER_WINDOW) \
 		| tee $(HANDOFF)/sie_ir.rpt
 
 # power over the workload run's set pass, the window that the drop is not

@@ -6,7 +6,7 @@ Integration notes
 Release 1.1
 -----------
 
-Release 1.1 adds ``CTRL.CLEAR`` (bit 1 of ``CTRL``), which sets ``KEYS_IN``, ``SPILL_BEATS`` and ``RESULTS`` to zero, as specified in *Interface* (Statistics counters). Software that writes only ``START`` behaves as before. The change is a functional ECO on the layout of release 1.0: 104 cells were added near the register block and 214 nets routed again, and no other cell was moved or removed (run ``r16_clear``). The ports, pins, outline, bump map and LEF abstract are those of release 1.0, bit for bit, and so is the clock tree. The netlist, parasitics, timing models and GDS are new. The timing models differ from release 1.0's by at most 3.3 ps, at the setup check of ``scan_in[8]``, and by under 0.7 ps at every functional port, from wires near the new cells. The written constraints name another reference register of the same mean clock arrival. ``make ECO=clear views`` writes the views of release 1.1 to ``build/clear/handoff/``.
+Release 1.1 adds ``CTRL.CLEAR`` (bit 1 of ``CTRL``), which sets ``KEYS_IN``, ``SPILL_BEATS`` and ``RESULTS`` to zero, as specified in *Interface* (Statistics counters). Software that writes only ``START`` behaves as before. The change is a functional ECO on the layout of release 1.0: 104 cells were added near the register block and 214 nets routed again, and no other cell was moved or removed (run ``r16_clear``). The ports, pins, outline, bump map and LEF abstract are those of release 1.0, bit for bit, and so is the clock tree. The netlist, parasitics, timing models and GDS are new. The timing models differ from release 1.0's by at most 3.3 ps, at the setup check of ``scan_in[8]``, and by under 0.7 ps at every functional port, from wires near the new cells. The written constraints name another reference register of the same mean clock arrival. At the release 1.1 commit, ``make ECO=clear views`` writes its views to ``build/clear/handoff/``.
 
 Outline and pins
 ----------------

@@ -337,7 +337,7 @@ The drop budget is 5 mV in M9 and M8, 5 mV from M7 to M4, and 6.8 mV in the rows
 Release 1.1: statistics clear
 -----------------------------
 
-Release 1.1 adds ``CTRL.CLEAR`` (specified in the interface document, Statistics counters) as a functional ECO on the layout of release 1.0. The RTL and scripts of release 1.0 stay as they are, so that make rebuilds its database exactly. The RTL and testbench changes are patches in ``eco/clear/``, which make applies to a copy under the build folder. The patched RTL is synthesized there only as the reference for equivalence and for the testbench on a netlist, and the layout is never rebuilt from it.
+Release 1.1 adds ``CTRL.CLEAR`` (specified in the interface document, Statistics counters) as a functional ECO on the layout of release 1.0. The RTL and scripts of release 1.0 stay as they are, so that make rebuilds its database exactly. The RTL and testbench changes are patches in ``eco/clear/``, which make applies to a copy under the build folder. The patched RTL is synthesized there only as the reference for equivalence and for the testbench on a netlist, and the layout is never rebuilt from it. From release 2.0 on, the patches are folded into the RTL and testbench, and the ECO stage with its configuration stays at the release 1.1 commit (0c3e3f7).
 
 In the RTL the clear joins the core reset of the three 32-bit counters, so it wins over an event counted at the same edge. In the netlist each counter flip-flop keeps its name, and an AND2 is placed between its present D driver and its D pin, with the inverted clear on the other input. This works whatever gates synthesis merged the reset into, which differ from bit to bit, and it needs no register, so the clock tree and the scan chains are unchanged. Keeping the event instead would mean masking the counter's own output at the adder, whose loads are shared with the read mux and are not separable by query. The clear is decoded from 13 existing flip-flops of the register block, which have only inverted outputs: the decode stage, the write flag, the ten address bits and data bit 1. The decode takes five gates (OR4, AND4, AND5, an inverter and a NAND3), and one buffer for each counter drives its 32 AND2 inputs.
 

@@ -5,17 +5,18 @@ patience = 2
 
 [vars]
 out = "build/sie"
+# the partition pass is the peak; make set-power measures the set pass
+power_from = "partition_window_start_ns"
+power_to = "partition_window_end_ns"
 
 [files]
 synth = "$out/synth/sie.v"
 def = "$out/layout/8_final.def"
 gds = "$out/layout/8_final.gds"
 
-# Peak power over the two windows of the workload run: 82.2 mW in the
-# partition pass (237 to 1202 ns) and 62.2 mW in the set pass (3633 to 3766 ns).
 [power]
-from_ns = "partition_window_start_ns"
-to_ns = "partition_window_end_ns"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 
 # Faults of the project's own checks. Each command checks the built files as
@@ -50,6 +51,13 @@ release = true
 patch = "tests/faults/ir_over_limit.patch"
 command = "make OUT=$out check-ir IR_REPORT=tests/fixtures/ir_report.json"
 says = "IR FAIL"
+
+[[fault]]
+name = "other_window_peak"
+build = "python3 tests/faults/other_window_peak.py build/signoff/sie_set/report.json"
+command = "make OUT=$out check-ir IR_REPORT=tests/fixtures/ir_report.json"
+says = "more than the"
+needs = ["build/signoff/sie_set/report.json"]
 
 [[fault]]
 name = "macro_off_edge"
