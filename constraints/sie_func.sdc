@@ -81,3 +81,13 @@ set_max_delay -ignore_clock_latency 943 -from [get_clocks hclk] -to [get_clocks 
 set_max_delay -ignore_clock_latency 943 -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+
+# A second access may follow its predecessor as soon as the AHB side allows,
+# and its request then rises at the fourth hclk edge after the last one fell.
+# That needs the acknowledge low at the hclk synchronizer in time, which holds
+# while the request and acknowledge crossings with their setup take under
+# 1.17 ns together. Each is bounded to 500 ps so that every layout keeps it.
+set_max_delay -ignore_clock_latency 500 -from [get_cells {u_ahb_slave.bridge_request*}] \
+  -to [get_cells {u_registers.u_request_sync.stage_1*}]
+set_max_delay -ignore_clock_latency 500 -from [get_cells {u_registers.bridge_acknowledge*}] \
+  -to [get_cells {u_ahb_slave.u_acknowledge_sync.stage_1*}]

@@ -184,7 +184,7 @@ Each reset asserts asynchronously in its synchronizer and then passes two plain 
 
 The AHB reset must also outlast the bridge's handshake, which runs on both clocks. The AHB side drops its request at the third ``hclk`` edge after ``hresetn`` falls, and the engine may still answer that request. Its request synchronizer can hold the old request for up to two ``clk_core`` edges after the drop, and the access it starts raises the acknowledge three edges later, so the last acknowledge for the old request rises at most 5 ``clk_core`` cycles after the drop. The acknowledge synchronizer needs up to 3 ``hclk`` cycles to show it. The earliest new request is raised at the sixth ``hclk`` edge after ``hresetn`` rises, for an access held through the reset exit, and it is raised only while the synchronized acknowledge is low. That acknowledge is therefore seen in time when the reset length L meets L >= 5 T(clk_core) + 2 T(hclk). The bound allows for a metastable first stage in each synchronizer. With ``hclk`` at 2 ns, the 8 ``hclk`` cycles alone therefore cover ``clk_core`` periods up to 2.4 ns, and beyond that the AHB side may take the old acknowledge for the new request. The simulator shows no metastability, so the bridge testbench with 8 ``hclk`` cycles alone first fails at 4.6 ns. The minimum is therefore 8 cycles of each clock. Where ``clk_core`` is the slower clock, 8 of its cycles leave 3 of them for the 2 ``hclk`` cycles, and where ``hclk`` is the slower, 8 of its cycles leave 6 for the 5 ``clk_core`` cycles, so the rule holds at any ratio.
 
-An access is passed to the engine at the second ``hclk`` edge after its address phase, when the AHB side raises its request, and the engine performs it at the fourth ``clk_core`` edge after that: two edges synchronize the request, the third starts the access and the fourth performs it. The request is raised only while the synchronized acknowledge of the previous access is low. That access ended at ``hclk`` edge A, where the request fell, and the next address phase comes at A + 2 at the earliest, so the next request can rise at A + 4. The core takes the fall at most one ``clk_core`` period and the crossing delay d1 after A, sees it two edges later and drops the acknowledge at the third, by A + 3 T(clk_core) + d1 = A + 2.83 ns + d1. The acknowledge must reach the first stage of the ``hclk`` synchronizer by A + 2, one setup time and crossing delay d2 ahead of that edge, so the rule holds while d1 + d2 < 4 ns - 2.83 ns = 1.17 ns. In the routed block (run ``r16_clear``) the request crossing takes 97 ps and the acknowledge crossing 106 ps at SS, each with about 27 ps of setup, so 0.26 ns of the 1.17 ns are used. The ``hclk`` tree reaches the request flip-flop about 60 ps after the pin and the ``clk_core`` tree reaches the synchronizer about 290 ps after its pin (SS), so a ``clk_core`` edge up to about 0.1 ns ahead of the ``hclk`` edge at the pins already takes the request, and the interface gives a window of 0.2 ns either side of that edge.
+An access is passed to the engine at the second ``hclk`` edge after its address phase, when the AHB side raises its request, and the engine performs it at the fourth ``clk_core`` edge after that: two edges synchronize the request, the third starts the access and the fourth performs it. The request is raised only while the synchronized acknowledge of the previous access is low. That access ended at ``hclk`` edge A, where the request fell, and the next address phase comes at A + 2 at the earliest, so the next request can rise at A + 4. The core takes the fall at most one ``clk_core`` period and the crossing delay d1 after A, sees it two edges later and drops the acknowledge at the third, by A + 3 T(clk_core) + d1 = A + 2.83 ns + d1. The acknowledge must reach the first stage of the ``hclk`` synchronizer by A + 2, one setup time and crossing delay d2 ahead of that edge, so the rule holds while d1 + d2 < 4 ns - 2.83 ns = 1.17 ns. The clock latencies of the two trees cancel in this sum, since the request is launched on ``hclk`` and taken on ``clk_core`` and the acknowledge the other way round, so d1 and d2 are the crossing delays from clock pin to data pin. The functional constraints bound each of the two crossings, setup included, to 500 ps without clock latency, so d1 + d2 with the setup at ``hclk`` stays under 1.0 ns on every layout, 0.17 ns inside the rule, and timing sign-off enforces it. The holding registers keep the bound of one ``clk_core`` period. In release 1.1's routed block (run ``r16_clear``) the request crossing took 97 ps and the acknowledge crossing 106 ps at SS, each with about 27 ps of setup, so 0.26 ns of the 1.17 ns were used. The ``hclk`` tree reaches the request flip-flop about 60 ps after the pin and the ``clk_core`` tree reaches the synchronizer about 290 ps after its pin (SS), so a ``clk_core`` edge up to about 0.1 ns ahead of the ``hclk`` edge at the pins already takes the request, and the interface gives a window of 0.2 ns either side of that edge.
 
 While the engine is in reset, the core half of the bridge still answers each request, with the acknowledge and an error flag together, so the AHB side ends the access with an ERROR response. An access whose request a ``clk_core`` edge has taken before the AHB reset drops it completes once on the core side. A request dropped before that is lost. The AHB slave captures an address phase in flip-flops that its reset does not hold, so a transfer that starts while the slave leaves reset is held with ``ahb_hreadyout`` low and performed once the reset has ended.
 
