@@ -44,6 +44,40 @@ if {[catch {check_placement -verbose} message]} {
   lappend failures "placement: $message"
 }
 
+# clock gates beside the flip-flops they clock
+set gate_limit 10.0
+set far_gates 0
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gate_count
+  lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
+  set nearest ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    lappend failures "clock gate [$inst getName] clocks nothing"
+  } elseif {$nearest > $gate_limit} {
+    incr far_gates
+    if {$far_gates <= 10} {
+      puts [format "clock gate %s is %.1f um from its nearest flip-flop" [$inst getName] $nearest]
+    }
+  }
+}
+if {$far_gates} {
+  lappend failures "$far_gates of $gate_count clock gates lie over $gate_limit um from the flip-flops they clock"
+}
+puts "clock gates: $gate_count, [expr {$gate_count - $far_gates}] within $gate_limit um of their flip-flops"
+
 # supplies: every supply pin on a supply net, and each grid in one piece
 set unconnected 0
 foreach inst [$block getInsts] {

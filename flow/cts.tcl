@@ -28,6 +28,11 @@ foreach inst [$block getInsts] {
 # The skew bound and the way the tree is built come with the tool bindings,
 # as OpenROAD's builder has no options for either.
 set_routing_layers -signal M2-M7 -clock M6-M7
+
+# The tool bindings may name a script that sets up the estimates of the tree.
+if {[info exists ::env(CTS_SETUP)] && $::env(CTS_SETUP) ne ""} {
+  source $::env(CTS_SETUP)
+}
 set tree_options {}
 if {[info exists ::env(CTS_OPTIONS)]} {
   set tree_options $::env(CTS_OPTIONS)

@@ -17,15 +17,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# The outline is fixed (specification and plan, "Outline"): the frozen area
-# of 25,515 um2 in a strip five times as long as tall, with a 2.16 um margin
-# around a core of 248 rows of 0.27 um and 6,549 sites of 0.054 um. A change
-# of the netlist moves the regions below, never the outline.
+# The outline is fixed (plan, Floorplan): the synthesized cells and macros at
+# 53% of a core in a strip five times as long as tall, with a 2.16 um margin
+# around 234 rows of 0.27 um and 6,161 sites of 0.054 um. A change of the
+# netlist moves the regions below, never the outline.
 set margin 2.16
-set core_width 353.646
-set core_height 66.96
-set die_width 357.966
-set die_height 71.28
+set core_width 332.694
+set core_height 63.18
+set die_width 337.014
+set die_height 67.5
 puts [format "outline %.3f x %.3f um, cells %.0f um2, macros %.0f um2, starting utilization %.1f%%" \
   $die_width $die_height $cell_area $macro_area \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -223,33 +223,88 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
-# pins by edge and prefix
-set port_groups {in_ {} spill_ {} res_ {} west {}}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set prefix [lindex [regexp -inline {^(in_|spill_|res_)} $name] 1]
-  if {$name eq "clk_core"} {
-    continue
-  } elseif {$prefix eq ""} {
-    set prefix west
-  }
-  dict lappend port_groups $prefix $name
-}
+# Pins keep release 1.1's order on every edge, so that the chip connects the
+# block as before. The stream pins span the front end in proportion, the west
+# and east pins the die's height, each on the nearest free track two tracks
+# from its neighbour.
 set front_east [expr {$front_west + $front_width}]
-set_io_pin_constraint -pin_names [dict get $port_groups in_] \
-  -region top:[format %.3f $front_west]-[format %.3f $front_east]
-set_io_pin_constraint -pin_names [dict get $port_groups spill_] \
-  -region bottom:[format %.3f $front_west]-[format %.3f $front_east]
-set_io_pin_constraint -pin_names [dict get $port_groups res_] -region right:*
-set_io_pin_constraint -pin_names [dict get $port_groups west] -region left:*
-# the clock enters at mid-height, where its spine runs east
-set middle [expr {$die_height / 2}]
-set_io_pin_constraint -pin_names clk_core \
-  -region left:[format %.3f [expr {$middle - 1}]]-[format %.3f [expr {$middle + 1}]]
-place_pins -hor_layers M4 -ver_layers M5
+set pin_file [open [file dirname [info script]]/pin_order.csv]
+set edge_pins {}
+foreach line [split [read $pin_file] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "edge,*" $line]} {
+    continue
+  }
+  lassign [split $line ,] edge index name layer fraction
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pin $name of the pin order is not a port"
+  }
+  dict lappend edge_pins $edge [list $name $layer $fraction]
+}
+close $pin_file
+set placed_count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    incr placed_count
+  }
+}
+
+set pin_length 0.084
+set pin_width 0.024
+dict for {edge pins} $edge_pins {
+  if {$edge in {north south}} {
+    set layer M5
+    set low $front_west
+    set high $front_east
+  } else {
+    set layer M4
+    set low 0.5
+    set high [expr {$die_height - 0.5}]
+  }
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$edge in {north south}} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set origin [expr {double($origin) / $dbu}]
+  set step [expr {double($step) / $dbu}]
+  set first [expr {int(ceil(($low - $origin) / $step))}]
+  set last [expr {int(floor(($high - $origin) / $step))}]
+
+  set tracks {}
+  set previous [expr {$first - 2}]
+  foreach pin $pins {
+    lassign $pin name pin_layer fraction
+    set track [expr {int(round(($low + $fraction * ($high - $low) - $origin) / $step))}]
+    set track [expr {max($track, $previous + 2)}]
+    lappend tracks $track
+    set previous $track
+  }
+  set next [expr {$last + 2}]
+  for {set index [expr {[llength $tracks] - 1}]} {$index >= 0} {incr index -1} {
+    set track [expr {min([lindex $tracks $index], $next - 2)}]
+    if {$track < $first} {
+      error "$edge edge holds no room for [llength $pins] pins"
+    }
+    lset tracks $index $track
+    set next $track
+  }
+
+  foreach pin $pins track $tracks {
+    set along [expr {$origin + $track * $step}]
+    switch $edge {
+      north {set location [list $along [expr {$die_height - $pin_length / 2}]]; set size [list $pin_width $pin_length]}
+      south {set location [list $along [expr {$pin_length / 2}]]; set size [list $pin_width $pin_length]}
+      west {set location [list [expr {$pin_length / 2}] $along]; set size [list $pin_length $pin_width]}
+      east {set location [list [expr {$die_width - $pin_length / 2}] $along]; set size [list $pin_length $pin_width]}
+    }
+    place_pin -pin_name [lindex $pin 0] -layer $layer -location $location -pin_size $size
+    incr placed_count -1
+  }
+}
+if {$placed_count != 0} {
+  error "$placed_count signal ports are missing from the pin order"
+}
 
 write_db $::env(STAGE_OUT)/2_floorplan.odb
 write_def $::env(STAGE_OUT)/2_floorplan.def

@@ -8,6 +8,29 @@ set_dont_use {*_ASAP7_75t_SL}
 
 global_placement -timing_driven -routability_driven -density 0.6
 
+# Clock nets carry no weight in placement, so a clock gate can land far from
+# the flip-flops it clocks. Each gate moves to their centre before legalizing.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+  }
+  if {$loads} {
+    $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+  }
+}
+
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design

@@ -38,9 +38,9 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: [llength $scan_flops]"
 
-# first placement, for stitching by location
+# first placement, for stitching by location; the pins stay where the
+# floorplan put them
 global_placement -skip_io -density 0.6
-place_pins -hor_layers M4 -ver_layers M5
 
 # Each flop is traced back through buffers and clock gates to its clock port.
 # The clock gate nearest the flop names its domain.

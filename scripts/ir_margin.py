@@ -11,6 +11,7 @@ parser.add_argument("--config", default="signoff/sie.toml", help="sign-off confi
 parser.add_argument("--margin", type=float, default=1.25)
 parser.add_argument("--limit-pct", type=float, default=3.0)
 parser.add_argument("--other-window", help="report.json of a power run over the workload's other window")
+parser.add_argument("--other-goal-mw", type=float, help="most power that the other window may draw")
 arguments = parser.parse_args()
 
 
@@ -94,6 +95,9 @@ if arguments.other_window:
     if other_window == counted:
         stop(f"{arguments.other_window} counts the same window as {arguments.report}")
     other = (other_window, other_mw)
+    if arguments.other_goal_mw is not None and other_mw > arguments.other_goal_mw:
+        stop(f"the window {other_window[0]:g} to {other_window[1]:g} ns draws {other_mw:.2f} mW, over its goal "
+             f"of {arguments.other_goal_mw:.2f} mW")
     if other_mw > power_mw:
         stop(f"the window {other_window[0]:g} to {other_window[1]:g} ns draws {other_mw:.2f} mW, more than "
              f"the {power_mw:.2f} mW of the window at which the drop was judged")
