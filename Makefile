@@ -40,7 +40,7 @@ endef
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS)
 
-.PHONY: set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
+.PHONY: release-1.1 power-split load-share start-clear-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -101,7 +101,7 @@ eco: $(LAYOUT)/9_eco.gds
 TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
 
 $(SIGNATURES)/cts: $(LAYOUT)/5_place.odb FORCE
-	$(call sign,$@,$(LAYOUT)/5_place.odb flow/cts.tcl flow/clock_arrival.tcl $(TIMING_SCRIPTS))
+	$(call sign,$@,$(LAYOUT)/5_place.odb flow/cts.tcl flow/clock_arrival.tcl $(CTS_SETUP) $(TIMING_SCRIPTS))
 
 $(SIGNATURES)/route: $(LAYOUT)/6_cts.odb FORCE
 	$(call sign,$@,$(LAYOUT)/6_cts.odb flow/route.tcl flow/pin_columns.tcl $(TIMING_SCRIPTS))
@@ -113,7 +113,7 @@ $(SIGNATURES)/eco: $(LAYOUT)/8_final.odb FORCE
 	$(call sign,$@,$(LAYOUT)/8_final.odb flow/eco.tcl flow/pin_columns.tcl $(TIMING_SCRIPTS) $(ECO_SPEF))
 
 $(LAYOUT)/6_cts.odb $(LAYOUT)/6_cts.def &: $(SIGNATURES)/cts
-	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/5_place.odb CTS_OPTIONS='$(CTS_OPTIONS)' $(call stage_command,flow/cts.tcl) > $(LOGS)/6_cts.log 2>&1
+	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/5_place.odb CTS_OPTIONS='$(CTS_OPTIONS)' CTS_SETUP=$(CTS_SETUP) $(call stage_command,flow/cts.tcl) > $(LOGS)/6_cts.log 2>&1
 
 $(LAYOUT)/7_route.odb $(LAYOUT)/7_route.def &: $(SIGNATURES)/route
 	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/6_cts.odb $(call stage_command,flow/route.tcl) > $(LOGS)/7_route.log 2>&1
@@ -278,9 +278,69 @@ xcheck: $(NETLIST)
 bridge-sim:
 	$(call bridge_simulation,$(BUILD)/bridge,tests/bridge/bridge.f,0.943 2.9 10,$(BRIDGE_SEED))
 
+# CTRL.START with CTRL.CLEAR at the earliest edges after a job list ends: from
+# the bus alone, with a status read two edges after the last counted event,
+# and at the first edge with BUSY clear, which a hierarchical probe finds
+START_CLEAR_OUT := $(BUILD)/start_clear
+START_CLEAR_RUNS := bus:1:0.943 read:2:1.25 bus:3:0.7 read:4:0.943 probe:1:0.943 probe:2:0.6
+
+start-clear-sim:
+	@mkdir -p $(START_CLEAR_OUT)
+	@{ echo +define+START_CLEAR_BUSY_PROBE; cat tests/start_clear/start_clear.f; } > $(START_CLEAR_OUT)/probe.f
+	@for run in $(START_CLEAR_RUNS); do \
+		IFS=: read timing seed period <<< "$$run"; \
+		files=tests/start_clear/start_clear.f; \
+		if [ $$timing = probe ]; then files=$(START_CLEAR_OUT)/probe.f; fi; \
+		log=$(START_CLEAR_OUT)/$${timing}_$$seed.log; \
+		$(call sim_command,$$files,start_clear_tb,$$seed,$(SIM_THREADS)) +timing=$$timing +seed=$$seed +period_ns=$$period > $$log 2>&1 \
+			|| { tail -n 20 $$log; exit 1; }; \
+		grep -q '^START_CLEAR PASS$$' $$log || { tail -n 20 $$log; echo "$$log has no START_CLEAR PASS line"; exit 1; }; \
+		echo "$$timing, seed $$seed, clk_core $$period ns: pass"; \
+	done
+
 # the stager's two surviving mutants, proved equivalent (outside CI, about 7 minutes)
 mutant-proof:
 	bash tests/mutants/proof.sh $(BUILD)/mutproof $(RTL)
+
+# Release 1.1's final layout, built at its commit in a folder of its own.
+# Sign-off compares release 2.0's ports and pin order with it.
+RELEASE_1_1 := 0c3e3f7
+RELEASE_1_1_OUT := $(BUILD)/release_1_1
+RELEASE_1_1_DEF := $(RELEASE_1_1_OUT)/build/clear/layout/9_clear.def
+
+release-1.1: $(RELEASE_1_1_DEF)
+
+$(RELEASE_1_1_DEF):
+	rm -rf $(RELEASE_1_1_OUT)
+	mkdir -p $(RELEASE_1_1_OUT)
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_OUT)
+	MAKEFLAGS= $(MAKE) -C $(RELEASE_1_1_OUT) clear > $(RELEASE_1_1_OUT).log 2>&1 || { tail -n 20 $(RELEASE_1_1_OUT).log; exit 1; }
+
+# Power of release 1.1's layout by unit and class over both windows of the
+# workload run, and the load share of each of its register groups (plan,
+# Release 2.0, Measured split and Load shares)
+POWER_SPLIT_OUT := $(BUILD)/power_split
+LOAD_SHARE_OUT := $(BUILD)/load_share
+
+power-split: $(RELEASE_1_1_DEF)
+	@mkdir -p $(POWER_SPLIT_OUT)
+	MAKEFLAGS= $(MAKE) -C $(RELEASE_1_1_OUT) ECO=clear clear-source synth macro-lib > $(POWER_SPLIT_OUT)/release_1_1.log 2>&1
+	cd $(RELEASE_1_1_OUT) && signoff run signoff/sie_clear.toml --only power \
+		--out $(abspath $(POWER_SPLIT_OUT))/partition > $(abspath $(POWER_SPLIT_OUT))/partition.log 2>&1
+	cd $(RELEASE_1_1_OUT) && signoff run signoff/sie_clear.toml --only power \
+		-D power_from=set_window_start_ns -D power_to=set_window_end_ns \
+		--out $(abspath $(POWER_SPLIT_OUT))/set > $(abspath $(POWER_SPLIT_OUT))/set.log 2>&1
+	python3 scripts/power_split.py --window partition=$(POWER_SPLIT_OUT)/partition/power/instances.tsv \
+		--window set=$(POWER_SPLIT_OUT)/set/power/instances.tsv --netlist $(RELEASE_1_1_OUT)/build/clear/layout/9_clear.v \
+		--csv $(POWER_SPLIT_OUT)/power_split.csv | tee $(POWER_SPLIT_OUT)/power_split.txt
+
+load-share:
+	rm -rf $(LOAD_SHARE_OUT)
+	mkdir -p $(LOAD_SHARE_OUT)/src
+	git archive $(RELEASE_1_1) rtl tb design.json eco | tar -x -C $(LOAD_SHARE_OUT)/src
+	cd $(LOAD_SHARE_OUT)/src && for patch in eco/clear/rtl.patch eco/clear/tb.patch; do patch -s -p1 < $$patch; done
+	python3 tests/power/load_share.py --source $(LOAD_SHARE_OUT)/src --out $(LOAD_SHARE_OUT)/run --threads $(SIM_THREADS) \
+		| tee $(LOAD_SHARE_OUT)/load_share.txt
 
 ci:
 	bash .ci/run
@@ -294,9 +354,12 @@ signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-f
 # static drop at 1.25 times the measured peak-workload power
 IR_REPORT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
 
+# the set pass's power goal of the plan (Release 2.0, Goals)
+SET_PASS_GOAL_MW := 65.5
+
 check-ir:
 	@mkdir -p $(HANDOFF)
-	python3 scripts/ir_margin.py $(IR_REPORT) --config $(SIGNOFF_CONFIG) --other-window $(OTHER_WINDOW) \
+	python3 scripts/ir_margin.py $(IR_REPORT) --config $(SIGNOFF_CONFIG) --other-window $(OTHER_WINDOW) --other-goal-mw $(SET_PASS_GOAL_MW) \
 		| tee $(HANDOFF)/sie_ir.rpt
 
 # power over the workload run's set pass, the window that the drop is not
@@ -305,7 +368,7 @@ set-power: $(NETLIST) $(FINAL).gds macro-lib
 	signoff run $(SIGNOFF_CONFIG) --only power -D power_from=set_window_start_ns -D power_to=set_window_end_ns \
 		--out $(dir $(OTHER_WINDOW))
 
-signoff-run: $(NETLIST) $(FINAL).gds check-clock macro-lib views
+signoff-run: $(NETLIST) $(FINAL).gds check-clock macro-lib views $(RELEASE_1_1_DEF)
 	signoff run $(SIGNOFF_CONFIG)
 
 model:

@@ -1,6 +1,6 @@
 include = ["signoff/sie.limits.toml", "signoff/sie.bumps.toml", "signoff/sie.design.toml"]
 design = "design.json"
-# a whole run takes about 27 minutes, and drop, power and routing take over ten each
+# a whole run takes about 30 minutes, and drop, power and routing take over ten each
 patience = 2
 
 [vars]
@@ -17,6 +17,41 @@ gds = "$out/layout/8_final.gds"
 [power]
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# Release 2.0 keeps release 1.1's ports and the pin order on every edge, on
+# an outline of its own. Release 1.1's final layout is built at its commit.
+[frozen]
+start = "build/release_1_1/build/clear/layout/9_clear.def"
+keep = ["ports", "pin_order"]
+reason = "release 2.0 is a derivative that chip integration connects as release 1.1"
+
+# goals of fine clock gating, derived in the plan from release 1.1's measured
+# power split before the first layout
+[[goal]]
+figure = "power_mw"
+max = 71.5
+
+[[goal]]
+figure = "clock_power_mw"
+max = 9.0
+
+[[goal]]
+figure = "synth_cells"
+max = 44000
+
+[[goal]]
+figure = "placed_cells"
+max = 56500
+
+[[goal]]
+figure = "die_area_um2"
+max = 22749
+
+# CTRL.START with CTRL.CLEAR at the earliest edges after a job list ends
+[[extra_bench]]
+top = "start_clear_tb"
+files = ["tb/sie_tb_pkg.sv", "tests/start_clear/start_clear_tb.sv"]
+plusargs = ["+timing=bus +seed=1", "+timing=read +seed=2 +period_ns=1.25", "+timing=bus +seed=3 +period_ns=0.7", "+timing=read +seed=4", "+timing=read +seed=5 +hclk_ns=3.1"]
 
 
 # Faults of the project's own checks. Each command checks the built files as
