@@ -99,6 +99,7 @@ module bridge_tb;
   sie_ahb_slave u_ahb_slave (
     .hclk               (hclk),
     .ahb_reset          (ahb_reset),
+    .scan_en            (1'b0),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
     .ahb_htrans         (ahb_htrans),
@@ -121,6 +122,7 @@ module bridge_tb;
   sie_registers u_registers (
     .clk                (clk_core),
     .core_reset         (core_reset),
+    .scan_en            (1'b0),
     .bridge_request     (bridge_request),
     .bridge_address     (bridge_address),
     .bridge_write       (bridge_write),
