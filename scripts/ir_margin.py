@@ -95,12 +95,12 @@ if arguments.other_window:
     if other_window == counted:
         stop(f"{arguments.other_window} counts the same window as {arguments.report}")
     other = (other_window, other_mw)
-    if arguments.other_goal_mw is not None and other_mw > arguments.other_goal_mw:
-        stop(f"the window {other_window[0]:g} to {other_window[1]:g} ns draws {other_mw:.2f} mW, over its goal "
-             f"of {arguments.other_goal_mw:.2f} mW")
     if other_mw > power_mw:
         stop(f"the window {other_window[0]:g} to {other_window[1]:g} ns draws {other_mw:.2f} mW, more than "
              f"the {power_mw:.2f} mW of the window at which the drop was judged")
+    if arguments.other_goal_mw is not None and other_mw > arguments.other_goal_mw:
+        stop(f"the window {other_window[0]:g} to {other_window[1]:g} ns draws {other_mw:.2f} mW, over its goal "
+             f"of {arguments.other_goal_mw:.2f} mW")
 
 if not worst_pct > 0:
     stop(f"drop of {worst_pct}% cannot give the supply")
