@@ -249,6 +249,101 @@ Release 1.1 change
      - The interface now speaks of a back-to-back read. The input unit counts accepted lanes without a register and the register block registers them once, so ``KEYS_IN`` counts at *t* + 1.
      - ``registers`` (back-to-back reads), ``partition`` (clear at the counting edge)
 
+Release 1.1 reading
+-------------------
+
+Release 1.1's documents (commit 726cebc) were read again with no flow run. Each case below comes from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The back-to-back rule holds only while the request and acknowledge crossings take under 1.17 ns together, but the functional constraints bound each by 943 ps, so a new layout could break the rule and still pass timing.
+     - medium
+     - The constraints bound each crossing to 500 ps without clock latency, setup included, so the two stay 0.17 ns inside the rule and timing sign-off enforces it on every layout. The plan (*Clocks and resets*) derives the figures.
+     - timing sign-off of run ``r20_release`` (request and acknowledge paths against 470 ps required)
+   * - F2
+     - ``STATUS.BUSY`` clearing at least two edges after a job list's last counted event, which makes ``START`` with ``CLEAR`` count exactly the new list's events, was argued from the controller and never tested at the earliest edge.
+     - low
+     - ``tests/start_clear/`` starts the cleared list at the earliest edge: after a back-to-back status poll, with a status read two edges after the last counted event, and at the first edge at which ``BUSY`` is clear, found by a hierarchical probe. The earliest perform edge lands three edges after the last counted event (a set pass that ends on a hit), since ``BUSY`` falls two edges after it. The bench fails on a ``BUSY`` that clears one edge early and on a ``CLEAR`` that ``START`` masks.
+     - ``make start-clear-sim``, and the sign-off's bench check (an extra bench)
+   * - F3
+     - A survivor of the second mutant draw was left unanalysed, and two records named it differently (the stager's side end flag and the spill arbiter's end flag).
+     - low
+     - Every survivor of both draws on release 2.0's RTL is settled (*Set-intersection engine*, Verification), and the records agree.
+     - mutant draws of run ``r20_release``
+
+Release 2.0 change
+------------------
+
+The plan change for fine clock gating (*Set-intersection engine*, Release 2.0) was read by a reviewer who had no part in it, with the requirements and the plan alone. The outline, bump, pin-capacity, load-share and cell-count arithmetic recomputed as written. No case was high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With the stager lanes' gates on the ungated tree, the tree above them runs in the set pass, which the lanes' coarse gates used to stop. By the plan's own leaf share that costs 2.7 mW, not 1.1, and the set pass draws 63.05 mW, over its goal of 62.9 mW.
+     - medium
+     - Gates behind the coarse gates were laid out and broke the skew limit (35.8 ps, run ``r19_layout``), so the gates stay on the ungated tree. The set-pass goal is derived again with the tree above the gates: 63.1 mW predicted, at most 65.5 mW, well under the partition pass.
+     - set-pass power of run ``r20_release``
+   * - G2
+     - With ``scan_mode`` on the gates' test pin every gate is open in capture too, so a stuck enable of a gated group (for example a queue entry that never loads) cannot be seen by any pattern.
+     - medium
+     - The test pin is ``scan_en``: gates are open while shifting and follow their enables in capture. Capture stays outside the signed-off modes, as in release 1.1.
+     - shift simulation of run ``r20_release``; capture is not simulated
+   * - G3
+     - The SLVT share has no goal, and removing 18,600 cells off the critical paths raises it by the ratio of the cell counts.
+     - medium
+     - The plan gives release 1.1's 2.2% and a goal row against the 28% limit.
+     - ``make check-cells`` in run ``r20_release``
+   * - G4
+     - The requirements sign off the engine at the frozen outline, and the gated netlist fills only 47.0% of it, while a new outline changes the footprint, the bump map and the pin positions.
+     - medium
+     - Release 2.0 is a derivative with its own outline, fixed at its first synthesis and held by the floorplan check. The locked die area bound (25,516 um2) still holds. The integration notes give the new outline, bumps and pin positions.
+     - floorplan targets and ``die_area_um2`` goal of run ``r20_release``
+   * - G5
+     - The pessimistic power cases leave out the charge of the new gates' clock pins (482 x 2.27 fF, 0.57 mW) and take 1.33 uW a flip-flop where the stager lanes measure 1.308 uW, which puts the pessimistic partition case at 71.3 mW, over the goal of 71 mW, and the clock case at 8.9 mW, over 8.4 mW.
+     - low
+     - The derivations count the pin charge and the measured figure. The goals are 71.5 mW and 9.0 mW, each the pessimistic case rounded up.
+     - power goals of run ``r20_release``
+   * - G6
+     - Three enables come from ports or a late path (the spill skid from ``spill_tready``, the AHB address phase from the AHB inputs, the result key from the set pass's decision), not a few gates from registers.
+     - low
+     - The plan lists them with their slack. Sign-off times every gate's enable as a gating check.
+     - gating checks of run ``r20_release``
+   * - G7
+     - The plan did not say how the tree keeps 30 ps of skew through gates of different depths, and balanced as plain sinks the address-list flops would arrive 29 to 46 ps late.
+     - low
+     - The plan states that the builder balances each branch by its delay behind the gate. The first layouts still missed the limit after routing, which the tree estimate from the extraction rules mended (run ``r19_layout``).
+     - clock report of run ``r20_release``
+   * - G8
+     - The plan said the shorter length comes out of the front end and the control region, which the region rule does not give if the probe region takes its share.
+     - low
+     - The floorplan holds the probe region at its least width, and the plan gives the resulting widths (control 31.8 um, front end 156.0 um).
+     - floorplan of run ``r19_layout``
+   * - G9
+     - The placed-cell goal (56,300) was under its own derivation (53,726 with 5%, 56,412).
+     - low
+     - Corrected to 56,500.
+     - ``placed_cells`` goal of run ``r20_release``
+   * - G10
+     - The check of a gate's place had no bound, so it could never fail.
+     - low
+     - The placed-design check fails where a gate lies over 10 um from the nearest flip-flop it clocks (83 gates did in the first placement).
+     - ``make check-place``
+
 Not reached by the review
 -------------------------
 

@@ -3,6 +3,11 @@ Integration notes
 
 ``sie`` is one flat block with twelve ``fakeregfile_128x64`` macros inside. It sits between the column decoder (north) and the spill DMA (south), with results leaving east to the next operator and AHB-Lite, clocks, resets and scan on the west edge. Its ports and registers are specified in *Interface*.
 
+Release 2.0
+-----------
+
+Release 2.0 has release 1.1's function, registers, ports and pin order, so software and the chip's wiring see no change. Its layout is new: the outline is smaller (337.014 x 67.5 um), the pins keep their edges and their order along each edge but move with the outline, and the bump map has 14 bumps in place of 16. The clock tree arrives about 45 ps later than in release 1.1, which the timing models carry. The clock gates' test pin is now ``scan_en``. The figures below are those of release 2.0 (run ``r20_release``), and release 1.1's are in its commit.
+
 Release 1.1
 -----------
 
@@ -11,7 +16,7 @@ Release 1.1 adds ``CTRL.CLEAR`` (bit 1 of ``CTRL``), which sets ``KEYS_IN``, ``S
 Outline and pins
 ----------------
 
-The outline is fixed at 357.966 x 71.28 um (25,515.8 um2), with the origin at its south-west corner. The core is 353.646 x 66.96 um, 2.16 um inside every edge. The block is placed unrotated (R0).
+The outline is fixed at 337.014 x 67.5 um (22,748.4 um2), with the origin at its south-west corner. The core is 332.694 x 63.18 um, 2.16 um inside every edge. The block is placed unrotated (R0). Releases 1.0 and 1.1 had 357.966 x 71.28 um.
 
 Every signal pin lies on the outline, on M5 on the north and south edges and on M4 on the east and west edges. The spans below run between the outermost pin centres of each group, along the edge, as the floorplan of this outline places them. The LEF gives the exact shapes.
 
@@ -27,69 +32,69 @@ Every signal pin lies on the outline, on M5 on the north and south edges and on 
      - M5
      - ``in_tuser``
      - 18
-     - x 59.6 to 69.0
+     - x 35.5 to 46.5
    * - North
      - M5
      - ``in_tkeep``, ``in_tdata``
      - 288
-     - x 121.4 to 210.6
+     - x 79.6 to 189.9
    * - North
      - M5
      - ``in_tlast``, ``in_tready``, ``in_tvalid``
      - 3
-     - x 178.0 to 181.4
+     - x 158.3 to 160.3
    * - South
      - M5
      - ``spill_tuser``, ``spill_tlast``
      - 19
-     - x 65.1 to 70.4
+     - x 39.3 to 43.5
    * - South
      - M5
      - ``spill_tkeep``, ``spill_tvalid``, ``spill_tready``
      - 34
-     - x 81.0 to 88.2
+     - x 73.5 to 78.0
    * - South
      - M5
      - ``spill_tdata``
      - 256
-     - x 88.3 to 210.6
+     - x 78.2 to 189.9
    * - East
      - M4
      - ``res_tdata``, ``res_tkeep``, ``res_tvalid``, ``res_tlast``
      - 290
-     - y 18.3 to 51.2
+     - y 11.4 to 57.3
    * - West
      - M4
      - ``scan_in``, ``scan_en``
      - 17
-     - y 0.8 to 2.3
+     - y 1.2 to 2.7
    * - West
      - M4
      - ``scan_out``, ``scan_mode``
      - 17
-     - y 16.6 to 23.7
+     - y 5.5 to 50.7
    * - West
      - M4
      - ``rst_core_n``, ``hresetn``, ``clk_core``
      - 3
-     - y 34.6 to 36.6
+     - y 34.6 to 51.0
    * - West
      - M4
      - ``hclk`` and the AHB-Lite ports but the bits below
      - 65
-     - y 38.0 to 50.3
+     - y 50.8 to 62.1
    * - West
      - M4
      - ``ahb_hwdata[31:11]`` and ``ahb_htrans[0]``, which the block does not read
      - 22
-     - y 2.4 to 3.1 and 69.2 to 70.5
+     - y 2.8 to 3.5 and 65.1 to 66.3
 
 ``VDD`` and ``VSS`` are pins on the block's M9 straps. The abstract blocks M1 to M9 and the cells' threshold-voltage layers (``LVTN``, ``LVTP``, ``SLVTN``, ``SLVTP``) over the whole outline, so the top routes nothing across the block. The supplies reach the grid only through the bumps over the outline, and the grid takes no current across the block's edges.
 
 Bumps
 -----
 
-Sixteen package bumps lie over the outline, in two rows. Positions are bump centres from the block's origin:
+Fourteen package bumps lie over the outline, in two rows. Positions are bump centres from the block's origin:
 
 .. list-table::
    :header-rows: 1
@@ -98,40 +103,40 @@ Sixteen package bumps lie over the outline, in two rows. Positions are bump cent
      - y (um)
      - x (um)
      - Supplies, from the west
-   * - ``B0_0`` to ``B0_7``
-     - 10.64
-     - 3.983 + 50 k, k = 0 to 7
+   * - ``B0_0`` to ``B0_6``
+     - 8.75
+     - 18.507 + 50 k, k = 0 to 6
      - ``VDD``, ``VSS``, alternating
-   * - ``B1_0`` to ``B1_7``
-     - 60.64
-     - 3.983 + 50 k, k = 0 to 7
+   * - ``B1_0`` to ``B1_6``
+     - 58.75
+     - 18.507 + 50 k, k = 0 to 6
      - ``VSS``, ``VDD``, alternating
 
-The package's bumps lie on a 50 um grid with ``VDD`` and ``VSS`` in a checkerboard. The block's bumps land on it when the origin sits 3.983 um west and 10.64 um south of a ``VDD`` grid point, which ``B0_0`` then meets. A mirrored placement would put ``VSS`` bumps where the grid has ``VDD``. The pads of the first and last columns reach 4.0 um beyond the west and east edges.
+The package's bumps lie on a 50 um grid with ``VDD`` and ``VSS`` in a checkerboard. The block's bumps land on it when the origin sits 18.507 um west and 8.75 um south of a ``VDD`` grid point, which ``B0_0`` then meets. A mirrored placement would put ``VSS`` bumps where the grid has ``VDD``. Every pad lies inside the outline.
 
 Supply
 ------
 
-The figures below are those of the whole sign-off of the release 1.1 layout, at TT and 0.7 V. Release 1.0 gave the same power and drop to the shown digits (run ``r14_closure``).
+The figures below are those of the whole sign-off of the release 2.0 layout, at TT and 0.7 V. Release 1.1 drew 83.6 mW in the partition pass and 62.9 mW in the set pass, with 2.51% of drop at 1.25 times (run ``r16_clear``).
 
-.. list-table:: Run ``r16_clear``
+.. list-table:: Run ``r20_release``
    :header-rows: 1
 
    * - Figure
      - Measured
      - At 1.25 times
    * - Peak power, partition pass from 237 to 1202 ns of the workload run
-     - 83.6 mW
-     - 104.5 mW
+     - 70.5 mW
+     - 88.2 mW
    * - Power of the set pass from 3633 to 3766 ns of the same run
-     - 62.9 mW
-     - 78.6 mW
+     - 62.0 mW
+     - 77.5 mW
    * - Supply current
-     - 119 mA
-     - 149 mA
-   * - Worst static drop inside the block (``VDD``)
-     - 2.01% (14.1 mV)
-     - 2.51% (17.6 mV)
+     - 101 mA
+     - 126 mA
+   * - Worst static drop inside the block (``VSS``)
+     - 1.86% (13.0 mV)
+     - 2.32% (16.2 mV)
 
 The peak workload is the higher of a partition pass and a set pass of the testbench's workload run, which is the partition pass. The drop report gives both windows and fails if the set pass ever draws more than the window at which the drop is judged. The twelve register files are counted at 4 mW each and glitches are not counted, so the power is an estimate. The drop assumes ideal supplies at the bumps, so the drop in the package and the bumps comes on top of it.
 
@@ -140,7 +145,7 @@ Clocks
 
 ``clk_core`` (943 ps) clocks the engine and both ports of every SRAM. ``hclk`` (2 ns) clocks only the AHB slave. The two are asynchronous, and the AHB bridge works at any ratio of their periods, provided that ``hresetn`` meets its minimum length in cycles of both clocks (see Resets).
 
-The ``clk_core`` tree reaches the flip-flops 278.6 to 303.0 ps after the pin at SS and 185.5 to 208.3 ps at FF, and the register files 177.0 to 215.2 ps and 118.7 to 149.6 ps. The ``hclk`` tree takes about 55 ps at SS. The timing models fold these latencies into their arcs, so the chip's clock tree is balanced against the models, not against a separate latency figure.
+The ``clk_core`` tree reaches the flip-flops 323.4 to 351.5 ps after the pin at SS and 208.6 to 229.1 ps at FF, and the register files 231.2 to 253.2 ps and 154.1 to 166.4 ps (the flow's extraction of run ``r19_layout``). The ``hclk`` tree takes about 90 ps at SS, by the tree builder's estimate. The timing models fold these latencies into their arcs, so the chip's clock tree is balanced against the models, not against a separate latency figure.
 
 Port budgets
 ------------
@@ -221,7 +226,7 @@ Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the `
      - 81
      - inverted
 
-The lengths are those of run ``r14_closure``. Every scan flip-flop passes its data inverted, so a chain of odd length shows ``scan_in`` inverted at ``scan_out``. Where a chain passes from one clock-gate branch to another, a lockup latch on the launching branch holds the data for half a cycle and adds no stage. The layout records every chain, stage by stage, in ``scan_chains.csv`` beside its databases (chain, position, instance and output pin).
+The lengths are those of runs ``r14_closure`` and ``r19_layout``, which have the same flip-flops. Every scan flip-flop passes its data inverted, so a chain of odd length shows ``scan_in`` inverted at ``scan_out``. Where a chain passes from one clock-gate branch to another, a lockup latch on the launching branch holds the data for half a cycle and adds no stage. Release 2.0 has 561 of them, against 77 in release 1.1, because each of its 553 clock gates makes a branch of its own. The layout records every chain, stage by stage, in ``scan_chains.csv`` beside its databases (chain, position, instance and output pin).
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +248,7 @@ The lengths are those of run ``r14_closure``. Every scan flip-flop passes its da
      - 0
      - both 10 ns
 
-With ``scan_mode`` high the clock gates are open through their test pins, both resets are held inactive and the register files are not written. Capture has no constraints of its own, and its paths are the functional ones at the shift rate. The register files have no memory test, and scan covers neither their contents nor the paths to and from their pins.
+With ``scan_en`` high the clock gates are open through their test pins. With ``scan_mode`` high both resets are held inactive and the register files are not written. In capture each clock gate follows its enable. Capture has no constraints of its own, and its paths are the functional ones at the shift rate. The register files have no memory test, and scan covers neither their contents nor the paths to and from their pins.
 
 Register file
 -------------

@@ -247,12 +247,12 @@ Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on 
 
 The specification gives one figure for each edge, so the north and south figures apply to both directions of that edge. Port delays count from the mean clock arrival at the registers. Every output is driven from a flip-flop through at most a gate, and every input reaches a flip-flop through a few levels of logic, so the budgets leave room for the wire across the strip's height.
 
-Crossings between ``hclk`` and ``clk_core`` are the bridge's request and acknowledge, each through a two-flop synchronizer, and its holding registers, which are stable while sampled. Each is bounded by a maximum delay of one ``clk_core`` period without clock latency and has no hold check. The reset inputs are asynchronous to both clocks and reach only the reset synchronizers.
+Crossings between ``hclk`` and ``clk_core`` are the bridge's request and acknowledge, each through a two-flop synchronizer, and its holding registers, which are stable while sampled. Each is bounded by a maximum delay of one ``clk_core`` period without clock latency and has no hold check, and the request and acknowledge are bounded to 500 ps each for the back-to-back rule (*Clocks and resets*). The reset inputs are asynchronous to both clocks and reach only the reset synchronizers.
 
 Floorplan
 ---------
 
-The outline is fixed. The frozen netlist (62,085 cells, run ``r6_final``) holds 9,228 um2 of standard cells and 3,371 um2 of macros, which at the starting utilization of 53% give a core of about 23,770 um2 and, with a 2.16 um margin around it, a die of 25,515 um2. The requirements place the engine in a strip about five times as long as tall, so the die is sqrt(25,515 / 5) = 71.4 um tall and 357 um long. On the placement grid the core is 248 rows of 0.27 um (66.96 um) by 6,549 sites of 0.054 um (353.646 um):
+This section gives the outline of releases 1.0 and 1.1. Release 2.0 has its own, smaller outline, derived in the same way (*Release 2.0*, Outline), and the figures of this section that it changes are given there. The outline is fixed. The frozen netlist (62,085 cells, run ``r6_final``) holds 9,228 um2 of standard cells and 3,371 um2 of macros, which at the starting utilization of 53% give a core of about 23,770 um2 and, with a 2.16 um margin around it, a die of 25,515 um2. The requirements place the engine in a strip about five times as long as tall, so the die is sqrt(25,515 / 5) = 71.4 um tall and 357 um long. On the placement grid the core is 248 rows of 0.27 um (66.96 um) by 6,549 sites of 0.054 um (353.646 um):
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ Power
 
 The peak workload is the higher of a partition pass and a set pass on random distinct keys at full rate, with each SRAM counted as 4 mW (48 mW for twelve). The static drop limit is 3% per rail at 1.25 times that power. Drop scales with current, so this is 2.4% at the measured power, or 16.8 mV at TT (0.7 V), which is the figure that the sign-off checks.
 
-Bumps land at 50 um pitch, VDD and VSS alternating in a checkerboard, and feed the grid only where their pads lie over the outline. The two rows are centred on the height, at 10.64 and 60.64 um from the south edge, and the eight columns are centred on the length, from x = 3.983 um, so that no end runs more than 25 um beyond a bump. Each bump feeds the grid at source points spread over its 16 um pad on the M9 straps under it. The floorplan stage writes the bump map, and ``signoff/sie.bumps.toml`` is generated from it.
+Bumps land at 50 um pitch, VDD and VSS alternating in a checkerboard, and feed the grid only where their pads lie over the outline. The two rows are centred on the height, and the columns are centred on the length, so that no end runs more than 25 um beyond a bump. On release 1.x's outline that gives rows at 10.64 and 60.64 um from the south edge and eight columns from x = 3.983 um. On release 2.0's it gives rows at 8.75 and 58.75 um and seven columns from x = 18.507 um, 14 bumps in all. Each bump feeds the grid at source points spread over its 16 um pad on the M9 straps under it. The floorplan stage writes the bump map, and ``signoff/sie.bumps.toml`` is generated from it.
 
 .. list-table::
    :header-rows: 1
@@ -363,6 +363,229 @@ The final database of release 1.0 is filled. The ECO removes the fill, places th
      - 96 new D nets, 96 former D nets that now end at an AND2, 13 decode inputs that gain a load and 8 new decode and buffer nets make 213, and the rest allows for neighbouring wires that the router moves aside
 
 The AND2 adds about 22 ps at SS to the counters' add paths, whose least setup slack falls from 108.7 to 86.6 ps (run ``r16_clear``, the flow's extraction), and hold at FF gains as much. The decode path starts at a flip-flop and ends at the counters one cycle later.
+
+Release 2.0: fine clock gating
+------------------------------
+
+Release 2.0 keeps the function, ports and pin order of release 1.1 and gates the clock of every register group that loads in few cycles, so that a group that does not load is not clocked and needs no enable multiplexer. The layout is built again from synthesis on an outline of its own.
+
+Measured split
+~~~~~~~~~~~~~~
+
+The split below is release 1.1's layout over the two windows of the workload run, from sign-off's power check at TT (runs ``r16_clear`` and ``r18_power_split``). Each register file counts at its fixed 4 mW, and the register file column adds the 0.28 mW of switching on their outputs. Only registers keep their unit's name in the flat netlist, so each logic cell is given to the unit whose registers it drives. The clock network, the tree's buffers and the 71 clock gates, is in the totals, most of it on the last row.
+
+.. list-table:: Power of release 1.1 in mW, partition pass (the peak) and set pass
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Registers
+     - Logic
+     - Register files
+     - Total, partition
+     - Total, set
+   * - Stager lanes (4)
+     - 10,016
+     - 13.10
+     - 3.55
+     - 16.28
+     - 32.99
+     - 16.83
+   * - Probe pipelines (2)
+     - 1,034
+     - 0.00
+     - 0.00
+     - 32.00
+     - 32.01
+     - 35.69
+   * - Pass controller
+     - 2,462
+     - 0.68
+     - 0.10
+     -
+     - 0.83
+     - 0.61
+   * - Input, hash lanes, spill arbiter
+     - 1,410
+     - 3.22
+     - 3.18
+     -
+     - 6.42
+     - 3.17
+   * - Dispatcher, result packer, registers, AHB slave
+     - 1,013
+     - 0.55
+     - 0.66
+     -
+     - 1.22
+     - 2.09
+   * - Clock tree and ports
+     - 8
+     - 0.02
+     - 0.81
+     -
+     - 10.14
+     - 4.48
+   * - Total
+     - 15,943
+     - 17.58
+     - 8.30
+     - 48.28
+     - 83.61
+     - 62.86
+
+Of the partition pass's 83.6 mW, 48.3 mW are the register files, 9.3 mW the clock network (9.25 mW of tree buffers and 0.05 mW of clock gates), 17.6 mW the flip-flops, 8.3 mW the logic and 0.16 mW leakage. Clocking one SDFHx1 flip-flop whose output does not change costs 1.25 fJ a cycle at TT, or 1.33 uW at 943 ps, so the stager lanes' 10,016 flip-flops account for 13.3 mW, which is all of their register power in the partition pass. In the set pass the lanes' coarse gates are closed and the same flip-flops draw 0.04 mW.
+
+Load shares
+~~~~~~~~~~~
+
+A group is a set of flip-flops written under one enable. ``tests/power/load_share.py`` binds a counter to each group's enable in the RTL and counts, over the workload run, the edges at which the group loads. The groups of at least seven flip-flops that load in under a quarter of the cycles of their pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Group
+     - Flip-flops x copies
+     - Loads, partition pass
+     - Loads, set pass
+   * - Stager lane
+     - group queue entry (key, addresses, partition, words, complete)
+     - 89 x 64
+     - 6.2% (2.8 to 11.2%)
+     - closed
+   * - Stager lane
+     - per-partition address list entry
+     - 7 x 384
+     - 0.8% (0.3 to 1.2%)
+     - closed
+   * - Stager lane
+     - drained words 0 and 1
+     - 60 x 8
+     - 23.5%
+     - closed
+   * - Spill arbiter
+     - skid register
+     - 268
+     - 0%
+     - 0%
+   * - Spill arbiter
+     - pass path and levels
+     - 19
+     - 0%
+     - 0%
+   * - Dispatcher
+     - issue queue entry
+     - 68 x 8
+     - closed
+     - 16.4% (14.9 to 18.4%)
+   * - Probe pipeline
+     - result key
+     - 60 x 2
+     - closed
+     - 19.5%
+   * - Result packer
+     - output keys
+     - 120
+     - 0%
+     - 15.6%
+   * - Pass controller
+     - job, pass count, pair path, slice, latched capacity
+     - 103
+     - 0%
+     - 0%
+   * - Register block
+     - access, read data, ``CAPACITY``, ``UNRESOLVED``, local read data
+     - 131
+     - 0.8%
+     - 2.8%
+   * - AHB slave (``hclk``)
+     - address phase, holding registers, read data
+     - 67
+     - 1.7%
+     - 7.5%
+
+Every other group loads in over a quarter of its pass's cycles (the input and hash registers, the spill output, the probe pipelines' read and bypass registers, the queue pointers), has an enable that is true in every cycle (the statistics counters, the free map) or holds under seven flip-flops (the partitions' word counts, the fresh bits, the pass controller's decisions). The pass controller's 64 partition counters already have a gate each.
+
+Gates
+~~~~~
+
+Each group above gets one ``sie_clock_gate`` instance, which holds an ICGx1 cell, with the group's load condition as its enable and ``scan_en`` on its test pin. A group that sat behind its unit's coarse gate (stager lanes in the partition pass, dispatcher and probe pipelines in the set pass) takes the coarse gate's enable into its own and its clock from the unit's ungated clock, so that no gate drives another and every gated flip-flop is one gate deep. Gates clocked from the coarse gates were tried and put two gates in the stager lanes' path: the tree then balanced every other branch with up to 13 levels of buffers and read 35.8 ps of skew after routing (run ``r19_layout``). The flip-flops behind a gate have no hold branch, so synthesis gives them no multiplexer. A register with a synchronous reset keeps it, and its gate opens in reset.
+
+Most enables are a few gates from registers of the same unit: the queue tail and fill count, the partition of the key in the hash stage and that partition's word count, the read count and valid flag of the drain, and the state and pass-end flags of the controllers. They settle within about 200 ps of the clock at SS and have most of a cycle to reach the gate's latch, whose setup (41 to 60 ps at SS) is to the next rising edge. Three come later. The spill skid register loads only when the beat at the port is not taken, so its enable follows ``spill_tready`` after the south edge's 425 ps. The AHB address phase follows the AHB inputs after their 1.0 ns of the 2 ns ``hclk`` period. The probe pipelines' result key follows the set pass's decision, about 410 ps after the register file clock. Each still has over 250 ps to spare at SS. Sign-off times every gate's enable as a gating check at each corner, with the 30 ps uncertainty and OCV, and the flow's timing report puts them in a path group of their own. Placement takes each gate to the centre of its flip-flops before legalizing, and the placed-design check fails where a gate lies over 10 um from the nearest flip-flop it clocks.
+
+Scan
+~~~~
+
+In ``shift`` the test pin holds every gate open, so every flip-flop takes the chain at every edge, as before. The test pin is ``scan_en``, not ``scan_mode``, so that in a capture cycle each gate follows its enable and the enable logic of the gated flip-flops stays observable to a test pattern. Capture is not a sign-off mode of this block. Every flip-flop but those of the reset synchronizers stays on one of the 16 chains, which are balanced again on the new placement. The chains keep each clock domain's flip-flops together, and the layout puts a lockup latch on the launching branch wherever a chain passes from one gate's branch to another's. With a gate for each group that adds a latch for nearly every new gate, which the scan stage counts and prints (561 in run ``r19_layout``, against 77 in release 1.1). The latches cost about 0.2 um2 each and keep shift hold independent of how the tree balances the new branches.
+
+Clock tree
+~~~~~~~~~~
+
+The gates are sinks of the ``clk_core`` tree, and the tree builder gives each gate's flip-flops a branch of their own, with buffers where a gate drives more than its cell allows within the clock slew limit (a group queue entry has 89 flip-flops), and balances each branch by its delay behind the gate. It does so only roughly, and with the clock wire priced on M6 and M7, where the router takes nearly half of it on M2 to M4, the first layouts read 36.6 to 40.5 ps of skew after routing. The tree stage therefore estimates the tree from the extraction rules (run ``r19_layout``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run ``r19_layout``, after routing)
+     - SS
+     - FF
+   * - Skew at the flops, gated ones included
+     - 28.1 ps
+     - 20.5 ps
+   * - Insertion delay at the flops
+     - 323.4 to 351.5 ps (mean 334.1 ps)
+     - 208.6 to 229.1 ps
+   * - Register file lead
+     - 80.9 ps
+     - 50.8 ps
+
+The skew meets its limit by 1.9 ps at SS, so a change of the netlist or the placement needs the clock report again. The targets stay those of release 1.1: skew at most 30 ps at the flip-flops, gated ones included, and the register file lead of at least 40 ps at FF and at most 115 ps at SS. The clock report measures both at every flip-flop behind a gate.
+
+Outline
+~~~~~~~
+
+The synthesized netlist of the gated RTL holds 7,768 um2 of standard cells and 3,371 um2 of macros, which at 53% give a core of about 21,017 um2. At five to one with the 2.16 um margin, the core is 234 rows of 0.27 um (63.18 um) by 6,161 sites of 0.054 um (332.694 um), and the die is 337.014 x 67.5 um (22,748.4 um2, 4.99 times as long as tall). The floorplan stage fixes these figures and the floorplan targets check holds the die to them. The bump rows stay 50 um apart, centred on the height, with each 16 um pad inside it, and the columns stay centred on the length at 50 um pitch. The grid is fed from the bumps alone.
+
+The regions keep their order and their rule, each unit's share of the cell area with its macros. The probe region is held at its least width of 143.4 um, which its banks need, so the outline's 21 um of shorter length comes out of the front end (172.5 to 156.0 um) and the control region (36.1 to 31.8 um), with 1.5 um for the result region.
+
+Pins
+~~~~
+
+Each interface keeps its edge and release 1.1's pin order on it. ``flow/pin_order.csv``, generated by ``scripts/pin_order.py`` from release 1.1's final DEF, gives each pin its edge, its place in the order and its position as a share of the front end's width (north and south) or of the die's height (west and east). The floorplan stage puts each pin on the nearest free track at that share of the new outline, at least two tracks from its neighbour and in the same order, and no later stage moves a pin. Sign-off compares the ports and the pin order with release 1.1's final DEF, which make builds from its commit.
+
+Goals
+~~~~~
+
+The goals follow from the measured split and the counts above, before the first layout of the gated RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - Power over the partition pass
+     - at most 71.5 mW
+     - The 10,236 gated flip-flops are clocked in 4.8% of the partition pass on average. At the stager lanes' measured 1.308 uW a flip-flop, that saves 11.9 mW. They hold 64% of the flip-flop clock pins. Taking 70% of the tree's 9.25 mW as the leaf level, which the gates stop for those pins, saves 3.96 mW. The 482 new gate cells cost 0.63 mW of their own and load the tree with 1.09 pF of clock pins (2.27 fF each), 0.57 mW more. The multiplexers' data-pin power moves to the flip-flops' data pins and is taken as unchanged. That predicts 69.0 mW. A leaf share as low as 40% with twice the gates' own cost gives 71.3 mW, which sets the goal.
+   * - Power over the set pass
+     - at most 65.5 mW
+     - The groups gated in the set pass save 1.6 mW of clock pins and about 0.9 mW of tree below their gates. The stager lanes' new gates hang on the ungated tree, so in the set pass the tree above them runs, which the lanes' coarse gates used to stop: 30% of 67% of the tree's 9.25 mW, 1.86 mW, and the gates' own 0.86 mW. That predicts 63.1 mW, and 65.3 mW at a 40% leaf share, so the set pass stays well under the partition pass.
+   * - Clock network power, partition pass
+     - at most 9.0 mW
+     - Sign-off's 9.36 mW for release 1.1 less the leaf-level saving and plus the gates predicts 6.6 mW. The pessimistic case of the first row gives 8.9 mW.
+   * - Synthesized cells
+     - at most 44,000
+     - Release 1.1's 62,174 less one AO32 and one inverter for each of the 8,864 gated stager flip-flops (2.0 cells each in the synthesis of the gated stager alone) and one cell for each of the other 1,372, plus 482 new gates, make 43,556, with 1% for synthesis's choices
+   * - Placed cells
+     - at most 56,500
+     - Synthesized cells, plus 3,550 taps at release 1.1's density on the smaller core, release 1.1's 5,860 tree, repair and hold buffers, 560 lockup latches and two buffers under each of some 100 gates with over 20 flip-flops, make 53,726, with 5% for repair
+   * - SLVT share of the cells
+     - at most 28% (requirements)
+     - Release 1.1 has 2.2% (1,607 cells) on critical paths and the tree. The removed cells are not on critical paths, so the share grows by the ratio of the cell counts, to about 3%.
+   * - ``die_area_um2``
+     - at most 22,749 um2
+     - The outline above
 
 Verification
 ------------
