@@ -9,26 +9,34 @@ set_dont_use {*_ASAP7_75t_SL}
 global_placement -timing_driven -routability_driven -density 0.6
 
 # Clock nets carry no weight in placement, so a clock gate can land far from
-# the flip-flops it clocks. Each gate moves to their centre before legalizing.
+# the flip-flops it clocks. Each gate moves to the one of them nearest their
+# centre before legalizing, since the centre of a spread group can lie in a
+# gap between its flip-flops.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  set loads 0
+  set places {}
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr loads
+      lappend places [[$iterm getInst] getLocation]
     }
   }
-  if {$loads} {
-    $inst setLocation [expr {round($sum_x / $loads)}] [expr {round($sum_y / $loads)}]
+  if {![llength $places]} {
+    continue
   }
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / double([llength $places])}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / double([llength $places])}]
+  set best ""
+  foreach place $places {
+    lassign $place x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y]
+    }
+  }
+  $inst setLocation [lindex $best 1] [lindex $best 2]
 }
 
 estimate_parasitics -placement
