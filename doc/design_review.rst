@@ -326,7 +326,7 @@ The plan change for fine clock gating (*Set-intersection engine*, Release 2.0) w
    * - G7
      - The plan did not say how the tree keeps 30 ps of skew through gates of different depths, and balanced as plain sinks the address-list flops would arrive 29 to 46 ps late.
      - low
-     - The plan states that the builder balances each branch by its delay behind the gate. The first layouts still missed the limit after routing, which the tree estimate from the extraction rules mended (run ``r19_layout``).
+     - The plan states that the builder balances each branch by its delay behind the gate. The first layouts still missed the limit after routing, which the tree estimate from the extraction rules mended (run ``r19_layout``), with 0.4 ps to spare.
      - clock report of run ``r20_release``
    * - G8
      - The plan said the shorter length comes out of the front end and the control region, which the region rule does not give if the probe region takes its share.
@@ -341,7 +341,7 @@ The plan change for fine clock gating (*Set-intersection engine*, Release 2.0) w
    * - G10
      - The check of a gate's place had no bound, so it could never fail.
      - low
-     - The placed-design check fails where a gate lies over 10 um from the nearest flip-flop it clocks (83 gates did in the first placement).
+     - The placed-design check fails where a gate lies over 10 um from the nearest flip-flop it clocks (83 gates did in the first placement, and 30 counter gates when placed at their group's centre). Each gate now starts at the flip-flop nearest its group's centre.
      - ``make check-place``
 
 Not reached by the review

@@ -6,7 +6,7 @@ Integration notes
 Release 2.0
 -----------
 
-Release 2.0 has release 1.1's function, registers, ports and pin order, so software and the chip's wiring see no change. Its layout is new: the outline is smaller (337.014 x 67.5 um), the pins keep their edges and their order along each edge but move with the outline, and the bump map has 14 bumps in place of 16. The clock tree arrives about 45 ps later than in release 1.1, which the timing models carry. The clock gates' test pin is now ``scan_en``. The figures below are those of release 2.0 (run ``r20_release``), and release 1.1's are in its commit.
+Release 2.0 has release 1.1's function, registers, ports and pin order, so software and the chip's wiring see no change. Its layout is new: the outline is smaller (337.014 x 67.5 um), the pins keep their edges and their order along each edge but move with the outline, and the bump map has 14 bumps in place of 16. The clock tree arrives about 30 ps later than in release 1.1, which the timing models carry. The clock gates' test pin is now ``scan_en``. The figures below are those of release 2.0 (run ``r20_release``), and release 1.1's are in its commit.
 
 Release 1.1
 -----------
@@ -145,7 +145,7 @@ Clocks
 
 ``clk_core`` (943 ps) clocks the engine and both ports of every SRAM. ``hclk`` (2 ns) clocks only the AHB slave. The two are asynchronous, and the AHB bridge works at any ratio of their periods, provided that ``hresetn`` meets its minimum length in cycles of both clocks (see Resets).
 
-The ``clk_core`` tree reaches the flip-flops 323.4 to 351.5 ps after the pin at SS and 208.6 to 229.1 ps at FF, and the register files 231.2 to 253.2 ps and 154.1 to 166.4 ps (the flow's extraction of run ``r19_layout``). The ``hclk`` tree takes about 90 ps at SS, by the tree builder's estimate. The timing models fold these latencies into their arcs, so the chip's clock tree is balanced against the models, not against a separate latency figure.
+The ``clk_core`` tree reaches the flip-flops 306.6 to 336.2 ps after the pin at SS and 202.1 to 227.1 ps at FF, and the register files 224.9 to 244.2 ps and 153.1 to 167.1 ps (the flow's extraction of run ``r19_layout``). The ``hclk`` tree takes about 90 ps at SS, by the tree builder's estimate. The timing models fold these latencies into their arcs, so the chip's clock tree is balanced against the models, not against a separate latency figure.
 
 Port budgets
 ------------

@@ -512,7 +512,7 @@ Gates
 
 Each group above gets one ``sie_clock_gate`` instance, which holds an ICGx1 cell, with the group's load condition as its enable and ``scan_en`` on its test pin. A group that sat behind its unit's coarse gate (stager lanes in the partition pass, dispatcher and probe pipelines in the set pass) takes the coarse gate's enable into its own and its clock from the unit's ungated clock, so that no gate drives another and every gated flip-flop is one gate deep. Gates clocked from the coarse gates were tried and put two gates in the stager lanes' path: the tree then balanced every other branch with up to 13 levels of buffers and read 35.8 ps of skew after routing (run ``r19_layout``). The flip-flops behind a gate have no hold branch, so synthesis gives them no multiplexer. A register with a synchronous reset keeps it, and its gate opens in reset.
 
-Most enables are a few gates from registers of the same unit: the queue tail and fill count, the partition of the key in the hash stage and that partition's word count, the read count and valid flag of the drain, and the state and pass-end flags of the controllers. They settle within about 200 ps of the clock at SS and have most of a cycle to reach the gate's latch, whose setup (41 to 60 ps at SS) is to the next rising edge. Three come later. The spill skid register loads only when the beat at the port is not taken, so its enable follows ``spill_tready`` after the south edge's 425 ps. The AHB address phase follows the AHB inputs after their 1.0 ns of the 2 ns ``hclk`` period. The probe pipelines' result key follows the set pass's decision, about 410 ps after the register file clock. Each still has over 250 ps to spare at SS. Sign-off times every gate's enable as a gating check at each corner, with the 30 ps uncertainty and OCV, and the flow's timing report puts them in a path group of their own. Placement takes each gate to the centre of its flip-flops before legalizing, and the placed-design check fails where a gate lies over 10 um from the nearest flip-flop it clocks.
+Most enables are a few gates from registers of the same unit: the queue tail and fill count, the partition of the key in the hash stage and that partition's word count, the read count and valid flag of the drain, and the state and pass-end flags of the controllers. They settle within about 200 ps of the clock at SS and have most of a cycle to reach the gate's latch, whose setup (41 to 60 ps at SS) is to the next rising edge. Three come later. The spill skid register loads only when the beat at the port is not taken, so its enable follows ``spill_tready`` after the south edge's 425 ps. The AHB address phase follows the AHB inputs after their 1.0 ns of the 2 ns ``hclk`` period. The probe pipelines' result key follows the set pass's decision, about 410 ps after the register file clock. Each still has over 250 ps to spare at SS. Sign-off times every gate's enable as a gating check at each corner, with the 30 ps uncertainty and OCV, and the flow's timing report puts them in a path group of their own. Placement takes each gate to the flip-flop nearest the centre of its group before legalizing, and the placed-design check fails where a gate lies over 10 um from the nearest flip-flop it clocks.
 
 Scan
 ~~~~
@@ -531,16 +531,16 @@ The gates are sinks of the ``clk_core`` tree, and the tree builder gives each ga
      - SS
      - FF
    * - Skew at the flops, gated ones included
-     - 28.1 ps
-     - 20.5 ps
+     - 29.6 ps
+     - 24.9 ps
    * - Insertion delay at the flops
-     - 323.4 to 351.5 ps (mean 334.1 ps)
-     - 208.6 to 229.1 ps
+     - 306.6 to 336.2 ps (mean 321.0 ps)
+     - 202.1 to 227.1 ps
    * - Register file lead
-     - 80.9 ps
-     - 50.8 ps
+     - 76.9 ps
+     - 46.3 ps
 
-The skew meets its limit by 1.9 ps at SS, so a change of the netlist or the placement needs the clock report again. The targets stay those of release 1.1: skew at most 30 ps at the flip-flops, gated ones included, and the register file lead of at least 40 ps at FF and at most 115 ps at SS. The clock report measures both at every flip-flop behind a gate.
+The skew meets its limit by 0.4 ps at SS, so a change of the netlist or the placement needs the clock report again. The targets stay those of release 1.1: skew at most 30 ps at the flip-flops, gated ones included, and the register file lead of at least 40 ps at FF and at most 115 ps at SS. The clock report measures both at every flip-flop behind a gate.
 
 Outline
 ~~~~~~~

@@ -21,7 +21,7 @@ Every pin keeps its edge and release 1.1's order there. Sign-off's frozen compar
 Clock gates and the tree
 ------------------------
 
-In the first placement 83 of the 545 clock gates lay over 10 um from the flip-flops they clock (130 um for one drained word's gate), because clock nets carry no weight in placement. Placement now takes each gate to the centre of its flip-flops before legalizing, and the placed-design check fails where one lies over 10 um away.
+In the first placement 83 of the 545 clock gates lay over 10 um from the flip-flops they clock (130 um for one drained word's gate), because clock nets carry no weight in placement. Placement then took each gate to the centre of its flip-flops before legalizing, which still left 30 of the pass controller's counter gates 10.2 to 15.5 um from their nearest flip-flop, since a counter's flip-flops are spread and their centre can lie in a gap (CI's placed-design check). Each gate now starts at the flip-flop nearest the centre, and all 553 lie within 10 um.
 
 Routed skew at the flip-flops then failed the 30 ps limit, though the tree builder's estimate met it. The router took 46% of the clock wire on M2 to M4 (20 to 46 ohm/um), while the estimate priced it on M6 and M7 (12 ohm/um), so long branch nets came out up to 20 ps slower than estimated. One stager entry's branch ran 106 um from its gate to its first buffer and arrived 18 ps later than estimated. Three changes were tried on the tree and one on the RTL:
 
@@ -56,17 +56,25 @@ Routed skew at the flip-flops then failed the 30 ps limit, though the tree build
      - 29.1 and 30.8 ps
      - +73.2 ps
      - -2.2 ps
-   * - Same, tree estimated from the extraction rules (kept)
+   * - Same, tree estimated from the extraction rules
      - 28.1 and 20.5 ps
      - +86.6 ps
      - +5.7 ps
+   * - Same, gates at the flip-flop nearest their group's centre (kept)
+     - 29.6 and 24.9 ps
+     - +50.8 ps
+     - +5.0 ps
+   * - Same, tree cells 80 um apart
+     - 30.7 and 27.2 ps
+     - +73.1 ps
+     - +5.0 ps
 
-With the fine gates behind the coarse ones the stager lanes' flip-flops sit two gates deep, and the tree builder balanced every other branch with up to 13 levels of buffers, whose long nets lost the balance after routing. A branch-by-branch retap of the gates onto nearer tree nets, measured and taken back where it made the branch worse, was tried in the tree stage and did not converge (the spread grew from 21.6 to 32.6 ps in three passes), so it was left out. The router's own tree repair changed little, because it counts the gates' clock pins as sinks. The kept layout reads the extraction rules in the tree stage (``tools/clock_tree_setup.tcl``), so the builder prices each net by the layers it will take::
+With the fine gates behind the coarse ones the stager lanes' flip-flops sit two gates deep, and the tree builder balanced every other branch with up to 13 levels of buffers, whose long nets lost the balance after routing. A branch-by-branch retap of the gates onto nearer tree nets, measured and taken back where it made the branch worse, was tried in the tree stage and did not converge (the spread grew from 21.6 to 32.6 ps in three passes), so it was left out. The router's own tree repair changed little, because it counts the gates' clock pins as sinks. The kept layout reads the extraction rules in the tree stage (``tools/clock_tree_setup.tcl``), so the builder prices each net by the layers it will take, and places the gates at the flip-flop nearest their group's centre::
 
-    SS: flops 323.4 to 351.5 ps (mean 334.1, skew 28.1), register files 231.2 to 253.2 ps, lead 80.9 ps
-    FF: flops 208.6 to 229.1 ps (mean 217.2, skew 20.5), register files 154.1 to 166.4 ps, lead 50.8 ps
+    SS: flops 306.6 to 336.2 ps (mean 321.0, skew 29.6), register files 224.9 to 244.2 ps, lead 76.9 ps
+    FF: flops 202.1 to 227.1 ps (mean 213.4, skew 24.9), register files 153.1 to 167.1 ps, lead 46.3 ps
     clock tree: skew and register file lead within limits
 
-The skew meets the 30 ps limit by only 1.9 ps at SS, and the three tree settings above gave skews from 28 to 41 ps on the same placement, so a change of the netlist or the placement can break it again. The insertion delay rose from 289.5 ps (release 1.1) to 334.1 ps at SS, since the gated branches carry a gate and one or two buffer levels.
+The skew meets the 30 ps limit by only 0.4 ps at SS. The tree settings above gave skews from 28 to 41 ps on nearly the same placement, and the same tree read 28.7 ps on the routed database and 30.7 ps after the finishing stage at 80 um, so any change of the netlist, the placement or the tree needs the clock report again, and this margin is the weakest figure of the release. The insertion delay rose from 289.5 ps (release 1.1) to 321.0 ps at SS, since the gated branches carry a gate and one or two buffer levels.
 
 Not run here: the sign-off itself, which run ``r20_release`` records.

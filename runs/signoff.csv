@@ -6,19 +6,19 @@ sie,bench_result_latency_max_cycles,9
 sie,bench_set_keys_per_kcycle,1984
 sie,bench_set_window_end_ns,3766
 sie,bench_set_window_start_ns,3633
-sie,cell_area_um2,11383.8
-sie,core_area_um2,23680.1
-sie,die_area_um2,25515.8
-sie,excepted_endpoints,380
-sie,exceptions,16
-sie,hold_slack_ns,0.009203
-sie,max_delays_ns,12.943
+sie,cell_area_um2,10160.2
+sie,core_area_um2,21019.6
+sie,die_area_um2,22748.4
+sie,excepted_endpoints,382
+sie,exceptions,18
+sie,hold_slack_ns,0.009395
+sie,max_delays_ns,13.443
 sie,period_ns,0.943
-sie,power_mw,83.6045
-sie,setup_slack_ns,0.086761
-sie,synth_cells,62085
-sie,timed_endpoints,66866
-sie,wire_length_um,510833
+sie,power_mw,70.5167
+sie,setup_slack_ns,0.059395
+sie,synth_cells,43403
+sie,timed_endpoints,68798
+sie,wire_length_um,474481
 sie_clear,bench_partition_beats_per_kcycle,1000
 sie_clear,bench_partition_window_end_ns,1202
 sie_clear,bench_partition_window_start_ns,237
