@@ -40,7 +40,7 @@ endef
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS)
 
-.PHONY: release-1.1 power-split load-share start-clear-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
+.PHONY: release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -298,7 +298,23 @@ start-clear-sim:
 		echo "$$timing, seed $$seed, clk_core $$period ns: pass"; \
 	done
 
-# the stager's two surviving mutants, proved equivalent (outside CI, about 7 minutes)
+# res_tlast low while res_tvalid is low from the first core reset on, which
+# kills the second mutant draw's survivor in the result packer's reset
+RESULT_IDLE_OUT := $(BUILD)/result_idle
+RESULT_IDLE_RUNS := 1:0.943 2:2.9 3:0.7 4:10
+
+result-idle-sim:
+	@mkdir -p $(RESULT_IDLE_OUT)
+	@for run in $(RESULT_IDLE_RUNS); do \
+		IFS=: read seed period <<< "$$run"; \
+		log=$(RESULT_IDLE_OUT)/seed_$$seed.log; \
+		$(call sim_command,tests/result_idle/result_idle.f,result_idle_tb,$$seed,$(SIM_THREADS)) +seed=$$seed +period_ns=$$period > $$log 2>&1 \
+			|| { tail -n 20 $$log; exit 1; }; \
+		grep -q '^RESULT_IDLE PASS$$' $$log || { tail -n 20 $$log; echo "$$log has no RESULT_IDLE PASS line"; exit 1; }; \
+		echo "seed $$seed, clk_core $$period ns: pass"; \
+	done
+
+# the equivalent survivors of both mutant draws, proved (outside CI, about 20 minutes)
 mutant-proof:
 	bash tests/mutants/proof.sh $(BUILD)/mutproof $(RTL)
 

@@ -1,5 +1,6 @@
 // The lane as the top drives it, for the equivalence checker, which takes no
-// assumptions: the top takes a key only while every lane is ready.
+// assumptions: the top takes a key only while every lane is ready, and the
+// scan controls are low, since a test pin opens every queue entry's gate.
 module stager_lane_env
   import sie_pkg::*;
 (
@@ -25,7 +26,8 @@ module stager_lane_env
   sie_stager_lane u_lane (
     .clk             (clk),
     .core_reset      (core_reset),
-    .scan_mode       (scan_mode),
+    .scan_mode       (1'b0),
+    .scan_en         (1'b0),
     .job_kind        (job_kind),
     .take            (take & ready),
     .take_last       (take_last),
