@@ -1,11 +1,14 @@
 #!/bin/bash
 set -euo pipefail
 
-# work folder, value of the stuck term, threads, budget in seconds
+# work folder, value of the stuck term, threads, budget in seconds, and the
+# partition and slot whose clock gate enable is mutated
 work=$1
 value=$2
 threads=$3
 budget=$4
+partition=${5:-31}
+slot=${6:-2}
 
 mkdir -p "$work"
 work=$(realpath "$work")
@@ -13,7 +16,7 @@ root=$(pwd)
 rm -rf "$work/golden" "$work/candidate" "$work/mutant" "$work/synth"
 mkdir -p "$work/golden" "$work/candidate" "$work/mutant" "$work/synth"
 
-sed "s/if (partition == PART_BITS'(p) \&\& staged_count\[p\] == 2'(k)) begin/if (1'b$value \&\& staged_count[p] == 2'(k)) begin/" \
+sed "/staged_count\[p\] == 2'(k)/s/(partition == PART_BITS'(p))/((p == $partition \&\& k == $slot) ? 1'b$value : (partition == PART_BITS'(p)))/" \
     rtl/sie_stager_lane.sv > "$work/mutant/sie_stager_lane.sv"
 changed=$(diff rtl/sie_stager_lane.sv "$work/mutant/sie_stager_lane.sv" | grep -c '^>' || true)
 [ "$changed" = 1 ] || { echo "the mutation changed $changed lines, not 1"; exit 1; }
