@@ -618,18 +618,30 @@ The top-level testbench was written from the specification by an engineer who di
 
 In release 1.1 the testbench patch adds the ``CTRL.CLEAR`` cases to existing runs. ``partition`` clears in mid-traffic of a partition pass and of a set pass, and at the counting edge of a spill beat, an input beat and a result, with the event at the next edge counted. ``registers`` starts a job list with ``START`` and ``CLEAR`` and reads the counters back to back behind a clear, ``malformed`` writes both bits while busy, ``corereset`` writes ``CLEAR`` in reset, and ``recursion`` checks that a clear leaves every other register as it was. The testbench predicts each clear's perform edge and keeps it 0.2 ns away from any ``clk_core`` edge.
 
+Release 2.0 adds ``tests/start_clear/``, a bench of its own that the sign-off runs beside the locked one. It ends job lists on a spill end marker, on a result and on an input beat, and writes ``START`` with ``CLEAR`` at the earliest edges: after a back-to-back status poll, with a status read two edges after the last counted event, and at the first edge at which ``BUSY`` is clear, which a hierarchical probe finds and which only places the write. The earliest perform edge lands three edges after the last counted event of a set pass that ends on a hit, and the counters then hold exactly the new list's events.
+
 The sign-off runs the bench on the RTL and on the synthesized and final netlists from random starts. In the run of ``r5_signoff`` it reached 99.8% of lines and 97.4% of branches, and 100% of both after the stall cases were added. Every set pass of every run also holds the side barrier to its bound of 9 edges, where the bench keeps a beat on the input. The largest barrier is 9 edges in nine runs and 8 in ``workload``, ``corereset`` and ``scan``.
 
-Mutants are caught at 30 of 30 over all modules and 18 of 20 in control logic (``r8_mutants``), and so on the RTL of release 1.1 (run ``r16_clear``), where the draw placed no mutant in the clear logic. Two earlier survivors are now caught by checks added for them. ``drained`` stuck at 0 in the dispatcher's barrier takes side B one edge later and fails the barrier bound in those nine runs. The AHB reset synchronizer's first stage without reset lets the slave leave reset one edge early, so that accesses sampled at the first three edges end at edge 12 instead of 13, and it fails ``ahbreset``. The survivors left, and those of the earlier draw, change nothing that this specification makes visible:
+Mutants were caught at 30 of 30 over all modules and 18 of 20 in control logic on release 1.0 (``r8_mutants``) and on release 1.1 (run ``r16_clear``). On release 2.0's RTL the locked bench catches 29 of 30 and 18 of 20 in the default draw, and 28 of 30 and 18 of 20 in the second draw (``--seed 2``). Two earlier survivors are caught by checks added for them. ``drained`` stuck at 0 in the dispatcher's barrier takes side B one edge later and fails the barrier bound in those nine runs. The AHB reset synchronizer's first stage without reset lets the slave leave reset one edge early, so that accesses sampled at the first three edges end at edge 12 instead of 13, and it fails ``ahbreset``. Every survivor of both draws on release 2.0's RTL is settled:
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
-     - Why no port shows it
-   * - ``partition == p`` stuck at 1 in a stager lane's list write (two lanes)
-     - Each partition's next free slot is rewritten every cycle, but no slot is read before the key that fills it writes the same value. This is an argument from the RTL, not a proof.
-   * - The spill arbiter's end flag set more often (second draw)
-     - The flag repeats the stager lanes' own flush flags, with the same set and clear conditions.
+   * - Mutant (draw)
+     - Outcome
+   * - The clock pin of one stager queue entry's gate inverted (default)
+     - Proved equivalent by induction on two copies of the lane, each feeding its own spill arbiter: the entry loads half a cycle early only while it is the tail, which the arbiter does not read.
+   * - ``partition == p`` stuck at 1 in one address slot's gate enable (both draws, two slots)
+     - Proved equivalent by induction: a slot at or above its partition's word count is never read before the key that fills it writes it.
+   * - ``state == STATE_SCAN`` stuck at 1 in the pass controller's update select (default)
+     - Proved equivalent by induction: the mutant's select agrees with the original wherever a count update or the bank scan reads it.
+   * - The spill arbiter's end flag set more often (second draw; ``stager_side_end`` inverted at the top, whose only load is the arbiter's end flag)
+     - Proved equivalent under a job contract on the pass controller, itself proved. This is the survivor that release 1.1's second draw left; its run record called it the stager's side end flag, and the flag is the arbiter's.
+   * - ``ahb_reset`` stuck at 0 in the AHB slave's holding-register gate enable (second draw)
+     - Proved equivalent: the extra load happens only while the request is low, and the core never reads it. The proof of the reset-length step covers clock ratios of up to 8 to 1 and half-periods of 1 to 4 solver steps, not every ratio.
+   * - The reset value of the result packer's ``out_last`` inverted (second draw)
+     - Visible: ``res_tlast`` is high for one cycle after a core reset while ``res_tvalid`` is low. ``tests/result_idle/`` kills it (``make result-idle-sim``). It is not an extra bench of the sign-off, so the sign-off's scores stay those above.
+
+``make mutant-proof`` runs every proof, each with a negative run that must fail and a cover that must be reached, in about 18 minutes outside CI. The proofs hold the scan controls low, as in function mode.
 
 The project's own checks cover what the sign-off does not: the scan shift simulation through every chain of the final netlist, the four-state simulation in which no control output is unknown after reset, the floorplan and scan targets of the placed design, the SLVT share, the clock report of skew and register file lead, and the static drop at 1.25 times the measured power.

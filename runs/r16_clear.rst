@@ -84,7 +84,7 @@ The request and acknowledge crossings of the AHB bridge take 97 and 106 ps at SS
 Testbench
 ---------
 
-``eco/clear/tb.patch`` adds the CLEAR cases to the existing runs: clears in mid-traffic of a partition pass and a set pass and at the counting edge of each counter (``partition``, both seeds), START with CLEAR while idle (``registers``) and while busy (``malformed``), back-to-back reads after a clear (``registers``), CLEAR in a core reset (``corereset``) and every other register kept (``recursion``). The twelve runs take 8.0 s together, and the workload figures did not change. The patched bench fails on release 1.0's RTL (in ``partition``, ``recursion``, ``malformed`` and ``registers``) and on five wrong designs in scratch copies: a clear that counts the event at its edge, a clear one edge late, a clear ignored alongside START, a clear that also clears ``ERROR``, and one that also resets ``CAPACITY``. Coverage is 823 of 823 lines and 345 of 345 branches. Mutants on the patched RTL: 30 of 30, and 18 of 20 in control logic, where the survivors are release 1.0's stager pair that ``make mutant-proof`` proves equivalent. The draw placed no mutant in the clear logic, and a second draw (``--seed 2``) gave 29 of 30 and 20 of 20, its survivor being the stager's side end flag, which was not analysed further.
+``eco/clear/tb.patch`` adds the CLEAR cases to the existing runs: clears in mid-traffic of a partition pass and a set pass and at the counting edge of each counter (``partition``, both seeds), START with CLEAR while idle (``registers``) and while busy (``malformed``), back-to-back reads after a clear (``registers``), CLEAR in a core reset (``corereset``) and every other register kept (``recursion``). The twelve runs take 8.0 s together, and the workload figures did not change. The patched bench fails on release 1.0's RTL (in ``partition``, ``recursion``, ``malformed`` and ``registers``) and on five wrong designs in scratch copies: a clear that counts the event at its edge, a clear one edge late, a clear ignored alongside START, a clear that also clears ``ERROR``, and one that also resets ``CAPACITY``. Coverage is 823 of 823 lines and 345 of 345 branches. Mutants on the patched RTL: 30 of 30, and 18 of 20 in control logic, where the survivors are release 1.0's stager pair that ``make mutant-proof`` proves equivalent. The draw placed no mutant in the clear logic, and a second draw (``--seed 2``) gave 29 of 30 and 20 of 20, its survivor being ``stager_side_end`` inverted at the top, whose only load is the spill arbiter's end flag, which was not analysed further here. The plan names it the spill arbiter's end flag, and release 2.0 proves it equivalent (run ``r20_release``).
 
 Recorded sign-off
 -----------------
