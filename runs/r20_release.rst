@@ -119,4 +119,4 @@ CI
 Not run
 -------
 
-Capture mode is not simulated or timed, as in release 1.1. The proof of the AHB holding-register mutant covers clock ratios of up to 8 to 1 only. The skew meets its limit by 0.4 ps, and the four-state check can miss an unknown value behind a gate whose enable is itself unknown, as a rebased form of the keep-flag fault showed.
+Capture mode is not simulated or timed, as in release 1.1. The equivalence checker, run once outside the flow with release 1.1's RTL as the reference and the gated netlist, found a difference in scan mode, where the gates' test pin now differs, and gave no answer with both scan controls low, so it proves nothing about the function. The sign-off's equivalence and RTL checks compare the netlist with release 2.0's own RTL, and the locked bench gives release 1.1's figures. A comparison of the two RTLs in function mode with Yosys and ABC, run once outside the repository, found no difference. The proof of the AHB holding-register mutant covers clock ratios of up to 8 to 1 only. The skew meets its limit by 0.4 ps, and the four-state check can miss an unknown value behind a gate whose enable is itself unknown, as a rebased form of the keep-flag fault showed.
