@@ -40,7 +40,7 @@ endef
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS)
 
-.PHONY: release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
+.PHONY: check-gate-timing release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -212,6 +212,13 @@ check-clock: $(addsuffix .odb,$(CLOCK_STAGES))
 	done
 	@tail -n 3 $(LOGS)/clock_$(notdir $(FINAL)).log
 
+# the clock gates' enables as a path group of their own, on the final layout
+check-gate-timing: $(FINAL).odb
+	@mkdir -p $(LOGS)
+	$(STAGE_ENV) STAGE_IN=$(FINAL).odb GATE_TIMING_SPEF=$(FINAL)_gates.spef GATE_TIMING_REPORT=$(FINAL)_gates.rpt \
+		$(call stage_command,flow/gate_timing.tcl) > $(LOGS)/gate_timing.log 2>&1 || { tail -n 3 $(LOGS)/gate_timing.log; exit 1; }
+	@head -n 6 $(FINAL)_gates.rpt
+
 check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) $(PLACED_DEF)
 
@@ -365,7 +372,7 @@ ci:
 # -k signoff runs all of them where one fails. The sign-off run comes after the
 # views, since one of its planted faults damages a view, and the drop check
 # reads the report of the sign-off run.
-signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells views
+signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells check-gate-timing views
 
 # static drop at 1.25 times the measured peak-workload power
 IR_REPORT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
