@@ -321,8 +321,8 @@ The plan change for fine clock gating (*Set-intersection engine*, Release 2.0) w
    * - G6
      - Three enables come from ports or a late path (the spill skid from ``spill_tready``, the AHB address phase from the AHB inputs, the result key from the set pass's decision), not a few gates from registers.
      - low
-     - The plan lists them with their slack. Sign-off times every gate's enable as a gating check.
-     - gating checks of run ``r20_release``
+     - The plan lists them with their slack. Sign-off times every gate's enable, and ``make check-gate-timing`` reports the enables as a path group of their own.
+     - ``make check-gate-timing`` in run ``r20_release`` (worst +60.5 ps at SS, from ``spill_tready``)
    * - G7
      - The plan did not say how the tree keeps 30 ps of skew through gates of different depths, and balanced as plain sinks the address-list flops would arrive 29 to 46 ps late.
      - low

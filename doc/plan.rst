@@ -512,7 +512,7 @@ Gates
 
 Each group above gets one ``sie_clock_gate`` instance, which holds an ICGx1 cell, with the group's load condition as its enable and ``scan_en`` on its test pin. A group that sat behind its unit's coarse gate (stager lanes in the partition pass, dispatcher and probe pipelines in the set pass) takes the coarse gate's enable into its own and its clock from the unit's ungated clock, so that no gate drives another and every gated flip-flop is one gate deep. Gates clocked from the coarse gates were tried and put two gates in the stager lanes' path: the tree then balanced every other branch with up to 13 levels of buffers and read 35.8 ps of skew after routing (run ``r19_layout``). The flip-flops behind a gate have no hold branch, so synthesis gives them no multiplexer. A register with a synchronous reset keeps it, and its gate opens in reset.
 
-Most enables are a few gates from registers of the same unit: the queue tail and fill count, the partition of the key in the hash stage and that partition's word count, the read count and valid flag of the drain, and the state and pass-end flags of the controllers. They settle within about 200 ps of the clock at SS and have most of a cycle to reach the gate's latch, whose setup (41 to 60 ps at SS) is to the next rising edge. Three come later. The spill skid register loads only when the beat at the port is not taken, so its enable follows ``spill_tready`` after the south edge's 425 ps. The AHB address phase follows the AHB inputs after their 1.0 ns of the 2 ns ``hclk`` period. The probe pipelines' result key follows the set pass's decision, about 410 ps after the register file clock. Each still has over 250 ps to spare at SS. Sign-off times every gate's enable as a gating check at each corner, with the 30 ps uncertainty and OCV, and the flow's timing report puts them in a path group of their own. Placement takes each gate to the flip-flop nearest the centre of its group before legalizing, and the placed-design check fails where a gate lies over 10 um from the nearest flip-flop it clocks.
+Most enables are a few gates from registers of the same unit: the queue tail and fill count, the partition of the key in the hash stage and that partition's word count, the read count and valid flag of the drain, and the state and pass-end flags of the controllers. They settle within about 200 ps of the clock at SS and have most of a cycle to reach the gate's latch, whose setup (41 to 60 ps at SS) is to the next rising edge. Three come later. The spill skid register loads only when the beat at the port is not taken, so its enable follows ``spill_tready`` after the south edge's 425 ps. The AHB address phase follows the AHB inputs after their 1.0 ns of the 2 ns ``hclk`` period. The probe pipelines' result key follows the set pass's decision, about 410 ps after the register file clock. Each still has over 250 ps to spare at SS. Sign-off times every gate's enable against the clock at its gate at each corner, with the 30 ps uncertainty and OCV, among its setup and hold checks, and ``make check-gate-timing`` reports the 553 enables as a path group of their own on the final layout and fails where one is violated. Placement takes each gate to the flip-flop nearest the centre of its group before legalizing, and the placed-design check fails where a gate lies over 10 um from the nearest flip-flop it clocks.
 
 Scan
 ~~~~

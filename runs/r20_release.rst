@@ -31,6 +31,17 @@ Release run
 
 The first whole run on the layout, before the record was renewed, failed two planted faults and the record: the SLVT fault no longer lifted the share over 28% once the enable multiplexers' inverters were gone, and the drop report checked the set pass's new goal ahead of the peak, so the planted 999 mW fault printed the wrong line. Both were fixed (commit 69cc88c). CI then found 30 clock gates over 10 um from their flip-flops, and the gate placement changed (commit 5cee2d2), so the record was renewed on the final layout with ``--record`` (SIGNOFF PASS, 30 passed).
 
+The clock gates' enables are reported as a path group of their own by ``make check-gate-timing`` (``flow/gate_timing.tcl``), run on the final layout after the release commit and part of ``make signoff`` from the commit that follows this record::
+
+    clock gate enables: 553
+    SS  setup    60.51 ps MET
+    TT  setup   179.61 ps MET
+    FF  setup   242.75 ps MET
+    SS  hold     94.35 ps MET
+    FF  hold     49.20 ps MET
+
+The worst runs from ``spill_tready`` to the spill skid register's gate. With the port's outside delay raised from 425 to 900 ps in a copy of the constraints, the report fails (``GATE TIMING FAIL: 3 corners with a violated clock gate enable``, -414.49 ps at SS).
+
 Against release 1.1
 -------------------
 
