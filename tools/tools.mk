@@ -16,13 +16,20 @@ stage_command = $(PNR) -threads $(THREADS) -exit $(1)
 
 # Options of the router's own tree builder, beyond OpenROAD's: a skew bound,
 # and a tree built without regard to the data paths, since the timing-driven
-# one spent skew on them and ran 32 ps apart after routing.
-CTS_OPTIONS := -max_skew 20 -no_timing -distance_between_buffers 60
+# one spent skew on them and ran 32 ps apart after routing. Leaf clusters of
+# at most 24 sinks within 30 um keep the leaf nets short, whose wire the
+# estimate prices least well: with the builder's own clusters the routed skew
+# came out 5.6 ps over the estimate at SS, with these 2.2 ps.
+CTS_OPTIONS := -max_skew 20 -no_timing -distance_between_buffers 60 -sink_clustering_size 24 -sink_clustering_max_diameter 30
 
 # The tree is estimated from the extraction rules, since the router takes
 # nearly half of the clock wire on M2 to M4, where the platform's layer values
 # priced it on M6 and M7: routed skew came out 12 to 19 ps above the estimate.
 CTS_SETUP := tools/clock_tree_setup.tcl
+
+# the router's own setting that keeps the leaf clock nets on the layers that
+# the layout scripts give
+CLOCK_ROUTING := tools/clock_routing.tcl
 
 # placed database to a Verilog netlist: database, netlist
 netlist_command = STAGE_IN=$(1) NETLIST_OUT=$(2) $(PNR) -threads $(THREADS) -exit tools/write_netlist.tcl
