@@ -38,9 +38,10 @@ define sign
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS)
+STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS) \
+	CLOCK_ROUTING=$(CLOCK_ROUTING)
 
-.PHONY: check-gate-timing release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
+.PHONY: release-2.0 period-probe check-gate-timing release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -101,10 +102,10 @@ eco: $(LAYOUT)/9_eco.gds
 TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
 
 $(SIGNATURES)/cts: $(LAYOUT)/5_place.odb FORCE
-	$(call sign,$@,$(LAYOUT)/5_place.odb flow/cts.tcl flow/clock_arrival.tcl $(CTS_SETUP) $(TIMING_SCRIPTS))
+	$(call sign,$@,$(LAYOUT)/5_place.odb flow/cts.tcl flow/clock_arrival.tcl $(CTS_SETUP) $(CLOCK_ROUTING) $(TIMING_SCRIPTS))
 
 $(SIGNATURES)/route: $(LAYOUT)/6_cts.odb FORCE
-	$(call sign,$@,$(LAYOUT)/6_cts.odb flow/route.tcl flow/pin_columns.tcl $(TIMING_SCRIPTS))
+	$(call sign,$@,$(LAYOUT)/6_cts.odb flow/route.tcl flow/pin_columns.tcl $(CLOCK_ROUTING) $(TIMING_SCRIPTS))
 
 $(SIGNATURES)/final: $(LAYOUT)/7_route.odb FORCE
 	$(call sign,$@,$(LAYOUT)/7_route.odb flow/setup.tcl flow/finish.tcl tools/tools.mk)
@@ -202,15 +203,18 @@ check-place: $(LAYOUT)/5_place.odb $(PLACED_NETLIST)
 	@if [ -s $(LAYOUT)/unconstrained.txt ]; then echo "endpoints timed in no mode:"; head $(LAYOUT)/unconstrained.txt; exit 1; fi
 	python3 scripts/cell_mix.py $(PLACED_NETLIST)
 
-# skew and register file clock lead, on the built tree and on the routed one
+# skew, register file clock lead and tree slew, on the built tree and on the
+# routed one
 check-clock: $(addsuffix .odb,$(CLOCK_STAGES))
 	@mkdir -p $(LOGS)
 	@for stage in $(CLOCK_STAGES); do \
 		log=$(LOGS)/clock_$$(basename $$stage).log; \
 		echo "clock report of $$stage.odb"; \
-		$(STAGE_ENV) STAGE_IN=$$stage.odb CLOCK_REPORT=$${stage}_clock.csv $(call stage_command,flow/clock_report.tcl) > $$log 2>&1 || { tail -n 4 $$log; exit 1; }; \
+		estimate=; if [ $$stage = $(FINAL) ]; then estimate=$(LAYOUT)/6_cts_clock.csv; fi; \
+		$(STAGE_ENV) STAGE_IN=$$stage.odb CLOCK_REPORT=$${stage}_clock.csv CLOCK_ESTIMATE=$$estimate CTS_SETUP=$(CTS_SETUP) $(call stage_command,flow/clock_report.tcl) > $$log 2>&1 || { tail -n 4 $$log; exit 1; }; \
 	done
-	@tail -n 3 $(LOGS)/clock_$(notdir $(FINAL)).log
+	@tail -n 8 $(LOGS)/clock_$(notdir $(FINAL)).log
+	python3 scripts/clock_wire.py $(FINAL).def | tee $(LOGS)/clock_wire.log
 
 # the clock gates' enables as a path group of their own, on the final layout
 check-gate-timing: $(FINAL).odb
@@ -281,15 +285,15 @@ xcheck: $(NETLIST)
 	printf '%s\n' $(SIM_OUT)/xcheck/cells.v $(NETLIST) tests/xcheck/xcheck_tb.sv > $(SIM_OUT)/xcheck/synth.f
 	$(call simulate,$(LOGS)/xcheck_synth.log,$(SIM_OUT)/xcheck/synth.f,xcheck_tb,$(XCHECK_SEED),XCHECK)
 
-# the AHB bridge alone at three clk_core periods, with resets across its accesses
+# the AHB bridge alone at four clk_core periods, with resets across its accesses
 bridge-sim:
-	$(call bridge_simulation,$(BUILD)/bridge,tests/bridge/bridge.f,0.943 2.9 10,$(BRIDGE_SEED))
+	$(call bridge_simulation,$(BUILD)/bridge,tests/bridge/bridge.f,0.833 0.943 2.9 10,$(BRIDGE_SEED))
 
 # CTRL.START with CTRL.CLEAR at the earliest edges after a job list ends: from
 # the bus alone, with a status read two edges after the last counted event,
 # and at the first edge with BUSY clear, which a hierarchical probe finds
 START_CLEAR_OUT := $(BUILD)/start_clear
-START_CLEAR_RUNS := bus:1:0.943 read:2:1.25 bus:3:0.7 read:4:0.943 probe:1:0.943 probe:2:0.6
+START_CLEAR_RUNS := bus:1:0.833 read:2:1.25 bus:3:0.7 read:4:0.943 probe:1:0.833 probe:2:0.6
 
 start-clear-sim:
 	@mkdir -p $(START_CLEAR_OUT)
@@ -308,7 +312,7 @@ start-clear-sim:
 # res_tlast low while res_tvalid is low from the first core reset on, which
 # kills the second mutant draw's survivor in the result packer's reset
 RESULT_IDLE_OUT := $(BUILD)/result_idle
-RESULT_IDLE_RUNS := 1:0.943 2:2.9 3:0.7 4:10
+RESULT_IDLE_RUNS := 1:0.833 2:2.9 3:0.7 4:10 5:0.943
 
 result-idle-sim:
 	@mkdir -p $(RESULT_IDLE_OUT)
@@ -338,6 +342,76 @@ $(RELEASE_1_1_DEF):
 	mkdir -p $(RELEASE_1_1_OUT)
 	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_OUT)
 	MAKEFLAGS= $(MAKE) -C $(RELEASE_1_1_OUT) clear > $(RELEASE_1_1_OUT).log 2>&1 || { tail -n 20 $(RELEASE_1_1_OUT).log; exit 1; }
+
+# Release 2.0's final layout, built at its commit in a folder of its own.
+# Sign-off compares release 3.0's ports, pin order and outline with it, and
+# the period probe times it at release 3.0's period.
+RELEASE_2_0 := 9a39dd0
+RELEASE_2_0_OUT := $(BUILD)/release_2_0
+RELEASE_2_0_DEF := $(RELEASE_2_0_OUT)/build/sie/layout/8_final.def
+
+release-2.0: $(RELEASE_2_0_DEF)
+
+$(RELEASE_2_0_DEF):
+	rm -rf $(RELEASE_2_0_OUT)
+	mkdir -p $(RELEASE_2_0_OUT)
+	git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_0_OUT)
+	MAKEFLAGS= $(MAKE) -C $(RELEASE_2_0_OUT) final > $(RELEASE_2_0_OUT).log 2>&1 || { tail -n 20 $(RELEASE_2_0_OUT).log; exit 1; }
+
+# Release 2.0's final layout timed at release 3.0's period: its constraints
+# with only the period and the bounds derived from it changed, and the
+# failing endpoints of each scene by path class (plan, Release 3.0, Measured
+# at 833 ps)
+PROBE_PERIOD_PS := 833
+PERIOD_PROBE_OUT := $(BUILD)/period_probe
+
+period-probe: $(RELEASE_2_0_DEF)
+	@mkdir -p $(PERIOD_PROBE_OUT)
+	git show $(RELEASE_2_0):constraints/sie_func.sdc | sed 's/\b943\b/$(PROBE_PERIOD_PS)/g' > $(PERIOD_PROBE_OUT)/sie_func.sdc
+	git show $(RELEASE_2_0):constraints/sie_shift.sdc > $(PERIOD_PROBE_OUT)/sie_shift.sdc
+	@test $$(git show $(RELEASE_2_0):constraints/sie_func.sdc | grep -c '\b943\b') -eq 4 || { echo "expected four period lines in release 2.0's constraints"; exit 1; }
+	STAGE_IN=$(RELEASE_2_0_OUT)/build/sie/layout/8_final.odb SDC_FUNC=$(PERIOD_PROBE_OUT)/sie_func.sdc SDC_SHIFT=$(PERIOD_PROBE_OUT)/sie_shift.sdc \
+		CLASS_SPEF=$(PERIOD_PROBE_OUT)/final.spef CLASS_ENDPOINTS=$(PERIOD_PROBE_OUT)/endpoints.tsv CLASS_REPORT=$(PERIOD_PROBE_OUT)/classes.rpt THREADS=$(THREADS) \
+		$(call stage_command,flow/path_classes.tcl) > $(PERIOD_PROBE_OUT)/path_classes.log 2>&1 || { tail -n 5 $(PERIOD_PROBE_OUT)/path_classes.log; exit 1; }
+	@cat $(PERIOD_PROBE_OUT)/classes.rpt
+
+# Function of the working tree's RTL against an earlier release's RTL, as
+# that release's make builds it (1.1 is release 1.0's RTL with the CTRL.CLEAR
+# patch). CANDIDATE names a release of the table in place of the working
+# tree. The planted run inverts one bit of the result key's next state and
+# must end with EQUIV_RELEASE FAIL.
+EQUIV_COMMIT_1.1 := 0c3e3f7
+EQUIV_PATCHES_1.1 := eco/clear/rtl.patch
+EQUIV_COMMIT_2.0 := 9a39dd0
+EQUIV_PATCHES_2.0 :=
+RELEASE ?= 2.0
+CANDIDATE ?= tree
+EQUIV_RELEASE_OUT := $(BUILD)/equiv_release
+EQUIV_RELEASE_THREADS := 4
+EQUIV_RELEASE_BUDGET_S := 300
+
+.PHONY: equiv-release equiv-release-planted
+
+# folder, release, candidate, planted patch
+define equiv_release_run
+	@test -n "$(EQUIV_COMMIT_$(2))" || { echo "no release $(2) in the table: give RELEASE=1.1 or 2.0"; exit 1; }
+	@test "$(3)" = tree || test -n "$(EQUIV_COMMIT_$(3))" || { echo "no release $(3) in the table: give CANDIDATE=tree, 1.1 or 2.0"; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)/reference $(1)/candidate
+	git archive $(EQUIV_COMMIT_$(2)) design.json rtl | tar -x -C $(1)/reference
+	for patch in $(EQUIV_PATCHES_$(2)); do git show $(EQUIV_COMMIT_$(2)):$$patch | patch -s -p1 -d $(1)/reference; done
+	$(if $(filter tree,$(3)),tar -c design.json $(RTL) | tar -x -C $(1)/candidate,git archive $(EQUIV_COMMIT_$(3)) design.json rtl | tar -x -C $(1)/candidate)
+	$(if $(filter-out tree,$(3)),for patch in $(EQUIV_PATCHES_$(3)); do git show $(EQUIV_COMMIT_$(3)):$$patch | patch -s -p1 -d $(1)/candidate; done)
+	$(if $(4),patch -s -p1 -d $(1)/candidate < $(4))
+	bash tests/equiv/release.sh $(1)/work $(1)/reference $(1)/candidate $(EQUIV_RELEASE_THREADS) $(EQUIV_RELEASE_BUDGET_S) \
+		"release $(2) against $(if $(filter tree,$(3)),the working tree,release $(3))$(if $(4), with $(4))" | tee $(1)/result.log
+endef
+
+equiv-release:
+	$(call equiv_release_run,$(EQUIV_RELEASE_OUT)/$(RELEASE)/$(CANDIDATE),$(RELEASE),$(CANDIDATE),)
+
+equiv-release-planted:
+	$(call equiv_release_run,$(EQUIV_RELEASE_OUT)/$(RELEASE)/planted,$(RELEASE),tree,tests/equiv/planted.patch)
 
 # Power of release 1.1's layout by unit and class over both windows of the
 # workload run, and the load share of each of its register groups (plan,
@@ -377,8 +451,8 @@ signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-f
 # static drop at 1.25 times the measured peak-workload power
 IR_REPORT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
 
-# the set pass's power goal of the plan (Release 2.0, Goals)
-SET_PASS_GOAL_MW := 65.5
+# the set pass's power goal of the plan (Release 3.0, Goals)
+SET_PASS_GOAL_MW := 65.0
 
 check-ir:
 	@mkdir -p $(HANDOFF)
@@ -391,7 +465,7 @@ set-power: $(NETLIST) $(FINAL).gds macro-lib
 	signoff run $(SIGNOFF_CONFIG) --only power -D power_from=set_window_start_ns -D power_to=set_window_end_ns \
 		--out $(dir $(OTHER_WINDOW))
 
-signoff-run: $(NETLIST) $(FINAL).gds check-clock macro-lib views $(RELEASE_1_1_DEF)
+signoff-run: $(NETLIST) $(FINAL).gds check-clock macro-lib views $(RELEASE_2_0_DEF)
 	signoff run $(SIGNOFF_CONFIG)
 
 model:

@@ -1,5 +1,6 @@
 # clocks
-create_clock -name clk_core -period 943 [get_ports clk_core]
+set core_period 833
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name hclk -period 2000 [get_ports hclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -50,14 +51,16 @@ set_input_delay {*}$ahb -min 0 $ahb_inputs
 set_output_delay {*}$ahb -max 1000 $ahb_outputs
 set_output_delay {*}$ahb -min 0 $ahb_outputs
 
-# scan ports, against either clock since each chain keeps to one
-set_input_delay {*}$core -max 190 [get_ports {scan_in[*]}]
+# scan ports, against either clock since each chain keeps to one, with a
+# fifth of the clk_core period outside
+set scan_outside [expr {round($core_period / 5.0)}]
+set_input_delay {*}$core -max $scan_outside [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_input_delay {*}$ahb -max 190 -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$ahb -max $scan_outside -add_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$ahb -min 0 -add_delay [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 190 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max $scan_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$ahb -max 190 -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$ahb -max $scan_outside -add_delay [get_ports {scan_out[*]}]
 set_output_delay {*}$ahb -min 0 -add_delay [get_ports {scan_out[*]}]
 # scan_out only repeats the last flop of its chain while scan_en is low, so
 # nothing outside reads it in this mode; the shift mode times it
@@ -67,7 +70,7 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Each reset pin is asynchronous and only reaches the clear pins of its own
 # two-flop synchronizer. Its delay is bounded to one period of its clock, and
 # the removal check is left to the synchronizer.
-set_max_delay -ignore_clock_latency 943 -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 2000 -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_core_n hresetn}]
 
@@ -77,8 +80,8 @@ set_false_path -hold -from [get_ports {rst_core_n hresetn}]
 # registers are read only once the synchronized handshake shows them stable.
 # Each direction is bounded to the shorter period so that the held words
 # arrive before the handshake that qualifies them.
-set_max_delay -ignore_clock_latency 943 -from [get_clocks hclk] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 943 -from [get_clocks clk_core] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
@@ -86,7 +89,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 # and its request then rises at the fourth hclk edge after the last one fell.
 # That needs the acknowledge low at the hclk synchronizer in time, which holds
 # while the request and acknowledge crossings with their setup take under
-# 1.17 ns together. Each is bounded to 500 ps so that every layout keeps it.
+# 4 ns less three clk_core periods together, 1.50 ns at 833 ps. Each is
+# bounded to 500 ps so that every layout keeps it.
 set_max_delay -ignore_clock_latency 500 -from [get_cells {u_ahb_slave.bridge_request*}] \
   -to [get_cells {u_registers.u_request_sync.stage_1*}]
 set_max_delay -ignore_clock_latency 500 -from [get_cells {u_registers.bridge_acknowledge*}] \

@@ -48,7 +48,7 @@ report_cts
 # The register files of each group (the stager lanes, and the banks of each
 # probe pipeline) get a small branch of their own, fed from the ungated tree
 # net whose arrival puts their clock pins 45 ps or more ahead of the flops at
-# FF and no more than 115 ps at SS. That covers their 50 ps input hold at FF
+# FF and no more than 105 ps at SS. That covers their 50 ps input hold at FF
 # with the tree, where hold buffers would be needed on some 950 data pins.
 # One load for each group keeps the trunk, and so the flops, nearly as the
 # tree builder left them.
@@ -242,7 +242,7 @@ for {set pass 1} {$pass <= 4 && [llength $open]} {incr pass} {
     dict set tried $group_name $tap [list $slow_most $fast_least]
     puts [format "pass %d, %s: tap %s at %.1f ps, %.1f to %.1f ps ahead of the flops at SS, %.1f to %.1f at FF" \
       $pass $group_name [$tap getName] [dict get $tap_arrival $tap] $slow_least $slow_most $fast_least $fast_most]
-    if {$fast_least >= 45.0 && $slow_most <= 115.0} {
+    if {$fast_least >= 45.0 && $slow_most <= 105.0} {
       continue
     }
     set x [dict get $branch x]
@@ -265,13 +265,13 @@ for {set pass 1} {$pass <= 4 && [llength $open]} {incr pass} {
 }
 
 # A group that found no tap in the window keeps the tried one with the most
-# lead at FF among those within 115 ps at SS.
+# lead at FF among those within 105 ps at SS.
 foreach group_name $open {
   set best ""
   set best_lead -1e30
   dict for {tap leads} [dict get $tried $group_name] {
     lassign $leads slow_most fast_least
-    set lead [expr {$slow_most <= 115.0 ? $fast_least : $fast_least - 1000.0}]
+    set lead [expr {$slow_most <= 105.0 ? $fast_least : $fast_least - 1000.0}]
     if {$lead > $best_lead} {
       set best $tap
       set best_lead $lead
@@ -284,6 +284,16 @@ foreach inst [$block getInsts] {
   if {[string match sram_clock_buffer_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
+}
+
+# Every clock net, leaves included, keeps to M5 to M7, where the tree is
+# estimated. OpenROAD's clock layer range reaches only the nets without
+# register clock pins, and the router then took 44% of the clock wire on M2 to
+# M4, two to four times the resistance. The tool bindings may name a script
+# that sets the leaf nets' layers.
+set clock_layers M5-M7
+if {[info exists ::env(CLOCK_ROUTING)] && $::env(CLOCK_ROUTING) ne ""} {
+  source $::env(CLOCK_ROUTING)
 }
 
 # timing repair on the tree, both modes

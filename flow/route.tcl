@@ -4,9 +4,13 @@ source [file dirname [info script]]/timing.tcl
 set report $::env(STAGE_OUT)/7_route.rpt
 
 # global route
-# M8 and M9 carry only the grid, so every signal stays on M2 to M7 and the
-# clock trunk on M6 and M7.
+# M8 and M9 carry only the grid, so every signal stays on M2 to M7, the
+# clock trunk on M6 and M7 and the leaf clock nets on M5 to M7.
 set_routing_layers -signal M2-M7 -clock M6-M7
+set clock_layers M5-M7
+if {[info exists ::env(CLOCK_ROUTING)] && $::env(CLOCK_ROUTING) ne ""} {
+  source $::env(CLOCK_ROUTING)
+}
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route \
   -guide_file $::env(STAGE_OUT)/7_route.guide \

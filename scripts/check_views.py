@@ -146,7 +146,11 @@ for mode, corners in clock_to_output.items():
 # written constraints against their source
 for entry in arguments.sdc:
     source, _, written = entry.partition("=")
-    wanted = dict(re.findall(r"create_clock -name (\w+) -period ([\d.]+)", read(source)))
+    # the source may give a period through a variable set in it
+    text = read(source)
+    values = dict(re.findall(r"^set (\w+) ([\d.]+)\s*$", text, re.M))
+    wanted = {name: values.get(period[1:], period) if period.startswith("$") else period
+              for name, period in re.findall(r"create_clock -name (\w+) -period (\$\w+|[\d.]+)", text)}
     found = dict(re.findall(r"create_clock -name (\w+) -period ([\d.]+)", read(written)))
     if {name: float(period) for name, period in wanted.items()} != \
             {name: float(period) for name, period in found.items()}:

@@ -18,22 +18,26 @@ gds = "$out/layout/8_final.gds"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
-# Release 2.0 keeps release 1.1's ports and the pin order on every edge, on
-# an outline of its own. Release 1.1's final layout is built at its commit.
+# Release 3.0 keeps release 2.0's ports, pin order and outline. Release 2.0's
+# final layout is built at its commit.
 [frozen]
-start = "build/release_1_1/build/clear/layout/9_clear.def"
-keep = ["ports", "pin_order"]
-reason = "release 2.0 is a derivative that chip integration connects as release 1.1"
+start = "build/release_2_0/build/sie/layout/8_final.def"
+keep = ["ports", "pin_order", "outline"]
+reason = "release 3.0 is a faster speed grade that chip integration places as release 2.0"
 
-# goals of fine clock gating, derived in the plan from release 1.1's measured
-# power split before the first layout
+# goals of the 1.2 GHz speed grade, derived in the plan from release 2.0's
+# measured power split and counts
+[[goal]]
+figure = "period_clk_core_ns"
+max = 0.833
+
 [[goal]]
 figure = "power_mw"
-max = 71.5
+max = 75.0
 
 [[goal]]
 figure = "clock_power_mw"
-max = 9.0
+max = 7.0
 
 [[goal]]
 figure = "synth_cells"
@@ -46,6 +50,13 @@ max = 56500
 [[goal]]
 figure = "die_area_um2"
 max = 22749
+
+# the locked bench at release 2.0's period, which a 1.2 GHz part also serves;
+# the workload run stays at the signed-off period, which the power check reads
+[[extra_bench]]
+top = "sie_tb"
+files = ["tb/sie_tb_pkg.sv", "tb/sie_tb.sv"]
+plusargs = ["+test=partition +seed=1 +period_ns=0.943", "+test=recursion +seed=1 +period_ns=0.943", "+test=duplicates +seed=1 +period_ns=0.943", "+test=malformed +seed=1 +period_ns=0.943", "+test=registers +seed=1 +period_ns=0.943", "+test=corereset +seed=1 +period_ns=0.943", "+test=ahbreset +seed=1 +period_ns=0.943", "+test=resets +seed=1 +period_ns=0.943", "+test=scan +seed=1 +period_ns=0.943", "+test=partition +seed=2 +period_ns=0.943", "+test=resets +seed=2 +period_ns=0.943"]
 
 # CTRL.START with CTRL.CLEAR at the earliest edges after a job list ends
 [[extra_bench]]

@@ -1126,7 +1126,7 @@ module bridge_tb;
     settings_ready = 1'b0;
     errors = 0;
     seed = 1;
-    core_period = 0.943;
+    core_period = 0.833;
     hclk_only = 1'b0;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("core_period_ns=%f", core_period));

@@ -76,7 +76,7 @@ module result_idle_tb;
   initial begin
     error_count = 0;
     seed = 1;
-    core_period_ns = 0.943;
+    core_period_ns = 0.833;
     hclk_period_ns = 2.0;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));

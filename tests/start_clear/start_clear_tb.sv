@@ -556,7 +556,7 @@ module start_clear_tb;
     error_count = 0;
     timing_name = "bus";
     seed = 1;
-    core_period_ns = 0.943;
+    core_period_ns = 0.833;
     hclk_period_ns = 2.0;
     void'($value$plusargs("timing=%s", timing_name));
     void'($value$plusargs("seed=%d", seed));

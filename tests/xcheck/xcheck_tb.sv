@@ -2,7 +2,7 @@
 
 module xcheck_tb;
 
-  localparam real CORE_PERIOD = 0.943;
+  localparam real CORE_PERIOD = 0.833;
   localparam real AHB_PERIOD = 2.0;
   localparam int RESET_CYCLES = 8;
   localparam int CHECK_CYCLES = 600;
