@@ -19,8 +19,11 @@ stage_command = $(PNR) -threads $(THREADS) -exit $(1)
 # one spent skew on them and ran 32 ps apart after routing. Leaf clusters of
 # at most 24 sinks within 30 um keep the leaf nets short, whose wire the
 # estimate prices least well: with the builder's own clusters the routed skew
-# came out 5.6 ps over the estimate at SS, with these 2.2 ps.
-CTS_OPTIONS := -max_skew 20 -no_timing -distance_between_buffers 60 -sink_clustering_size 24 -sink_clustering_max_diameter 30
+# came out 5.6 ps over the estimate at SS, with these 2.2 ps. Such a cluster
+# needs no BUFx12, which the builder took for all 2,187 of them and which put
+# the clock network at 7.51 mW; BUFx6f leaves took it to 6.74 mW.
+CTS_OPTIONS := -max_skew 20 -no_timing -distance_between_buffers 60 -sink_clustering_size 24 -sink_clustering_max_diameter 30 \
+	-sink_clustering_buffer BUFx6f_ASAP7_75t_SL
 
 # The tree is estimated from the extraction rules, since the router takes
 # nearly half of the clock wire on M2 to M4, where the platform's layer values
