@@ -35,8 +35,8 @@ output_ns = [0.0, 1.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.190]
-output_ns = [0.0, 0.190]
+input_ns = [0.0, 0.167]
+output_ns = [0.0, 0.167]
 
 [[timing.port]]
 name = "scan_*"
