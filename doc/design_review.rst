@@ -344,6 +344,166 @@ The plan change for fine clock gating (*Set-intersection engine*, Release 2.0) w
      - The placed-design check fails where a gate lies over 10 um from the nearest flip-flop it clocks (83 gates did in the first placement, and 30 counter gates when placed at their group's centre). Each gate now starts at the flip-flop nearest its group's centre.
      - ``make check-place``
 
+Release 2.0 reading
+-------------------
+
+Release 2.0's documents and run records (commit 8a6503f) were read with no flow run. Each case below comes from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The claim that release 2.0 has release 1.1's function rests on a comparison run outside the repository, since the equivalence checker gave no answer in functional mode.
+     - medium
+     - ``make equiv-release RELEASE=2.0`` and ``RELEASE=1.1`` compare the RTL with a named release's RTL as its commit builds it, in functional mode with every clock gate modelled as its enable, and fail on a difference or on no answer. It was seen to fail on a planted change (*Set-intersection engine*, Release 3.0, Function equivalence).
+     - ``make equiv-release`` for release 3.0 against 2.0 and for release 2.0 against 1.1 (run ``r23_release``)
+   * - K2
+     - Skew met its 30 ps limit by 0.4 ps, because the router took 46% of the clock wire on M2 to M4 while the tree was estimated on M6 and M7.
+     - medium
+     - Every clock net, leaves included, is routed on M5 to M7 (98.3% of the clock wire after routing, against 56.8% in release 2.0's layout, by ``scripts/clock_wire.py``), and the leaf clusters are held to 24 sinks within 30 um. The leaf clusters are driven by BUFx6f. The routed skew is 25.2 ps at SS and 19.4 ps at FF, 3.0 and 2.8 ps over the tree stage's estimate. The clock report now fails above 27 ps and where the routed skew exceeds the estimate by more than 5 ps.
+     - clock report of runs ``r22_layout`` and ``r23_release``
+   * - K3
+     - The plan and the integration notes give 561 lockup latches for release 2.0 and run ``r19_layout`` prints 564.
+     - low
+     - The 564 came from a layout of that run before the gates were placed at their flip-flops. Release 2.0's release layout, rebuilt at its commit, has 561 in the scan stage's count and in its final netlist, and the run record says so. Release 3.0 has 562.
+     - scan stage log of ``make release-2.0``; run ``r22_layout``
+   * - K4
+     - The README grows a section for each release.
+     - low
+     - The README describes the design and the current release with its targets, and one table lists the earlier releases with their commits, runs, verdicts and rebuild commands. Their figures stay in ``runs/``.
+     - README
+
+Release 3.0 change
+------------------
+
+The plan change for the 1.2 GHz speed grade (*Set-intersection engine*, Release 3.0) was read by a reviewer who had no part in it, with the requirements and the plan alone. The three high cases changed the plan before the release layout, and each is covered by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The spill skid gate's enable failed at 833 ps though release 2.0 gave it over 250 ps to spare at 943 ps, so a new gate with ``spill_tready`` on its enable might fail too, and the spill events were left out.
+     - high
+     - The enable failed only through the shared fan-out tree of ``spill_tready``, which drove 284 endpoints in release 2.0 and drives 17 in release 3.0, the skid gate, the output slice's gate, the valid flags and the events among them. Its endpoints keep at least 32.0 ps at SS on the release layout, and ``in_tvalid``'s 20 endpoints at least 31.6 ps.
+     - fan-out lines of ``flow/path_classes.tcl`` on runs ``r21_period_probe`` and ``r22_layout``
+   * - H2
+     - The power goals did not add up: the clock network's 0.8 mW allowance alone took the partition pass over its goal of 74.0 mW.
+     - high
+     - Each power goal is now the sum of its allowances: 75.0 mW for the partition pass (73.5 scaled, 0.8 clock network, 0.1 leakage, 0.6 upsizing) and 65.0 mW for the set pass, both derived before any power run of release 3.0.
+     - power of both windows in run ``r23_release``
+   * - H3
+     - The tree slew was bounded only at TT by an underived 60 ps, and the plan has no TT scene.
+     - high
+     - The clock report records the worst slew over every pin of the clock networks, 19,807 pins, in the five scenes SS, TT, FF, shift SS and shift FF, and fails above 60 ps at TT, which is sign-off's clock-pin limit for this kit, applied to every tree pin. The constraints set no clock slew limit of their own, and sign-off's electrical check holds each pin to the Liberty limits at every corner. Timing has a TT scene for power, which the clock report uses.
+     - clock report of runs ``r22_layout`` and ``r23_release`` (62.0 ps at SS at the root buffer's input, 49.5 ps at TT); it failed at 60.1 ps on layout j
+   * - H4
+     - Twelve levels on the port paths are more than a 250-load fan-out needs, so part of the path may stay on the new enable path, and the ``in_tuser`` and ``in_tkeep`` endpoints were left unexplained.
+     - medium
+     - The twelve levels were the AND of valid and ready, the fan-out tree and the enable multiplexer. The ``in_tuser`` and ``in_tkeep`` endpoints were the skid register's key-valid bits and the input stage's valid bits. After the change the worst input port path runs from the TUSER and keep checks into the input stage's valid bits (14 levels, 317.5 ps of cells), which the change does not touch, as the reviewer expected, and keeps 16.7 ps at SS.
+     - classes of run ``r22_layout``
+   * - H5
+     - The new gate enables had no budget against the gates' early clock.
+     - medium
+     - Sign-off times every enable, and ``make check-gate-timing`` reports the 555 enables apart: the worst keeps 35.7 ps at SS, on a dispatcher queue entry's gate, and the two new gates' enables keep over 31 ps.
+     - ``make check-gate-timing`` of run ``r22_layout``
+   * - H6
+     - Clock wire on M5 to M7 competes with the straps and the streams, and its via stacks may crowd M2 to M4.
+     - medium
+     - Global routing kept its overflow within what the incremental passes clear, and detailed routing left no violation on any layout. Setup at SS with the flow's extraction moved from +34.2 ps (layout a, clock on any layer) to +17.8 ps (layout b), with the skew the main term.
+     - runs ``r22_layout`` (layouts a to h)
+   * - H7
+     - Smaller leaf clusters deepen the gated branches and cost enables, cells and power.
+     - medium
+     - The smaller clusters added 524 leaf buffers, all BUFx12, and the clock network drew 7.51 mW against its goal of 7.0 mW (layout h), so the leaves are driven by BUFx6f (6.74 mW, layout k). Placed cells are 54,305 against 53,657 in release 2.0, and the worst enable keeps 35.7 ps.
+     - runs ``r22_layout`` and ``r23_release``
+   * - H8
+     - The set update loop's budget in the plan (230 ps of logic) does not match the 515.7 ps of cells on the failing path.
+     - medium
+     - The failing paths start at the registered key (``read_key``), not at the bank data, and run through the 60-bit compare, the hit and free-way selects and the bank write enable, which the budget table prices at its first layout. After repair the loop keeps 12.8 ps at SS on a bank write data pin with 522.1 ps of cells. The budget table stays as release 1.0's derivation.
+     - classes of run ``r22_layout``
+   * - H9
+     - An aim of 80 ps for the register file lead costs the flop-to-bank paths more than release 2.0's 76.9 ps, and the bound of 95 ps protects nothing in a new netlist.
+     - medium
+     - The first layout with a 95 ps bound found no tap for the stager group inside the window, since the taps lie about 30 ps apart, and missed the FF bound (36.2 ps). The bound at SS is 105 ps, the aim stays 90 ps, and the flop-to-bank paths keep 41.8 ps (writes) and 12.8 ps (loop) at a lead of 89.2 ps.
+     - runs ``r22_layout`` (layouts e and f)
+   * - H10
+     - No figure showed that repair recovers the three failing internal classes.
+     - medium
+     - The release layout meets them with the flow's extraction: ``in_tready`` +15.4 ps, ``KEYS_IN`` +8.3 ps, the set update loop +12.8 ps, the pass controller +10.9 ps, the hash lanes +52.0 ps, with 5.9% SLVT.
+     - classes of run ``r22_layout``; sign-off timing of run ``r23_release``
+   * - H11
+     - Hold was not addressed.
+     - medium
+     - Hold at FF keeps 9.6 ps with the flow's extraction, against 9.4 ps in release 2.0 at 943 ps, and sign-off checks hold at SS and FF in both modes.
+     - sign-off timing of run ``r23_release``
+   * - H12
+     - The moved port registers' clock arrival against the mean is not bounded.
+     - medium
+     - Sign-off's clock check holds every register on a port path within 30 ps of the mean clock arrival at every corner, and the port budgets count from that mean.
+     - sign-off ``clocks`` of run ``r23_release``
+   * - H13
+     - Twelve periods of 0.833 ns nearly equal five of ``hclk``, so the benches may see few phases between the clocks.
+     - medium
+     - Wrong for the bridge testbench, which stretches random low phases of ``clk_core`` and runs 21 us, over which the commensurate periods alone slip 8.6 ns, four ``hclk`` periods. The locked testbench starts each seed at its own phase (golden-ratio steps). No phase histogram was logged.
+     - ``make bridge-sim`` at 0.833 ns
+   * - H14
+     - The AHB reset rule bounds the ``clk_core`` period, not the ratio, and the holding-register proof's steps do not express 12 to 5.
+     - low
+     - The plan's table separates the two, and says that the proof covers the ratio only by its neighbours, as it did for 0.943 to 2.
+     - plan, Period-derived figures
+   * - H15
+     - The scan ports' 190 ps was not exactly a fifth of 943 ps, and 167 ps changes what the chip may spend on ``scan_in`` in ``func``.
+     - low
+     - The share stays a fifth of the period, rounded to 167 ps, as the plan derives it and as the design's sign-off configuration gives the scan ports' budget, and the integration notes give the new figure. In ``func`` the scan inputs reach only the scan data pins, which ``scan_en`` low leaves unselected. A layout with 190 ps kept was tried and its tree read 34.2 ps at the tree stage with no other change (run ``r22_layout``, layout g), which shows how far the tree moves with a small change of the netlist.
+     - integration notes, Timing
+   * - H16
+     - "Barely moves" and 0.1 mW of SLVT leakage disagree.
+     - low
+     - The plan now gives 0.1 mW for about 1,000 more SLVT cells.
+     - plan
+   * - H17
+     - The drop margin at the new peak was not estimated.
+     - low
+     - Release 2.0's 2.30% scaled by 75.0/70.52 gives 2.45%, under the 3% limit at 1.25 times the peak. The drop check runs in both windows.
+     - ``make check-ir`` of run ``r23_release``
+   * - H18
+     - Power windows set in ns at 943 ps would shift at 833 ps.
+     - low
+     - The testbench prints each window's start and end from the pass's own events in the run at the signed-off period, and sign-off reads them from that run.
+     - bench figures of run ``r23_release``
+   * - H19
+     - The clock layer range is a layout setting and was kept in the tool bindings.
+     - low
+     - The layout scripts name the layers (``clock_layers``). The tool bindings keep only the router's own command that applies them to the leaf nets.
+     - ``flow/cts.tcl``, ``flow/route.tcl``
+   * - H20
+     - Nothing checked the 27 ps target or the estimate's accuracy.
+     - low
+     - The clock report fails above 27 ps (layouts g and j failed it) and where the routed skew exceeds the tree stage's estimate by more than 5 ps, which an estimate file of 15.0 ps made it do on the release layout.
+     - clock report of run ``r22_layout``
+   * - H21
+     - The gate checks must count the two new gates, and mutants must run on the new RTL.
+     - low
+     - The gate enable report counts 555 enables and the placed-design check every gate. The sign-off's mutant draws run on release 3.0's RTL.
+     - runs ``r22_layout`` and ``r23_release``
+   * - H22
+     - The plan cites no source for 833 ps, and release 2.0's goals are edited, not replaced.
+     - low
+     - The specification's limits stay as locked (943 ps is the longest period that sign-off accepts). The speed grade's period and goals are goals of the release in ``signoff/sie.toml``, derived in the plan; release 2.0's stay at its commit.
+     - ``signoff/sie.toml`` goals
+
 Not reached by the review
 -------------------------
 

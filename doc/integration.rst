@@ -3,6 +3,11 @@ Integration notes
 
 ``sie`` is one flat block with twelve ``fakeregfile_128x64`` macros inside. It sits between the column decoder (north) and the spill DMA (south), with results leaving east to the next operator and AHB-Lite, clocks, resets and scan on the west edge. Its ports and registers are specified in *Interface*.
 
+Release 3.0
+-----------
+
+Release 3.0 is the 1.2 GHz speed grade: ``clk_core`` runs at 833 ps at SS, and a part of this grade also serves at 943 ps. Its function, registers, ports, pin order, outline and bump map are release 2.0's, so it drops into release 2.0's place on the chip. The port budgets keep their outside delays in picoseconds, so the neighbours' wires and registers see no change. In ``func`` the scan ports' outside delay is a fifth of the new period, 167 ps, and ``rst_core_n`` must reach its synchronizer within 833 ps. The layout is new. The ``clk_core`` tree arrives about 28 ps later at SS than in release 2.0, which the timing models carry, and every clock net is routed on M5 to M7. The pins keep their edges and their order, and 204 of the north and south stream pins lie one M5 track (48 nm) off release 2.0's places, since the stream pins are placed in proportion to the front end's width, which moved by 0.1 um with the smaller netlist. The chip's routing to those pins must follow the new LEF. The figures below are those of release 3.0 (runs ``r22_layout`` and ``r23_release``), and release 2.0's are in its commit.
+
 Release 2.0
 -----------
 
@@ -18,7 +23,7 @@ Outline and pins
 
 The outline is fixed at 337.014 x 67.5 um (22,748.4 um2), with the origin at its south-west corner. The core is 332.694 x 63.18 um, 2.16 um inside every edge. The block is placed unrotated (R0). Releases 1.0 and 1.1 had 357.966 x 71.28 um.
 
-Every signal pin lies on the outline, on M5 on the north and south edges and on M4 on the east and west edges. The spans below run between the outermost pin centres of each group, along the edge, as the floorplan of this outline places them. The LEF gives the exact shapes.
+Every signal pin lies on the outline, on M5 on the north and south edges and on M4 on the east and west edges. The spans below run between the outermost pin centres of each group, along the edge, as release 3.0's floorplan places them. The LEF gives the exact shapes.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +37,7 @@ Every signal pin lies on the outline, on M5 on the north and south edges and on 
      - M5
      - ``in_tuser``
      - 18
-     - x 35.5 to 46.5
+     - x 35.4 to 46.5
    * - North
      - M5
      - ``in_tkeep``, ``in_tdata``
@@ -52,7 +57,7 @@ Every signal pin lies on the outline, on M5 on the north and south edges and on 
      - M5
      - ``spill_tkeep``, ``spill_tvalid``, ``spill_tready``
      - 34
-     - x 73.5 to 78.0
+     - x 73.4 to 78.0
    * - South
      - M5
      - ``spill_tdata``
@@ -117,35 +122,35 @@ The package's bumps lie on a 50 um grid with ``VDD`` and ``VSS`` in a checkerboa
 Supply
 ------
 
-The figures below are those of the whole sign-off of the release 2.0 layout, at TT and 0.7 V. Release 1.1 drew 83.6 mW in the partition pass and 62.9 mW in the set pass, with 2.51% of drop at 1.25 times (run ``r16_clear``).
+The figures below are those of the whole sign-off of the release 3.0 layout, at TT and 0.7 V, with ``clk_core`` at 833 ps. Release 2.0 drew 70.5 mW in the partition pass and 61.9 mW in the set pass at 943 ps, with 2.30% of drop at 1.25 times (run ``r20_release``).
 
-.. list-table:: Run ``r20_release``
+.. list-table:: Run ``r23_release``
    :header-rows: 1
 
    * - Figure
      - Measured
      - At 1.25 times
-   * - Peak power, partition pass from 237 to 1202 ns of the workload run
-     - 70.5 mW
-     - 88.2 mW
-   * - Power of the set pass from 3633 to 3766 ns of the same run
-     - 62.0 mW
-     - 77.5 mW
+   * - Peak power, partition pass from 224 to 1077 ns of the workload run
+     - 73.9 mW
+     - 92.4 mW
+   * - Power of the set pass from 3278 to 3396 ns of the same run
+     - 63.7 mW
+     - 79.6 mW
    * - Supply current
-     - 101 mA
-     - 126 mA
+     - 106 mA
+     - 132 mA
    * - Worst static drop inside the block (``VSS``)
-     - 1.86% (13.0 mV)
-     - 2.32% (16.2 mV)
+     - 2.04% (14.3 mV)
+     - 2.55% (17.8 mV)
 
 The peak workload is the higher of a partition pass and a set pass of the testbench's workload run, which is the partition pass. The drop report gives both windows and fails if the set pass ever draws more than the window at which the drop is judged. The twelve register files are counted at 4 mW each and glitches are not counted, so the power is an estimate. The drop assumes ideal supplies at the bumps, so the drop in the package and the bumps comes on top of it.
 
 Clocks
 ------
 
-``clk_core`` (943 ps) clocks the engine and both ports of every SRAM. ``hclk`` (2 ns) clocks only the AHB slave. The two are asynchronous, and the AHB bridge works at any ratio of their periods, provided that ``hresetn`` meets its minimum length in cycles of both clocks (see Resets).
+``clk_core`` (833 ps) clocks the engine and both ports of every SRAM. ``hclk`` (2 ns) clocks only the AHB slave. The two are asynchronous, and the AHB bridge works at any ratio of their periods, provided that ``hresetn`` meets its minimum length in cycles of both clocks (see Resets).
 
-The ``clk_core`` tree reaches the flip-flops 306.6 to 336.2 ps after the pin at SS and 202.1 to 227.1 ps at FF, and the register files 224.9 to 244.2 ps and 153.1 to 167.1 ps (the flow's extraction of run ``r19_layout``). The ``hclk`` tree takes about 90 ps at SS, by the tree builder's estimate. The timing models fold these latencies into their arcs, so the chip's clock tree is balanced against the models, not against a separate latency figure.
+The ``clk_core`` tree reaches the flip-flops 338.9 to 364.1 ps after the pin at SS and 221.0 to 240.4 ps at FF, and the register files 248.8 to 259.6 ps and 162.2 to 173.5 ps (the flow's extraction of run ``r22_layout``). The ``hclk`` tree takes about 90 ps at SS, by the tree builder's estimate. The timing models fold these latencies into their arcs, so the chip's clock tree is balanced against the models, not against a separate latency figure.
 
 Port budgets
 ------------
@@ -177,7 +182,7 @@ The constraints give each port its delay outside the block, at most the figure b
      - 1.0 ns
    * - ``scan_in``
      - ``clk_core`` and ``hclk``
-     - 190 ps
+     - 167 ps
      - 2.0 ns
    * - ``scan_out``
      - ``clk_core`` and ``hclk``
@@ -185,7 +190,7 @@ The constraints give each port its delay outside the block, at most the figure b
      - 2.0 ns
    * - ``rst_core_n``
      - none
-     - at most 943 ps to its synchronizer, no hold check
+     - at most 833 ps to its synchronizer, no hold check
      - held inactive
    * - ``hresetn``
      - none
@@ -226,7 +231,7 @@ Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the `
      - 81
      - inverted
 
-The lengths are those of runs ``r14_closure`` and ``r19_layout``, which have the same flip-flops. Every scan flip-flop passes its data inverted, so a chain of odd length shows ``scan_in`` inverted at ``scan_out``. Where a chain passes from one clock-gate branch to another, a lockup latch on the launching branch holds the data for half a cycle and adds no stage. Release 2.0 has 561 of them, against 77 in release 1.1, because each of its 553 clock gates makes a branch of its own. The layout records every chain, stage by stage, in ``scan_chains.csv`` beside its databases (chain, position, instance and output pin).
+The lengths are those of runs ``r14_closure``, ``r19_layout`` and ``r22_layout``, which have the same flip-flops. Every scan flip-flop passes its data inverted, so a chain of odd length shows ``scan_in`` inverted at ``scan_out``. Where a chain passes from one clock-gate branch to another, a lockup latch on the launching branch holds the data for half a cycle and adds no stage. Release 3.0 has 562 of them (release 2.0 561, release 1.1 77), because each of its 555 clock gates makes a branch of its own. The layout records every chain, stage by stage, in ``scan_chains.csv`` beside its databases (chain, position, instance and output pin).
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +243,7 @@ The lengths are those of runs ``r14_closure`` and ``r19_layout``, which have the
    * - Functional
      - 0
      - 0
-     - ``clk_core`` 943 ps, ``hclk`` 2 ns
+     - ``clk_core`` 833 ps, ``hclk`` 2 ns
    * - Shift
      - 1
      - 1

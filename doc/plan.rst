@@ -587,6 +587,183 @@ The goals follow from the measured split and the counts above, before the first 
      - at most 22,749 um2
      - The outline above
 
+Release 3.0: 1.2 GHz speed grade
+--------------------------------
+
+Release 3.0 runs ``clk_core`` at 833 ps at SS (1.2 GHz) on release 2.0's outline, bumps, ports and pin order, as a drop-in for release 2.0. The function, ``PROBE_PIPELINES``, the workload figures, the two fixed latencies (the set update loop in one cycle, a result within 9 cycles of its beat) and every port's cycle-by-cycle behaviour stay as they are. ``hclk`` stays at 2 ns and scan shift at 10 ns. The uncertainty, OCV, corners and modes are those of the *Timing* section, and the port budgets stay in picoseconds (380 ps north, 425 ps south, 470 ps east and 1.0 ns on AHB-Lite), so the block keeps 453, 408 and 363 ps of each cycle on the three stream edges. The layout is built again from synthesis.
+
+Measured at 833 ps
+~~~~~~~~~~~~~~~~~~
+
+Release 2.0's final layout, built at its commit, was timed with its own constraints where only the period and the bounds derived from it were changed to 833 ps, with the flow's extraction, at SS and FF in both modes (``make period-probe``, run ``r21_period_probe``). Setup at SS fails by 59.2 ps at 169 endpoints. Hold passes at every scene (30.5 ps at SS, 9.4 ps at FF), and shift passes. Each endpoint is given the class of its worst path, and each class's worst path is described by its logic levels after the startpoint and the cell and wire delay along it:
+
+.. list-table:: Release 2.0 at 833 ps, setup at SS (run ``r21_period_probe``)
+   :header-rows: 1
+
+   * - Class
+     - Failing endpoints
+     - Worst slack
+     - Levels
+     - Cell delay
+     - Wire delay
+   * - Input ports
+     - 164
+     - -59.2 ps
+     - 12
+     - 394.8 ps
+     - 5.0 ps
+   * - Output ports
+     - 0
+     - +41.8 ps
+     - 5
+     - 224.9 ps
+     - 32.7 ps
+   * - Clock gate enables
+     - 0
+     - +52.6 ps
+     - 13
+     - 473.0 ps
+     - 20.5 ps
+   * - Register file read paths
+     - 0
+     - +540.7 ps
+     - 0
+     - 0.0 ps
+     - 52.6 ps
+   * - Register file write paths
+     - 0
+     - +18.8 ps
+     - 11
+     - 491.9 ps
+     - 44.8 ps
+   * - Set update loop
+     - 3
+     - -16.5 ps
+     - 12
+     - 515.7 ps
+     - 18.9 ps
+   * - Hash lanes
+     - 0
+     - +6.5 ps
+     - 11
+     - 664.1 ps
+     - 6.0 ps
+   * - Stager lanes
+     - 0
+     - +32.1 ps
+     - 22
+     - 606.1 ps
+     - 13.8 ps
+   * - Pass controller
+     - 0
+     - +0.6 ps
+     - 24
+     - 729.3 ps
+     - 5.7 ps
+   * - Bridge and registers
+     - 1
+     - -14.1 ps
+     - 25
+     - 692.3 ps
+     - 3.9 ps
+   * - Input unit
+     - 1
+     - -31.9 ps
+     - 16
+     - 715.4 ps
+     - 6.0 ps
+
+The dispatcher (+37.6 ps), the probe pipelines' other registers (+55.1 ps), the spill arbiter (+98.5 ps) and the result packer (+142.8 ps) pass. Of the input port endpoints, 92 start at ``spill_tready`` (the spill output slice, its skid gate and its events) and 62 at ``in_tvalid`` (the input skid register), with 10 more from ``in_tuser`` and ``in_tkeep`` into the same registers. Their paths carry almost no wire: the 395 ps of cells are the port's fan-out tree onto the enable multiplexers of about 250 flip-flops each, behind the AND of the valid and the registered ready. The input unit's endpoint is the ``in_tready`` flip-flop (the admission count), the bridge's is the ``KEYS_IN`` counter's top bit behind its 32-bit add, and the set update loop's are three bank write enables behind the key compares and the way select of pipeline 1.
+
+Power scales with frequency except for the register files, which the limits count at a fixed 4 mW each. Release 2.0's partition pass is 70.52 mW, of which 48.0 mW are the register files, so release 3.0 is predicted at 48.0 + 22.52 x 943/833 = 73.5 mW in the partition pass, 48.0 + 13.91 x 943/833 = 63.7 mW in the set pass, and 5.46 x 943/833 = 6.2 mW of clock network. Leakage was 0.16 mW at TT in release 1.1. The SLVT cells that repair adds below leak several times as much as LVT cells, about 0.1 mW for 1,000 of them, which the goals allow for.
+
+Plan
+~~~~
+
+Each class that fails is mended at its cause:
+
+- **Port fan-out (RTL).** The input skid register and the spill output slice are clocked through a ``sie_clock_gate`` of their own, whose enable is the register's present load condition: the accepted beat (``in_tvalid`` with the registered ready) and the slice's load (``spill_tready`` or an empty slice). A register behind such a gate holds the same value at every edge as the enable register it replaces, so every port keeps its cycle behaviour and no port is registered once more. Each port then reaches one gate enable and a few flags in place of some 250 multiplexer selects. The gate sits within 10 um of its flip-flops, at the pins' end of the front end and of the spill arbiter, so the paths keep their short wire.
+- **The admission count, the counter and the set update loop.** These paths have no cycle to give: the ``in_tready`` flip-flop is registered at the port, the set update loop must close in one cycle and a result must leave within 9 cycles of its beat. Timing repair takes them, on the paths that fail after placement, after the tree and at global routing, by sizing and by SLVT cells. Design repair takes LVT cells only, so that no cell goes to SLVT by type. Release 2.0 has 5.2% SLVT, and the extra repair is expected to raise the share to 6 to 9%, which ``make check-cells`` holds under 28%. The leakage of some 1,000 more SLVT cells is about 0.1 mW at TT, inside the power goal below.
+- **Floorplan and placement.** The outline, the macros' rows, the regions' rule and the pin order stay as release 2.0 has them. The regions follow the netlist's register area, so the smaller netlist moves the boundary between the control region and the front end by 0.1 um (31.7 and 156.1 um against 31.8 and 156.0 um). The stream pins are placed in proportion to the front end's width, so 204 of the north and south pins lie one M5 track (48 nm) off release 2.0's places, in the same order. A floorplan with every pin at release 2.0's exact place was laid out and its routed skew read 31.3 ps (run ``r22_layout``), so it was not kept. The port paths of concern run from the north pins to the input skid gate and from the south pins to the spill arbiter's gates, both within their units' regions. The register files keep their left-edge pins against the probe and stager logic.
+- **Clock tree.** Release 2.0's routed skew met the 30 ps limit by 0.4 ps because the router took 43% of the clock wire on M2 to M4 (20 to 46 ohm/um) while the leaf nets went to register clock pins, which OpenROAD's clock layer range does not reach. Every clock net, leaves included, is now routed on M5 to M7, where the tree is estimated. The layout scripts name the layers, and the router's own net setting in the tool bindings applies them to the leaf nets. The leaf clusters are held to 24 sinks within 30 um, since the leaf nets are the part that the estimate prices least well, and each is driven by a BUFx6f, which is enough for such a cluster. The builder's smallest tree cell, BUFx12, drew 0.77 mW more in the clock network (run ``r22_layout``). The clock report fails where the routed skew exceeds 27 ps at SS or FF (3 ps under the limit) or the tree stage's estimate by more than 5 ps. It also records the slew at every pin of the clock networks in each scene of both modes and fails above 60 ps at TT, sign-off's limit for the register clock pins of this kit, which it applies to every pin of the tree. The constraints set no clock slew limit of their own, and sign-off's electrical check holds every pin to the Liberty limits at each corner.
+- **Register file lead.** The lead costs the flop-to-bank paths its own amount at SS. At 833 ps release 2.0's flop-to-bank write paths keep 18.8 ps at a lead of 76.9 ps, so a lead above about 95 ps fails them unless repair takes the difference. The bound at FF stays at 40 ps for the macros' 50 ps input hold, which needs about 70 ps at SS, since the lead at SS is 1.6 to 1.7 times that at FF. The tree stage's taps lie about 30 ps apart, so a window of 30 ps at SS is the least that always holds one, and the bound at SS is lowered from 115 to 105 ps. Repair then takes up to 10 ps on the flop-to-bank paths of a layout that reaches the bound. The taps are aimed at 90 ps, as before.
+
+Period-derived figures
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure that release 2.0 derived from the period is derived again at 833 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - At 943 ps
+     - At 833 ps
+   * - Bound on the holding registers' crossings and on ``rst_core_n`` to its synchronizer
+     - 943 ps
+     - 833 ps
+   * - Back-to-back rule, d1 + d2 under 4 ns less three ``clk_core`` periods
+     - 1.17 ns
+     - 1.50 ns; the 500 ps bounds are kept, 0.50 ns inside the rule
+   * - Scan ports' delay outside the block in ``func``
+     - 190 ps (a fifth of the period)
+     - 190 ps, since the chip's scan wiring does not shrink with the period; the block keeps 643 ps
+   * - Register file lead at SS
+     - at most 115 ps
+     - at most 105 ps
+   * - ``BUSY`` margin
+     - two edges
+     - two edges; the testbench's 0.2 ns guard about a clear's perform edge leaves 0.43 ns between guards
+   * - Clock ratio ``clk_core`` to ``hclk``
+     - 2.1 to 1
+     - 2.4 to 1, inside the AHB reset rule (periods up to 2.4 ns) and inside the ratios up to 8 to 1 of the holding-register proof, which covers this ratio only by its neighbours
+   * - Static drop
+     - 3% at 1.25 times the measured peak, 2.4% at the measured power
+     - the same rule on release 3.0's measured peak, checked in both windows
+
+The bridge testbench runs at 0.833, 0.943, 2.9 and 10 ns. The locked testbench runs its twelve runs at 0.833 ns, the signed-off period, and its eleven runs other than ``workload`` again at 0.943 ns as an extra bench of the same top, since a 1.2 GHz part also serves the 1.06 GHz bin. The workload run stays at the signed-off period, which the power check reads.
+
+Goals
+~~~~~
+
+The goals follow from release 2.0's measured split and counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Derivation
+   * - ``period_clk_core_ns``
+     - at most 0.833
+     - The speed grade
+   * - Clock network power, partition pass
+     - at most 7.0 mW
+     - 6.2 mW scaled, with 0.8 mW for the two new gates' branches, the smaller leaf clusters and the leaf wire on M5 to M7, whose vias and stubs add capacitance
+   * - Power over the partition pass
+     - at most 75.0 mW
+     - 73.5 mW scaled from release 2.0, with the clock network's 0.8 mW, 0.1 mW of SLVT leakage and 0.6 mW for upsizing
+   * - Power over the set pass
+     - at most 65.0 mW
+     - 63.7 mW scaled, with 0.6 mW of clock network (the stager lanes' gates stay shut in the set pass), 0.1 mW of SLVT leakage and 0.6 mW for upsizing
+   * - Synthesized cells
+     - at most 44,000
+     - Release 2.0's 43,403, less some 500 enable multiplexers, with room for the faster synthesis
+   * - Placed cells
+     - at most 56,500
+     - Release 2.0's 53,657 with room for the extra repair
+   * - SLVT share of the cells
+     - at most 28% (requirements)
+     - 6 to 9% expected
+   * - ``die_area_um2``
+     - at most 22,749 um2
+     - Release 2.0's outline
+
+Function equivalence
+~~~~~~~~~~~~~~~~~~~~
+
+``make equiv-release RELEASE=2.0`` compares the RTL with release 2.0's RTL as its commit builds it, and ``make equiv-release RELEASE=1.1 CANDIDATE=2.0`` release 2.0's with release 1.1's (release 1.0's RTL with the ``CTRL.CLEAR`` patch). Both scan controls are held low, each clock gate stands for the enable of its flip-flops, both resets are free inputs in every cycle and the two clocks run independently. The equivalence checker runs first, and where it gives no answer a register-matched proof with Yosys and ABC decides: every register of one side pairs with one of the other by name on the same clock, and the next state of every register, every macro input pin and every output is proved equal. The check fails on a difference, on a register without a partner and on no answer, and ``make equiv-release-planted`` shows it failing on a planted one-bit change. All 16,003 register bits of release 1.1 pair one to one with release 2.0's, 10,236 of them behind a new gate, and release 3.0 pairs the same way with release 2.0, with 514 bits behind its two new gates. The comparison covers neither shift nor capture, where the gates take ``scan_en`` on their test pin, nor the gates' timing, which timing sign-off checks.
+
 Verification
 ------------
 

@@ -11,6 +11,8 @@ The probe region keeps its least width of 143.4 um. The front end narrows from 1
     regions: control 31.8 um, front end 156.0 um, probe 143.4 um, result 1.5 um
     scan chains: 16, lockup latches: 564
 
+The latch count of this excerpt comes from a layout of this run before the gates were placed at their flip-flops. The release layout has 561 lockup latches, in the scan stage's count and in its final netlist, as ``make release-2.0`` rebuilds it at commit 9a39dd0.
+
 Pins
 ----
 

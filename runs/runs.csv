@@ -26,3 +26,5 @@ r17_release,eco,0.0,0.0,0.0,,0,14880,72116,release 1.1 at 0c3e3f7: signoff --rel
 r18_power_split,measure,,,,,,,,release 1.1's power split by unit and class: 83.61 mW partition pass and 62.86 mW set pass; stager flip-flops 13.10 mW of clocking; group queue entries load in 6.2% of the partition pass's cycles
 r19_layout,final,0.0,0.0,0.0,50,0,13642,53657,release 2.0 layout on 337.014 x 67.5 um: 482 new clock gates; tree estimated from extraction rules and gates at the flip-flop nearest their group's centre; skew 29.6 ps SS and 24.9 ps FF; flow extraction setup 50.8 ps and hold 5.0 ps
 r20_release,final,0.0,0.0,0.0,50,0,13642,53657,release 2.0 at 9a39dd0: signoff --release SIGNOFF PASS (31 passed; faults 9 of 9; goals 9 of 9); make signoff on a clean clone SIGNOFF PASS (30 passed) with the same DEF and every own check in 55 minutes; 70.5 mW partition and 61.9 mW set pass; setup 59.4 ps and hold 9.4 ps; CI 17 of 17
+r21_period_probe,measure,-59.2,,9.4,,,,53657,release 2.0's final layout rebuilt at 9a39dd0 and timed at 833 ps by path class (flow extraction): 169 setup ends fail; 164 on the fan-out of in_tvalid and spill_tready; hold passes; predicted 73.5 mW partition pass at 1.2 GHz
+r22_layout,final,0.0,0.0,0.0,34,0,13619,54305,release 3.0 layout at 833 ps: input skid and spill output slice behind clock gates; every clock net on M5 to M7; leaf clusters of 24 sinks within 30 um on BUFx6f; skew 25.2 ps SS and 19.4 ps FF (estimate 22.2 and 16.6); flow extraction setup 8.3 ps and hold 9.6 ps; 11 layouts

@@ -1,24 +1,24 @@
 name,figure,value
 sie,bench_partition_beats_per_kcycle,1000
-sie,bench_partition_window_end_ns,1202
-sie,bench_partition_window_start_ns,237
+sie,bench_partition_window_end_ns,1077
+sie,bench_partition_window_start_ns,224
 sie,bench_result_latency_max_cycles,9
 sie,bench_set_keys_per_kcycle,1984
-sie,bench_set_window_end_ns,3766
-sie,bench_set_window_start_ns,3633
-sie,cell_area_um2,10160.2
+sie,bench_set_window_end_ns,3396
+sie,bench_set_window_start_ns,3278
+sie,cell_area_um2,10137.6
 sie,core_area_um2,21019.6
 sie,die_area_um2,22748.4
 sie,excepted_endpoints,382
 sie,exceptions,18
-sie,hold_slack_ns,0.009395
-sie,max_delays_ns,13.443
-sie,period_ns,0.943
-sie,power_mw,70.5167
-sie,setup_slack_ns,0.059395
-sie,synth_cells,43403
-sie,timed_endpoints,68798
-sie,wire_length_um,474481
+sie,hold_slack_ns,0.009324
+sie,max_delays_ns,13.333
+sie,period_ns,0.833
+sie,power_mw,73.9197
+sie,setup_slack_ns,0.013737
+sie,synth_cells,42597
+sie,timed_endpoints,68804
+sie,wire_length_um,459756
 sie_clear,bench_partition_beats_per_kcycle,1000
 sie_clear,bench_partition_window_end_ns,1202
 sie_clear,bench_partition_window_start_ns,237
