@@ -44,15 +44,32 @@ if {[catch {check_placement -verbose} message]} {
   lappend failures "placement: $message"
 }
 
+# the spare cells, known by the placement stage's list alone
+set spares {}
+set spare_file [open $::env(SPARE_LIST)]
+gets $spare_file header
+if {![string match "instance,cell,*" $header]} {
+  error "$::env(SPARE_LIST) is no spare-cell list"
+}
+while {[gets $spare_file line] >= 0} {
+  dict set spares [lindex [split $line ,] 0] 1
+}
+close $spare_file
+puts "spare cells: [dict size $spares] listed"
+
 # clock gates beside the flip-flops they clock
 set gate_limit 10.0
 set far_gates 0
 set gate_count 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $spares [$inst getName]]} {
     continue
   }
   incr gate_count
+  if {[[$inst findITerm GCLK] getNet] eq "NULL"} {
+    lappend failures "clock gate [$inst getName] clocks nothing"
+    continue
+  }
   lassign [[$inst findITerm GCLK] getAvgXY] found gate_x gate_y
   set nearest ""
   foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -128,12 +145,18 @@ set mode $::env(CHECK_MODE)
 check_setup -verbose -unconstrained_endpoints > $::env(STAGE_OUT)/unconstrained_$mode.rpt
 set report [open $::env(STAGE_OUT)/unconstrained_$mode.rpt]
 set listing [open $::env(STAGE_OUT)/unconstrained_$mode.txt w]
+set spare_endpoints 0
 foreach line [split [read $report] \n] {
   if {[regexp {^\s+(\S+)$} $line -> endpoint]} {
+    if {[regexp {^(.*)/[^/]+$} $endpoint -> instance] && [dict exists $spares $instance]} {
+      incr spare_endpoints
+      continue
+    }
     puts $listing $endpoint
   }
 }
 close $listing
+puts "untimed endpoints of spare cells in $mode mode: $spare_endpoints"
 close $report
 
 foreach failure $failures {

@@ -39,12 +39,29 @@ foreach inst [$block getInsts] {
   $inst setLocation [lindex $best 1] [lindex $best 2]
 }
 
+# spare cells, after the gates have moved, so that no spare is in a chain
+set spare_islands ""
+if {[info exists ::env(SPARE_ISLANDS)]} {
+  set spare_islands $::env(SPARE_ISLANDS)
+}
+if {$spare_islands ne ""} {
+  source [file dirname [info script]]/spares.tcl
+  insert_spares $spare_islands [file dirname [info script]]/spare_mix.csv $::env(STAGE_OUT)/spares.csv
+}
+
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
 detailed_placement
 optimize_mirroring
+if {$spare_islands ne ""} {
+  fix_spares
+} else {
+  set file [open $::env(STAGE_OUT)/spares.csv w]
+  puts $file "instance,cell,function,island,x_um,y_um,orient,tie"
+  close $file
+}
 check_placement -verbose
 global_connect
 

@@ -18,15 +18,15 @@ gds = "$out/layout/8_final.gds"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
-# Release 3.0 keeps release 2.0's ports, pin order and outline. Release 2.0's
-# final layout is built at its commit.
+# Release 3.1 keeps release 2.0's ports, pin shapes and places, pin order and
+# outline. Release 2.0's final layout is built at its commit.
 [frozen]
 start = "build/release_2_0/build/sie/layout/8_final.def"
-keep = ["ports", "pin_order", "outline"]
-reason = "release 3.0 is a faster speed grade that chip integration places as release 2.0"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 3.1 takes release 2.0's slot on the chip, with every pin and route to it unchanged"
 
 # goals of the 1.2 GHz speed grade, derived in the plan from release 2.0's
-# measured power split and counts
+# measured power split and counts, which release 3.1 keeps
 [[goal]]
 figure = "period_clk_core_ns"
 max = 0.833
@@ -43,9 +43,10 @@ max = 7.0
 figure = "synth_cells"
 max = 44000
 
+# release 3.0's 56,500 and the spares with their ties (plan, Release 3.1)
 [[goal]]
 figure = "placed_cells"
-max = 56500
+max = 57167
 
 [[goal]]
 figure = "die_area_um2"
@@ -104,6 +105,14 @@ build = "python3 tests/faults/other_window_peak.py build/signoff/sie_set/report.
 command = "make OUT=$out check-ir IR_REPORT=tests/fixtures/ir_report.json"
 says = "more than the"
 needs = ["build/signoff/sie_set/report.json"]
+
+[[fault]]
+name = "removed_spare"
+build = "python3 tests/faults/remove_spare.py $out/layout"
+command = "make OUT=$out check-spares -o $out/layout/8_final.def -o $out/layout/8_final.v -o $out/layout/spares.csv"
+says = "is missing"
+needs = ["$out/layout/8_final.def", "$out/layout/8_final.v", "$out/layout/spares.csv"]
+release = true
 
 [[fault]]
 name = "macro_off_edge"

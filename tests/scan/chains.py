@@ -4,6 +4,7 @@
 import argparse
 import csv
 import os
+import re
 import sys
 
 CHAINS = 16
@@ -14,6 +15,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("record", help="scan_chains.csv of the layout")
     parser.add_argument("output", help="folder for chains.svh and stages.svh")
+    parser.add_argument("--netlist", required=True, help="netlist whose scan flops the record must hold")
+    parser.add_argument("--spares", required=True, help="the layout's spare-cell list")
     arguments = parser.parse_args()
 
     chains = {}
@@ -53,6 +56,33 @@ def main():
             errors.append(f"chain {chain} mixes hclk and clk_core flops")
         lengths.append(flops)
         clocks.append(1 if domains == {"hclk"} else 0)
+    # Every scan flop of the netlist is in a chain, except the listed spare
+    # flops, which no chain may hold.
+    spares = set()
+    with open(arguments.spares) as listing:
+        reader = csv.DictReader(listing)
+        if reader.fieldnames is None or "instance" not in reader.fieldnames:
+            errors.append(f"{arguments.spares} has no instance column")
+        else:
+            for row in reader:
+                spares.add(row["instance"])
+    chained = {instance for entries in chains.values() for _, instance, _ in entries}
+    netlist_flops = set()
+    for cell, name in re.findall(r"^\s*(SDFH\w+)\s+(\\\S+|\S+)\s*\(", open(arguments.netlist).read(), re.M):
+        netlist_flops.add(name[1:] if name.startswith("\\") else name)
+    if not netlist_flops:
+        errors.append(f"{arguments.netlist} has no scan flops")
+    spare_flops = netlist_flops & spares
+    unscanned = sorted(netlist_flops - chained - spares)
+    for instance in unscanned[:10]:
+        errors.append(f"scan flop {instance} is in no chain and not a listed spare")
+    if len(unscanned) > 10:
+        errors.append(f"{len(unscanned) - 10} more scan flops are in no chain")
+    for instance in sorted(chained & spares):
+        errors.append(f"spare {instance} is in chain record")
+    for instance in sorted(chained - netlist_flops):
+        if not instance.startswith("scan_lockup_"):
+            errors.append(f"chain record names {instance}, which is no scan flop of the netlist")
     if errors:
         sys.exit("\n".join(errors))
 
@@ -66,7 +96,7 @@ def main():
     with open(os.path.join(arguments.output, "stages.svh"), "w") as body:
         body.write("\n".join(stages) + "\n")
     print(f"{CHAINS} chains, {sum(lengths)} flops, {len(stages) - sum(lengths)} lockup latches, "
-          f"longest {max(lengths)}")
+          f"longest {max(lengths)}; {len(spare_flops)} spare flops, not scanned")
 
 
 if __name__ == "__main__":
