@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/clock_arrival.tcl
+source [file dirname [info script]]/clock_balance.tcl
 
 read_sdc -mode func $::env(SDC_FUNC)
 
@@ -43,6 +44,9 @@ clock_tree_synthesis \
   {*}$tree_options
 estimate_parasitics -placement
 report_cts
+
+# gated groups and leaf clusters against the median (plan, Release 3.1)
+balance_clock_groups tree
 
 # register file clocks
 # The register files of each group (the stager lanes, and the banks of each
