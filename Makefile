@@ -38,10 +38,14 @@ define sign
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS) \
-	CLOCK_ROUTING=$(CLOCK_ROUTING)
+# the spare-cell islands; SPARE_ISLANDS= lays the block out without spares
+SPARE_ISLANDS ?= flow/spare_islands.csv
+SPARE_LIST := $(LAYOUT)/spares.csv
 
-.PHONY: release-2.0 period-probe check-gate-timing release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
+STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS) \
+	CLOCK_ROUTING=$(CLOCK_ROUTING) SPARE_ISLANDS=$(SPARE_ISLANDS) SPARE_LIST=$(SPARE_LIST)
+
+.PHONY: check-spares spare-mix unit-slack clock-paths release-2.0 period-probe check-gate-timing release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -78,7 +82,8 @@ $(SIGNATURES)/scan: $(LAYOUT)/3_pdn.odb FORCE
 	$(call sign,$@,$(LAYOUT)/3_pdn.odb flow/setup.tcl flow/scan.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk)
 
 $(SIGNATURES)/place: $(LAYOUT)/4_scan.odb FORCE
-	$(call sign,$@,$(LAYOUT)/4_scan.odb flow/setup.tcl flow/place.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk)
+	$(call sign,$@,$(LAYOUT)/4_scan.odb flow/setup.tcl flow/place.tcl flow/spares.tcl flow/spare_mix.csv $(SPARE_ISLANDS) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk)
+	@echo 'spare islands: $(SPARE_ISLANDS)' >> $@
 
 $(LAYOUT)/2_floorplan.odb $(LAYOUT)/2_floorplan.def &: $(SIGNATURES)/floorplan
 	@mkdir -p $(LAYOUT) $(LOGS)
@@ -90,7 +95,7 @@ $(LAYOUT)/3_pdn.odb $(LAYOUT)/3_pdn.def $(LAYOUT)/bumps.csv &: $(SIGNATURES)/pdn
 $(LAYOUT)/4_scan.odb $(LAYOUT)/4_scan.def &: $(SIGNATURES)/scan
 	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/3_pdn.odb $(call stage_command,flow/scan.tcl) > $(LOGS)/4_scan.log 2>&1
 
-$(LAYOUT)/5_place.odb $(LAYOUT)/5_place.def &: $(SIGNATURES)/place
+$(LAYOUT)/5_place.odb $(LAYOUT)/5_place.def $(SPARE_LIST) &: $(SIGNATURES)/place
 	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/4_scan.odb $(call stage_command,flow/place.tcl) > $(LOGS)/5_place.log 2>&1
 
 # clock tree, routing and the finished layout
@@ -102,13 +107,13 @@ eco: $(LAYOUT)/9_eco.gds
 TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
 
 $(SIGNATURES)/cts: $(LAYOUT)/5_place.odb FORCE
-	$(call sign,$@,$(LAYOUT)/5_place.odb flow/cts.tcl flow/clock_arrival.tcl $(CTS_SETUP) $(CLOCK_ROUTING) $(TIMING_SCRIPTS))
+	$(call sign,$@,$(LAYOUT)/5_place.odb flow/cts.tcl flow/clock_arrival.tcl flow/clock_balance.tcl $(CTS_SETUP) $(CLOCK_ROUTING) $(TIMING_SCRIPTS))
 
 $(SIGNATURES)/route: $(LAYOUT)/6_cts.odb FORCE
 	$(call sign,$@,$(LAYOUT)/6_cts.odb flow/route.tcl flow/pin_columns.tcl $(CLOCK_ROUTING) $(TIMING_SCRIPTS))
 
 $(SIGNATURES)/final: $(LAYOUT)/7_route.odb FORCE
-	$(call sign,$@,$(LAYOUT)/7_route.odb flow/setup.tcl flow/finish.tcl tools/tools.mk)
+	$(call sign,$@,$(LAYOUT)/7_route.odb flow/finish.tcl flow/clock_arrival.tcl flow/clock_balance.tcl $(TIMING_SCRIPTS))
 
 $(SIGNATURES)/eco: $(LAYOUT)/8_final.odb FORCE
 	$(call sign,$@,$(LAYOUT)/8_final.odb flow/eco.tcl flow/pin_columns.tcl $(TIMING_SCRIPTS) $(ECO_SPEF))
@@ -147,7 +152,7 @@ $(MACRO_LIB): scripts/macro_liberty.py
 HANDOFF := $(OUT)/handoff
 VIEW_WORK := $(OUT)/views_work
 MODELS := func_SS func_TT func_FF shift_SS shift_FF
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,sie.gds sie.lef sie.v sie.spef sie_func.sdc sie_shift.sdc sie_bumps.csv) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,sie.gds sie.lef sie.v sie.spef sie_func.sdc sie_shift.sdc sie_bumps.csv sie_spares.csv) \
 	$(foreach model,$(MODELS),$(HANDOFF)/sie_$(model).lib)
 VIEW_ENV = STAGE_IN=$(FINAL).odb VIEW_OUT=$(HANDOFF) VIEW_WORK=$(VIEW_WORK) THREADS=$(THREADS)
 
@@ -187,6 +192,10 @@ $(HANDOFF)/sie.gds: $(FINAL).gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
+$(HANDOFF)/sie_spares.csv: $(SPARE_LIST)
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
 $(HANDOFF)/sie_bumps.csv: $(BUMP_MAP)
 	@mkdir -p $(HANDOFF)
 	cp $< $@
@@ -196,7 +205,7 @@ $(PLACED_NETLIST): $(LAYOUT)/5_place.odb
 	@mkdir -p $(dir $@)
 	$(call netlist_command,$<,$@) > $(LOGS)/placed_netlist.log 2>&1
 
-check-place: $(LAYOUT)/5_place.odb $(PLACED_NETLIST)
+check-place: $(LAYOUT)/5_place.odb $(PLACED_NETLIST) $(SPARE_LIST)
 	$(STAGE_ENV) STAGE_IN=$< CHECK_MODE=func CHECK_SDC=$(SDC_FUNC) $(call stage_command,flow/check_placed.tcl) > $(LOGS)/check_placed_func.log 2>&1
 	$(STAGE_ENV) STAGE_IN=$< CHECK_MODE=shift CHECK_SDC=$(SDC_SHIFT) $(call stage_command,flow/check_placed.tcl) > $(LOGS)/check_placed_shift.log 2>&1
 	@comm -12 <(sort $(LAYOUT)/unconstrained_func.txt) <(sort $(LAYOUT)/unconstrained_shift.txt) > $(LAYOUT)/unconstrained.txt
@@ -225,6 +234,27 @@ check-gate-timing: $(FINAL).odb
 
 check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) $(PLACED_DEF)
+
+# every spare of the placement stage's list in the final layout, unmoved,
+# unresized, tied and unconnected
+check-spares: $(FINAL).def $(FINAL).v $(SPARE_LIST)
+	python3 scripts/check_spares.py --list $(SPARE_LIST) --def $(FINAL).def --netlist $(FINAL).v
+
+# the control logic by function class, the slack and extent of each unit, and
+# the clock tree cell by cell, from which the spares and the tree are planned
+# (plan, Release 3.1)
+spare-mix: $(FINAL).v
+	python3 scripts/spare_mix.py $< --csv $(LAYOUT)/spare_mix.csv | tee $(LOGS)/spare_mix.log
+
+unit-slack: $(FINAL).odb
+	$(STAGE_ENV) STAGE_IN=$< UNIT_SLACK=$(LAYOUT)/unit_slack.csv $(call stage_command,flow/unit_slack.tcl) > $(LOGS)/unit_slack.log 2>&1
+	@cat $(LAYOUT)/unit_slack.csv
+
+clock-paths: $(addsuffix .odb,$(CLOCK_STAGES))
+	@for stage in $(CLOCK_STAGES); do \
+		$(STAGE_ENV) STAGE_IN=$$stage.odb CLOCK_PATHS=$${stage}_paths CTS_SETUP=$(CTS_SETUP) $(call stage_command,flow/clock_paths.tcl) > $(LOGS)/clock_paths_$$(basename $$stage).log 2>&1; \
+	done
+	python3 scripts/clock_paths.py $(LAYOUT)/6_cts_paths --against $(FINAL)_paths | tee $(LOGS)/clock_paths.log
 
 # SLVT share of the final netlist
 check-cells: $(FINAL).v
@@ -265,16 +295,16 @@ endef
 # netlist, chain record
 define scan_simulation
 	@mkdir -p $(SIM_OUT)/scan $(LOGS)
-	python3 tests/scan/chains.py $(2) $(SIM_OUT)/scan
+	python3 tests/scan/chains.py $(2) $(SIM_OUT)/scan --netlist $(1) --spares $(SPARE_LIST)
 	python3 scripts/cell_models.py --kit $(CELL_MODELS) --own sim --output $(SIM_OUT)/scan/cells.v $(1)
 	printf '%s\n' +incdir+$(SIM_OUT)/scan $(SIM_OUT)/scan/cells.v $(1) tests/scan/scan_tb.sv > $(SIM_OUT)/scan/files.f
 	$(call simulate,$(LOGS)/scan_sim.log,$(SIM_OUT)/scan/files.f,scan_tb,$(SCAN_SEED),SCAN)
 endef
 
-scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS)
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SPARE_LIST)
 	$(call scan_simulation,$(SCAN_NETLIST),$(SCAN_CHAINS))
 
-scan-sim-final: $(FINAL_NETLIST) $(SCAN_CHAINS)
+scan-sim-final: $(FINAL_NETLIST) $(SCAN_CHAINS) $(SPARE_LIST)
 	$(call scan_simulation,$(FINAL_NETLIST),$(SCAN_CHAINS))
 
 xcheck: $(NETLIST)
@@ -446,7 +476,7 @@ ci:
 # -k signoff runs all of them where one fails. The sign-off run comes after the
 # views, since one of its planted faults damages a view, and the drop check
 # reads the report of the sign-off run.
-signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells check-gate-timing views
+signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells check-gate-timing check-spares views
 
 # static drop at 1.25 times the measured peak-workload power
 IR_REPORT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
