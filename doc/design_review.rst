@@ -504,6 +504,116 @@ The plan change for the 1.2 GHz speed grade (*Set-intersection engine*, Release 
      - The specification's limits stay as locked (943 ps is the longest period that sign-off accepts). The speed grade's period and goals are goals of the release in ``signoff/sie.toml``, derived in the plan; release 2.0's stay at its commit.
      - ``signoff/sie.toml`` goals
 
+Release 3.1 change
+------------------
+
+The plan's *Release 3.1* section was read once by a reviewer with no part in it, who had only the specification and the plan. Each row is one of the reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan's only routed result for the full change was 29.8 ps, over the 27 ps target, and the spares were never varied alone.
+     - high
+     - The release inputs were laid out with both balance steps: 18.5 and 20.3 ps routed. A layout of k with the spares alone was not run, and a layout of the release inputs without the spares was started but is not part of the release record.
+     - run ``r24_tree``
+   * - S2
+     - The probe region's grid reaches 37.8 um against 35 um, the pass controller's 23.0 against 22.9 um, 33 ps a level is the middle of 31 to 36 ps, and moved or dropped islands reach further, unchecked.
+     - high
+     - Open. The misses are stated in the plan. A placed-design check of each unit's farthest flip-flop from its nearest island was not written.
+     - not covered
+   * - S3
+     - One level does not cover a saturating counter or a compare, the 5th-percentile rule does not fit units without counters, the probe pipelines borrow the spill arbiter's slack, and the slack is release 3.0's.
+     - high
+     - Open. No trial change was timed on release 3.1's database.
+     - not covered
+   * - S4
+     - No trial metal-only change was run and no check holds the base layers.
+     - high
+     - The integration notes name the layers a change may touch. A base-layer comparison and a dry-run change were not made.
+     - not covered
+   * - S5
+     - Taking the spare gate's clock from the parent net delays that net's other leaves, and a metal-only change cannot rebalance.
+     - medium
+     - Open. The risk is named in the integration notes; the skew left after the release (8.5 and 6.7 ps to the 27 ps target) is the margin for such a change.
+     - not covered
+   * - S6
+     - A used spare flip-flop is unscanned, and hclk has no spare flip-flop.
+     - medium
+     - Open. The integration notes say that a used spare flip-flop stays off the chains and is not covered by the scan patterns, and that an hclk register change has no spare.
+     - not covered
+   * - S7
+     - ``check-spares`` compares with a list that the same run writes and does not check the clock net of a spare flip-flop.
+     - medium
+     - The check also fails on a tied spare clock, an output with a load and an unlisted ``spare_*`` cell; its fault removes a spare. A comparison with the island table's counts was not added.
+     - fault ``removed_spare`` of run ``r25_release``
+   * - S8
+     - Changes that no spare can serve are named only in part: the input unit, the lanes, the set update loop, register file pins, new ports and hclk logic.
+     - medium
+     - Open; listed as a weakness.
+     - not covered
+   * - S9
+     - The island mix departs from the counts it quotes (26% AND-OR against 47%, 26% NAND, NOR, AOI and OAI against 8%, 9% XOR against 0.2%).
+     - medium
+     - Open. The mix favours universal gates for decodes and compares; no mapping of trial changes onto the island was made.
+     - not covered
+   * - S10
+     - The spare flip-flops are free through repair and balancing, and each tie net carries about 30 inputs.
+     - medium
+     - ``check-spares`` found every spare as inserted on the release layout; sign-off's electrical check judged the tie nets.
+     - runs ``r24_tree`` and ``r25_release``
+   * - S11
+     - The placed-cell goal is loose, and the spares' clock power (about 0.1 mW) is not in the power derivation.
+     - low
+     - Open; the measured power is in run ``r25_release``.
+     - run ``r25_release``
+   * - S12
+     - The routed step works mostly in one direction and changes SS and FF unequally.
+     - low
+     - Confirmed by run ``r24_tree``: it stopped at 29.8 ps where the late groups were SLVT already.
+     - run ``r24_tree``
+
+Release 3.0 reading
+-------------------
+
+Release 3.0's documents and run records (commit 45f7a6e) were read with no flow run. Each case below comes from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - 204 north and south stream pins lie one M5 track off release 2.0's places, since ``[frozen]`` kept the pin order and not the shapes, so chip integration would move 204 routes.
+     - medium
+     - The floorplan places every pin from a table generated from release 2.0's final DEF and fails where one lands elsewhere; ``[frozen]`` keeps ``pins`` as well.
+     - sign-off's ``frozen`` check of run ``r25_release``
+   * - G2
+     - The tree builder's skew moves by up to 8 ps with small changes of the netlist or pins, and release 3.0 meets 27 ps by 1.8 ps.
+     - medium
+     - Layouts that change one input at a time found the cause in the gated groups' coarse balance and in routing's group-to-group spread; two balance steps act on the groups (plan, Release 3.1, Clock tree).
+     - runs ``r24_tree`` and ``r25_release``
+   * - G3
+     - The README gives 25.2 ps of skew at the flops and sign-off records 32.8 ps, with no reason and no bound.
+     - low
+     - Sign-off's figure is the largest spread over every register clock pin of a clock, latches included, each at its active edge. Its earliest end on release 3.0 is ``gen_lane[1].u_stager_lane.gen_entry[2].entry_complete`` (rising edge, 337.1 ps at SS) and its latest the lockup latch ``scan_lockup_6_459`` (falling edge, 369.8 ps): at SS the falling edge lags the rising one by 18.5 ps along that latch's branch. The clock report holds the flops alone, which sign-off's parasitics put at 24.3 and 18.7 ps. The 8.4 ps above the flops are all lockup latches, whose shift paths sign-off times in shift mode. No limit bounds sign-off's figure, and the record now names its ends.
+     - run records ``r23_release`` (by reading) and ``r25_release``
+   * - G4
+     - The setup margin (+13.7 ps in sign-off) sits on the 32-bit counter adds, which new placement can move.
+     - low
+     - The run record gives setup and hold against release 3.0's and names where any loss went.
+     - run ``r25_release``
+
 Not reached by the review
 -------------------------
 

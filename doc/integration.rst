@@ -3,6 +3,26 @@ Integration notes
 
 ``sie`` is one flat block with twelve ``fakeregfile_128x64`` macros inside. It sits between the column decoder (north) and the spill DMA (south), with results leaving east to the next operator and AHB-Lite, clocks, resets and scan on the west edge. Its ports and registers are specified in *Interface*.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with spare cells in its base layers and every pin at release 2.0's exact place, shape and layer, so it takes release 2.0's slot with every route to it unchanged. Its function, registers, ports, outline, bump map and timing budgets are release 3.0's. Its routed database is the base for later metal-only changes (below).
+
+Metal-only changes
+------------------
+
+The base layers hold 23 spare islands of 29 cells each (*Set-intersection engine*, Release 3.1, Spare cells). The hand-off's ``sie_spares.csv`` lists every spare and tie cell with its instance, cell, function, island, origin (um), orientation and the tie cell that its inputs are on. In each island, 23 logic cells (INVx2, BUFx4, AND2x2, OR2x2, NAND2x2, NOR2x2, AOI21x1, OAI21x1, AO21x2, OA21x2, AO32x2, OA211x2, AO22x2, XOR2x2, XNOR2x2), three SDFHx1 scan flip-flops, one ICGx1 clock gate, a TIELOx1 and a TIEHIx1 stand within about 8 um of the listed place.
+
+A change may use:
+
+- any spare logic cell, by taking its inputs off the island's tie net and connecting its output;
+- a spare flip-flop, whose clock pin is already on the ``clk_core`` tree and whose D, SI and SE are tied low; a change connects D (and QN) and leaves SI and SE tied, since the spare flip-flops are in no scan chain and the scan patterns do not cover them;
+- the spare clock gate, with its CLK taken from the parent net of the island's leaf net, one tree level earlier, so that the gated flip-flops arrive within the skew target; ENA and SE are connected by the change.
+
+Every base layer stays: all cells, their places and orientations, the diffusion, poly and contact layers, and V0 and M1 where they belong to the cells. A change routes on M2 to M7 and the vias V1 to V6 only, and leaves M8, M9 and the grid's straps and vias as they are. A change rips up only the tie connections of the spares that it uses and the nets it touches, routes them incrementally (global routing started and ended incrementally around the edits, the touched nets' wires removed, then detailed routing), and is signed off on the result as a release is: ``make signoff`` with every own check, of which ``make check-spares`` then holds the unused spares to the list. The changed spares leave the list in the change's own commit.
+
+No spare serves a change on the 32-bit adds of the statistics counters or of the pass counter, whose slack at SS (+8.3 and +10.9 ps in the flow's extraction of release 3.0) takes no extra logic level. A change as wide as release 1.1's, 96 gates across the counters, is beyond the spares and goes to an all-layer release.
+
 Release 3.0
 -----------
 
@@ -23,7 +43,7 @@ Outline and pins
 
 The outline is fixed at 337.014 x 67.5 um (22,748.4 um2), with the origin at its south-west corner. The core is 332.694 x 63.18 um, 2.16 um inside every edge. The block is placed unrotated (R0). Releases 1.0 and 1.1 had 357.966 x 71.28 um.
 
-Every signal pin lies on the outline, on M5 on the north and south edges and on M4 on the east and west edges. The spans below run between the outermost pin centres of each group, along the edge, as release 3.0's floorplan places them. The LEF gives the exact shapes.
+Every signal pin lies on the outline, on M5 on the north and south edges and on M4 on the east and west edges. The spans below run between the outermost pin centres of each group, along the edge, as release 3.1's floorplan places them, at release 2.0's exact places. The LEF gives the exact shapes.
 
 .. list-table::
    :header-rows: 1

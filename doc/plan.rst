@@ -764,6 +764,145 @@ Function equivalence
 
 ``make equiv-release RELEASE=2.0`` compares the RTL with release 2.0's RTL as its commit builds it, and ``make equiv-release RELEASE=1.1 CANDIDATE=2.0`` release 2.0's with release 1.1's (release 1.0's RTL with the ``CTRL.CLEAR`` patch). Both scan controls are held low, each clock gate stands for the enable of its flip-flops, both resets are free inputs in every cycle and the two clocks run independently. The equivalence checker runs first, and where it gives no answer a register-matched proof with Yosys and ABC decides: every register of one side pairs with one of the other by name on the same clock, and the next state of every register, every macro input pin and every output is proved equal. The check fails on a difference, on a register without a partner and on no answer, and ``make equiv-release-planted`` shows it failing on a planted one-bit change. All 16,003 register bits of release 1.1 pair one to one with release 2.0's, 10,236 of them behind a new gate, and release 3.0 pairs the same way with release 2.0, with 514 bits behind its two new gates. The comparison covers neither shift nor capture, where the gates take ``scan_en`` on their test pin, nor the gates' timing, which timing sign-off checks.
 
+Release 3.1: base layers for metal-only changes
+-----------------------------------------------
+
+Release 3.1 is release 3.0 with spare cells in the base layers, every pin at release 2.0's exact place and a clock tree that is balanced again after the tree builder and after routing. The RTL, the function, the period and every bound derived from it, the outline, the bump map, the grid and the goals of release 3.0 stay. Its routed database is the base from which the metal-only stage of a later release starts.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares serve a change of a few tens of gates and a few flip-flops within one unit: a status bit, a changed decode or compare, a saturating counter of a few bits, an inverted or extra condition, or a register's reset value. A change as wide as release 1.1's (96 AND2 cells across the counters) is beyond a metal-only change and goes to an all-layer release.
+
+The mix follows the control logic of the pass controller, the bridge and registers, the dispatcher, the spill arbiter and the result packer, counted by ``scripts/spare_mix.py`` in the fan-in cones of their 4,049 registers and 90 clock gates on release 3.0's final netlist. Of their 9,204 cells, 47% are AND-OR and OR-AND cells (mostly OA332, AO32 and AO332), 21% inverters, 10% buffers, 10% AND and 3.5% OR cells, 8% NAND, NOR, AOI and OAI cells together, and 0.2% XOR and XNOR cells. 69% are x1 and 24% x2. The kit has no multiplexer cell, and AO22 serves as one with an inverter. Registers are SDFHx1 (98.5%) and every gate is an ICGx1. A spare drives a new wire of 20 to 40 um, over which an x1 cell loses about 20 to 35 ps against its pin load alone at SS, so each island takes the x2 form where the kit has one:
+
+.. list-table:: One island
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Count
+   * - Inverter, buffer
+     - INVx2, BUFx4
+     - 4, 2
+   * - AND, OR
+     - AND2x2, OR2x2
+     - 2, 1
+   * - NAND, NOR
+     - NAND2x2, NOR2x2
+     - 2, 2
+   * - AOI, OAI
+     - AOI21x1, OAI21x1
+     - 1, 1
+   * - AND-OR, OR-AND, multiplexer
+     - AO21x2, OA21x2, AO32x2, OA211x2, AO22x2
+     - 1, 1, 1, 1, 2
+   * - XOR, XNOR
+     - XOR2x2, XNOR2x2
+     - 1, 1
+   * - Scan flip-flop, clock gate
+     - SDFHx1, ICGx1
+     - 3, 1
+   * - Tie cells
+     - TIELOx1, TIEHIx1
+     - 1, 1
+
+An island is 14.9 um of row (4.02 um2) in two rows. The reset synchronizers' DFFASRHQN flip-flops are not spared, since a change there is not a metal-only change.
+
+The pitch of each unit's islands comes from the slack of its own endpoints at SS in release 3.0's layout (``flow/unit_slack.tcl``). A listed change adds one logic level, 31 to 36 ps at SS on the counters' paths of layout k (33 ps is taken), and the wire from the unit's farthest flip-flop to the nearest island and back, about 1.5 ps per um of that distance with the island's x2 cells. The 5th-percentile slack is taken, since the tightest 5% are the 32-bit counters' adds, which no pitch can serve (below). An island grid of x pitch p and r rows over the core's 63.2 um has its farthest point p/2 + 31.6/r away.
+
+.. list-table:: Pitch by unit
+   :header-rows: 1
+
+   * - Unit
+     - Worst and 5th-percentile slack
+     - After one level
+     - Farthest flip-flop
+     - Islands
+   * - Pass controller
+     - +10.9 and +67.4 ps
+     - 34.4 ps
+     - 23 um
+     - 3 rows at 21 um, columns at 25 um (west region, x 2 to 66 um)
+   * - Bridge and registers
+     - +8.3 and +98.1 ps
+     - 65.1 ps
+     - 43 um
+     - shares the pass controller's
+   * - Spill arbiter
+     - +32.0 and +86.2 ps
+     - 53.2 ps
+     - 35 um
+     - 2 rows at 31.6 um, columns at 31 um (front end, x 66 to 190 um)
+   * - Dispatcher
+     - +53.4 and +69.6 ps
+     - 36.6 ps
+     - 24 um
+     - 3 rows, columns at 19 um (x 190 to 228 um)
+   * - Result packer
+     - +204.4 and +297.7 ps
+     - 264.7 ps
+     - any
+     - one column (x 316 to 335 um)
+   * - Probe pipelines (not a control unit)
+     - as the spill arbiter
+     -
+     - 35 um
+     - 2 rows, columns at 44 um (x 228 to 316 um)
+
+No pitch serves a change on the 32-bit adds of the statistics counters (``KEYS_IN``, +8.3 ps) or of the pass counter (+10.9 ps), such as a saturating counter of that width: one level takes three times their slack. Such a change goes to an all-layer release.
+
+``scripts/spare_islands.py`` places the islands on the floorplan at these pitches and moves each one that falls within 6 um of a register file's box (its 2.16 um keep-out and the channels that its pins face) or within 5 um of the core's edge, where the north and south stream routes enter, to the nearest free point within half a pitch, or drops it. It gives 23 islands (``flow/spare_islands.csv``, generated and committed): nine in the west region, eight in the front end, three by the dispatcher, two in the probe region and one by the result packer, 667 cells and 92.6 um2, 0.44% of the core's 21,020 um2. The probe region's grid reaches 37.8 um and the pass controller's 23.0 um, against 35 and 22.9 um, and the moved and dropped islands reach further. No check measures the distance from each unit's flip-flops to its nearest island. The cells' share of the core is 52.6% of the synthesized netlist with the macros and 53.1% with the spares.
+
+Spare insertion
+~~~~~~~~~~~~~~~
+
+The placement stage inserts the islands after global placement and after the clock gates have moved to their flip-flops, so that no spare is in a chain. Each island's inputs are tied to its own tie cells, outputs are left open, gates and tie cells are ``dont_touch`` and so are their tie nets, and the flip-flops are left free, since the tree builder stops on a ``dont_touch`` flip-flop. After legalizing, every spare is fixed where it stands and listed with its cell, function, island, place, orientation and tie cell in ``spares.csv``, which the hand-off carries as ``sie_spares.csv``. ``make check-spares`` compares the final layout's spares, cell, place, orientation and ties included, with that list and fails on any difference, and a sign-off fault removes one spare to show it failing. The chain check, the placed-design check and the unconstrained-endpoint check know the spares by that list alone, and still fail on any other scan flop outside a chain, any other gate that clocks nothing and any other untimed endpoint. The scan shift simulation states how many spare flip-flops are left out of the chains.
+
+A metal-only change adds no cell, so a spare flip-flop must already be clocked. The spare flip-flops are sinks of the ``clk_core`` tree from the start, with D, SI and SE tied low, so the skew figures of the release include them and a change that uses one moves no clock pin. The spare clock gate has its pins tied. A change that gates spare flip-flops through it moves their clock pins to its output, one gate delay (about 25 ps at SS) after the island's leaf, and must take the gate's clock from the parent net of that leaf, one tree level earlier, which the spare map's island places and the routed tree's arrivals give.
+
+The placed-cell goal counts the spares apart: release 3.0's 56,500 for the design's own cells and 667 for the spares and their ties, so sign-off's ``placed_cells`` must stay at or under 57,167.
+
+Pins
+~~~~
+
+``flow/pin_places.csv``, generated by ``scripts/pin_places.py`` from release 2.0's final DEF and committed, gives every signal pin's edge, order, layer, centre and shape in database units. The floorplan places each pin there, checks that it landed exactly, and fails on a port missing from the table. A layout of release 3.1 therefore needs no build of release 2.0, and sign-off's ``[frozen]`` keeps ``ports``, ``pins``, ``pin_order`` and ``outline`` against release 2.0's final DEF.
+
+Clock tree
+~~~~~~~~~~
+
+Three layouts change one input at a time against layout k of run ``r22_layout`` (the release 3.0 layout), from synthesis, with release 3.0's flow (run ``r24_tree``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Tree stage, SS and FF
+     - Routed, SS and FF
+   * - k (release 3.0)
+     - 22.2 and 16.6 ps
+     - 25.2 and 19.4 ps
+   * - k with the exact pins only
+     - 20.4 and 15.3 ps
+     - 26.5 and 19.9 ps
+   * - k with the scan ports' outside delay at 190 ps only
+     - 23.5 and 17.9 ps
+     - 28.0 and 20.9 ps
+
+``flow/clock_paths.tcl`` and ``scripts/clock_paths.py`` trace every flip-flop to its leaf cluster, gated group and chain of tree cells. In all three layouts about 85% of the flip-flops sit behind one clock gate with 11 trunk and subtree buffers on the way (10 with the exact pins, whose tree is one level shallower and 30 ps earlier), and the ends of the spread are gated groups, not single leaves. The latest are the largest groups, whose subtree below the gate is three to four buffers deep (a stager lane's 288 flip-flops, a probe pipeline's 457 and the pass controller's 32-bit counters behind their own gates), and the earliest are the 89-flip-flop entry groups and the 7-flip-flop slot groups of the stager lanes, one or two buffers below the gate. The builder hangs each gate on a trunk net whose level makes up for the depth below it, but a level is 23 to 30 ps at SS, so a group lands up to about half a level early or late, and which groups do moves with any change of the netlist or the pins. Routing then adds 7 to 20 ps to each flip-flop's arrival (11 ps on average, standard deviation 2 ps), most on the long trunk nets and below the large gates, which the estimate prices low, so the routed spread is 3 to 6 ps above the estimate. Double spacing on every clock net did not narrow that (26.0 and 25.1 ps routed against 24.5 and 18.5 ps without it), so coupling to neighbouring wires is not its cause.
+
+The fix acts on the groups, in two scripted steps, within the clock network's goal:
+
+- **After the tree** (``flow/clock_balance.tcl``, in the tree stage), each gated group and ungated leaf cluster that lies more than 6 ps from the flip-flops' median at SS or FF tries, one at a time, another trunk net within 40 um, a size step of its gate, of the buffers that the gate drives or of its leaves, and keeps the one that lowers the skew at SS and FF most. On layout k's placement this took the tree stage from 19.6 and 16.8 ps to 16.0 and 14.5 ps before the register file branches.
+- **After routing** (in the final stage), the same groups are balanced again on the extracted wires by threshold voltage alone: a late group's gate and buffers take SLVT, an early group's LVT, which keeps every footprint and every wire, so no net is routed again. On a routed layout with the exact pins and the spares whose tree read 33.5 and 27.2 ps, 179 cells took 29.8 and 25.6 ps.
+
+The clock report then holds the routed skew to 27 ps at SS and FF, as before. On the release inputs the tree stage read 30.5 and 22.0 ps before the first step and 16.3 and 14.0 ps after it, and the routed tree 26.4 and 22.8 ps before the second step and 18.5 and 20.3 ps after it, with 180 cells changed (run ``r24_tree``). The second step has no knob for a late group whose cells are all SLVT already, which stopped it at 29.8 ps on one layout of that run.
+
+Goals
+~~~~~
+
+Release 3.0's goals stay: period at most 0.833 ns, partition power at most 75.0 mW, set pass at most 65.0 mW, clock network at most 7.0 mW, synthesized cells at most 44,000 and die area at most 22,749 um2. The placed-cell goal is 57,167, as derived above. The spares add leakage only, about 0.02 mW at TT for 667 cells, and their flip-flops' clock pins about 0.05 mW to the clock network.
+
 Verification
 ------------
 
