@@ -83,7 +83,6 @@ $(SIGNATURES)/scan: $(LAYOUT)/3_pdn.odb FORCE
 
 $(SIGNATURES)/place: $(LAYOUT)/4_scan.odb FORCE
 	$(call sign,$@,$(LAYOUT)/4_scan.odb flow/setup.tcl flow/place.tcl flow/spares.tcl flow/spare_mix.csv $(SPARE_ISLANDS) $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk)
-	@echo 'spare islands: $(SPARE_ISLANDS)' >> $@
 
 $(LAYOUT)/2_floorplan.odb $(LAYOUT)/2_floorplan.def &: $(SIGNATURES)/floorplan
 	@mkdir -p $(LAYOUT) $(LOGS)
