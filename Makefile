@@ -231,8 +231,8 @@ check-gate-timing: $(FINAL).odb
 		$(call stage_command,flow/gate_timing.tcl) > $(LOGS)/gate_timing.log 2>&1 || { tail -n 3 $(LOGS)/gate_timing.log; exit 1; }
 	@head -n 6 $(FINAL)_gates.rpt
 
-check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
-	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) $(PLACED_DEF)
+check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF) $(SPARE_LIST)
+	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --spares $(SPARE_LIST) $(PLACED_DEF)
 
 # every spare of the placement stage's list in the final layout, unmoved,
 # unresized, tied and unconnected

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import csv
 import collections
 import glob
 import os
@@ -17,6 +18,7 @@ DIE_AREA_MAX_UM2 = 22749.0
 STRAP_TRACK_SHARE = 0.12
 TOP_SIGNAL_LAYER = 7
 CHAINS = 16
+KEEP_OUT_UM = 2.16
 NARROW_UM = 8.0
 # rows and M4 tracks meet every 2.16 um, so a macro on both stands that close to its edge
 EDGE_UM = 2.2
@@ -251,7 +253,41 @@ def check_macros(placed, sizes):
     return problems, "%d macros in %d facing groups" % (len(macros(placed)), len(groups))
 
 
-def check_chains(placed):
+def read_spares(path):
+    with open(path) as listing:
+        reader = csv.DictReader(listing)
+        if reader.fieldnames is None or "instance" not in reader.fieldnames:
+            raise ValueError("%s is no spare-cell list" % path)
+        return {row["instance"] for row in reader}
+
+
+def check_spares(placed, sizes, spares):
+    components = placed["components"]
+    missing = sorted(spares - set(components))
+    problems = ["%d listed spares are not placed, such as %s" % (len(missing), missing[0])] if missing else []
+    macros = [(n, c) for n, c in components.items() if c["master"].startswith("fakeregfile")]
+    inside = 0
+    for name in spares & set(components):
+        cell = components[name]
+        width, height = sizes.get(cell["master"], (0.0, 0.0))
+        if cell["location"] is None:
+            problems.append("spare %s is not placed" % name)
+            continue
+        x0, y0 = cell["location"]
+        for macro, box in macros:
+            mw, mh = sizes[box["master"]]
+            mx, my = box["location"]
+            if x0 + width > mx - KEEP_OUT_UM and x0 < mx + mw + KEEP_OUT_UM and \
+                    y0 + height > my - KEEP_OUT_UM and y0 < my + mh + KEEP_OUT_UM:
+                inside += 1
+                if inside <= 3:
+                    problems.append("spare %s lies in the keep-out of %s" % (name, macro))
+    if inside > 3:
+        problems.append("%d spares in all lie in keep-outs" % inside)
+    return problems, "%d spare cells, none in a keep-out" % len(spares)
+
+
+def check_chains(placed, spares):
     nets = placed["nets"]
     components = placed["components"]
     pin_net = {}
@@ -326,7 +362,10 @@ def check_chains(placed):
         chained.update(flops)
         if len(clocks[chain]) != 1:
             problems.append("chain %d mixes clocks %s" % (chain, sorted(map(str, clocks[chain]))))
-    unchained = [n for n, c in components.items() if c["master"].startswith("SDFH") and n not in chained]
+    unchained = [n for n, c in components.items() if c["master"].startswith("SDFH") and n not in chained
+                 and n not in spares]
+    for flop in sorted(chained & spares):
+        problems.append("spare %s is on a chain" % flop)
     if unchained:
         problems.append("%d scan flops on no chain, such as %s" % (len(unchained), unchained[0]))
     others = [n for n, c in components.items() if re.match(r"(DFF|DHL)", c["master"])
@@ -336,7 +375,8 @@ def check_chains(placed):
     hclk_chains = [chain for chain, roots in clocks.items() if "hclk" in roots]
     if len(hclk_chains) != 1:
         problems.append("hclk flops lie on chains %s" % hclk_chains)
-    return problems, "%d chains, %d scan flops" % (len(clocks), len(chained))
+    spare_flops = [n for n in spares if master(n).startswith("SDFH")]
+    return problems, "%d chains, %d scan flops, %d spare flops off the chains" % (len(clocks), len(chained), len(spare_flops))
 
 
 def check_layers(placed, layers):
@@ -376,7 +416,9 @@ def main():
         description="Checks the placed layout and the flow settings against the floorplan and scan targets.")
     parser.add_argument("placed", help="DEF of the placement stage")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, by default 2_floorplan.def beside it")
+    parser.add_argument("--spares", required=True, help="the placement stage's spare-cell list")
     args = parser.parse_args()
+    spares = read_spares(args.spares)
     floorplan_def = args.floorplan or os.path.join(os.path.dirname(args.placed), "2_floorplan.def")
     sizes, layers = read_lef()
     floorplan = read_def(floorplan_def)
@@ -386,7 +428,8 @@ def main():
         ("keep-outs", lambda: check_keepouts(placed, sizes)),
         ("pin sides", lambda: check_pins(placed)),
         ("macro orientation", lambda: check_macros(placed, sizes)),
-        ("scan chains", lambda: check_chains(placed)),
+        ("scan chains", lambda: check_chains(placed, spares)),
+        ("spare cells", lambda: check_spares(placed, sizes, spares)),
         ("routing layers", lambda: check_layers(placed, layers)),
     ]
     failed = 0

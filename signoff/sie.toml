@@ -117,9 +117,9 @@ release = true
 [[fault]]
 name = "macro_off_edge"
 build = "python3 tests/faults/macro_off_edge.py 'gen_probe[1].u_probe_pipeline.gen_bank[2].u_bank.u_macro' 4.32 $out/layout/2_floorplan.def $out/layout/5_place.def"
-command = "make OUT=$out check-floorplan -o $out/layout/2_floorplan.def -o $out/layout/5_place.def"
+command = "make OUT=$out check-floorplan -o $out/layout/2_floorplan.def -o $out/layout/5_place.def -o $out/layout/spares.csv"
 says = "probe pipeline 1 bank 2 is not against its edge"
-needs = ["$out/layout/2_floorplan.def", "$out/layout/5_place.def"]
+needs = ["$out/layout/2_floorplan.def", "$out/layout/5_place.def", "$out/layout/spares.csv"]
 
 [[fault]]
 name = "slvt_buffers"
