@@ -253,12 +253,73 @@ def check_macros(placed, sizes):
     return problems, "%d macros in %d facing groups" % (len(macros(placed)), len(groups))
 
 
+# farthest distance from a unit's flip-flops to the nearest island (plan,
+# Release 3.1, Spare cells)
+SPARE_REACH_UM = [
+    ("pass controller", r"^u_pass_controller\.", 18.2),
+    ("bridge and registers", r"^u_(ahb_slave|registers)\.", 36.0),
+    ("spill arbiter", r"^u_spill_arbiter\.", 29.1),
+    ("dispatcher", r"^u_dispatch\.", 19.5),
+    ("result packer", r"^u_result_packer\.", 151.7),
+    ("probe pipelines", r"^gen_probe\[", 62.1),
+]
+
+
 def read_spares(path):
     with open(path) as listing:
         reader = csv.DictReader(listing)
-        if reader.fieldnames is None or "instance" not in reader.fieldnames:
+        if reader.fieldnames is None or "instance" not in reader.fieldnames or "island" not in reader.fieldnames:
             raise ValueError("%s is no spare-cell list" % path)
-        return {row["instance"] for row in reader}
+        return {row["instance"]: row["island"] for row in reader}
+
+
+def in_channel(location, boxes):
+    # between two register files that face each other less than 16 um apart
+    x, y = location
+    for left in boxes:
+        for right in boxes:
+            gap = right[0] - left[2]
+            if 0 < gap < 16.0 and left[2] <= x <= right[0] and \
+                    max(left[1], right[1]) <= y <= min(left[3], right[3]):
+                return True
+    return False
+
+
+def check_reach(placed, spares, sizes):
+    components = placed["components"]
+    boxes = []
+    for name, cell in components.items():
+        if cell["master"].startswith("fakeregfile") and cell["location"]:
+            width, height = sizes[cell["master"]]
+            x, y = cell["location"]
+            boxes.append((x, y, x + width, y + height))
+    places = collections.defaultdict(list)
+    for name, island in spares.items():
+        if name in components and components[name]["location"]:
+            places[island].append(components[name]["location"])
+    centres = [(sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
+               for cells in places.values()]
+    if not centres:
+        return ["no placed islands"], ""
+    problems = []
+    reached = []
+    for unit, pattern, limit in SPARE_REACH_UM:
+        flops = [c["location"] for n, c in components.items()
+                 if re.match(pattern, n) and c["master"].startswith("SDFH") and c["location"] and n not in spares]
+        if not flops:
+            problems.append("%s has no flip-flops" % unit)
+            continue
+        # No island may stand in a register file's pin channel, so the flops
+        # placed there are reported apart and not held to the reach.
+        channel = [f for f in flops if in_channel(f, boxes)]
+        flops = [f for f in flops if not in_channel(f, boxes)]
+        distance = lambda place: min(abs(place[0] - cx) + abs(place[1] - cy) for cx, cy in centres)
+        farthest = max(map(distance, flops)) if flops else 0.0
+        reached.append("%s %.1f um%s" % (unit, farthest, " (%d in channels, up to %.1f um)" % (
+            len(channel), max(map(distance, channel))) if channel else ""))
+        if farthest > limit:
+            problems.append("%s has a flip-flop %.1f um from the nearest island, over %.1f" % (unit, farthest, limit))
+    return problems, "%d islands; farthest flip-flops: %s" % (len(centres), ", ".join(reached))
 
 
 def check_spares(placed, sizes, spares):
@@ -428,8 +489,9 @@ def main():
         ("keep-outs", lambda: check_keepouts(placed, sizes)),
         ("pin sides", lambda: check_pins(placed)),
         ("macro orientation", lambda: check_macros(placed, sizes)),
-        ("scan chains", lambda: check_chains(placed, spares)),
-        ("spare cells", lambda: check_spares(placed, sizes, spares)),
+        ("scan chains", lambda: check_chains(placed, set(spares))),
+        ("spare cells", lambda: check_spares(placed, sizes, set(spares))),
+        ("spare reach", lambda: check_reach(placed, spares, sizes)),
         ("routing layers", lambda: check_layers(placed, layers)),
     ]
     failed = 0

@@ -13,6 +13,10 @@ set groups {
   partition_counters  {^u_pass_controller\.gen_counter\[}
   pass_count          {^u_pass_controller\.pass_count\[}
   statistics_counters {^u_registers\.(keys_in|spill_beats|results)\[}
+  probe_pipelines     {^gen_probe\[}
+  input               {^u_input\.}
+  stager_lanes        {^gen_lane\[\d+\]\.u_stager_lane\.}
+  hash_lanes          {^gen_lane\[\d+\]\.u_hash_lane\.}
 }
 
 # data pins of the flip-flops, scan pins left out

@@ -5,7 +5,8 @@ Each region of the strip gets its own number of rows of islands, evenly
 spread over the core's height, and columns at its own pitch. An island
 that falls within the clearance of a register file (its keep-out and the
 channels that its pins face) or of the core's edge moves to the nearest free
-point, at most half a pitch away, or is dropped with a note. The table is
+point, at most a pitch away and clear of the islands placed before it, or
+is dropped with a note. The table is
 written for flow/spares.tcl, which the placement stage reads.
 """
 import argparse
@@ -69,6 +70,9 @@ def main():
             return False
         if bottom < core[1] + args.edge or top > core[3] - args.edge:
             return False
+        for _, other_x, other_y, *rest in islands:
+            if abs(other_x - x) < ISLAND_WIDTH_UM + 1.0 and abs(other_y - y) < ISLAND_HEIGHT_UM + 1.0:
+                return False
         for x0, y0, x1, y1 in boxes:
             if right > x0 - args.clearance and left < x1 + args.clearance and \
                     top > y0 - args.clearance and bottom < y1 + args.clearance:
@@ -90,7 +94,7 @@ def main():
                 x = west + (column + 0.5) * (east - west) / columns
                 y = core[1] + (row + 0.5) * height / rows
                 place = None
-                for step in range(0, int(pitch / 2) + 1):
+                for step in range(0, int(pitch) + 1):
                     for dx, dy in sorted({(a, b) for a in range(-step, step + 1) for b in range(-step, step + 1)
                                           if max(abs(a), abs(b)) == step}, key=lambda d: (abs(d[0]) + abs(d[1]), d)):
                         if west <= x + dx <= east and free(x + dx, y + dy):
@@ -99,7 +103,7 @@ def main():
                     if place:
                         break
                 if place is None:
-                    notes.append(f"{name} column {column} row {row} at ({x:.1f}, {y:.1f}) has no free point within {pitch / 2:.0f} um")
+                    notes.append(f"{name} column {column} row {row} at ({x:.1f}, {y:.1f}) has no free point within {pitch:.0f} um")
                     continue
                 islands.append((len(islands), place[0], place[1], name, unit, pitch))
 

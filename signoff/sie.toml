@@ -46,7 +46,7 @@ max = 44000
 # release 3.0's 56,500 and the spares with their ties (plan, Release 3.1)
 [[goal]]
 figure = "placed_cells"
-max = 57167
+max = 57689
 
 [[goal]]
 figure = "die_area_um2"
