@@ -22,6 +22,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--list", required=True, help="spares.csv written by the placement stage")
 parser.add_argument("--def", dest="layout", required=True, help="DEF of the final layout")
 parser.add_argument("--netlist", required=True, help="Verilog netlist of the final layout")
+parser.add_argument("--islands", required=True, help="the island table that the placement stage read")
+parser.add_argument("--mix", required=True, help="the mix of one island that the placement stage read")
 parser.add_argument("--liberty-dir", default="/opt/orfs/flow/platforms/asap7/lib/NLDM",
                     help="cell Liberty files (.lib or .lib.gz), read for pin directions")
 arguments = parser.parse_args()
@@ -762,7 +764,39 @@ def check_places(view, rows):
                  f"listed at ({row['x_um']}, {row['y_um']}) {row['orient']}")
 
 
+def check_plan(rows, islands_path, mix_path):
+    # every island of the table holds exactly the mix and one tie cell of each kind
+    try:
+        with open(islands_path, newline="") as handle:
+            planned = {row["island"] for row in csv.DictReader(line for line in handle if not line.startswith("#"))}
+        with open(mix_path, newline="") as handle:
+            mix = Counter({row["cell"]: int(row["count"]) for row in csv.DictReader(handle)})
+    except (OSError, KeyError, ValueError, csv.Error) as error:
+        fail(f"cannot read the island table or the mix ({error})")
+        return
+    if not planned or not mix:
+        fail(f"{islands_path} or {mix_path} is empty")
+        return
+    held = {}
+    for row in rows.values():
+        held.setdefault(row["island"], Counter())[row["cell"] if row["function"] not in TIE_VALUES else row["function"]] += 1
+    for island in sorted(planned - set(held)):
+        fail(f"island {island} of the table has no spares in the list")
+    for island in sorted(set(held) - planned):
+        fail(f"island {island} of the list is not in the table")
+    for island in sorted(planned & set(held)):
+        cells = held[island]
+        expected = mix + Counter({"tie_lo": 1, "tie_hi": 1})
+        if cells != expected:
+            missing = expected - cells
+            extra = cells - expected
+            fail(f"island {island} holds {sum(cells.values())} cells, not the mix"
+                 f"{': missing ' + ', '.join(sorted(missing)) if missing else ''}"
+                 f"{'; extra ' + ', '.join(sorted(extra)) if extra else ''}")
+
+
 rows = read_list(arguments.list)
+check_plan(rows, arguments.islands, arguments.mix)
 layout = read_def(arguments.layout)
 netlist = netlist_view(read_netlist(arguments.netlist), layout.design, arguments.netlist)
 cells = read_liberty(arguments.liberty_dir, {row["cell"] for row in rows.values()})
