@@ -48,6 +48,18 @@ report_cts
 # gated groups and leaf clusters against the median (plan, Release 3.1)
 balance_clock_groups tree
 
+# The spare flip-flops stay free for the tree builder only; from here on no
+# repair may size them.
+set spare_file [open $::env(SPARE_LIST)]
+gets $spare_file
+while {[gets $spare_file line] >= 0} {
+  lassign [split $line ,] instance cell
+  if {[string match SDFH* $cell]} {
+    set_dont_touch [get_cells $instance]
+  }
+}
+close $spare_file
+
 # register file clocks
 # The register files of each group (the stager lanes, and the banks of each
 # probe pipeline) get a small branch of their own, fed from the ungated tree
@@ -169,9 +181,10 @@ foreach inst [$block getInsts] {
 
 # Each clock pin gets a buffer of its own, and the group one buffer that
 # drives them. With both pins of a register file on one net the router joins
-# them, 0.14 um apart, with M4 inside the macro's pin column.
+# them, 0.14 um apart, with M4 inside the macro's pin column. A probe group's
+# eight pin buffers span some 60 um, where a BUFx16f left 61 ps of slew at TT.
 set pin_buffer [$db findMaster BUFx8_ASAP7_75t_SL]
-set group_buffer [$db findMaster BUFx16f_ASAP7_75t_SL]
+set group_buffer [$db findMaster BUFx24_ASAP7_75t_SL]
 set branches {}
 dict for {group_name macros} $groups {
   set group_net [odb::dbNet_create $block sram_clock_$group_name]
