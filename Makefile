@@ -31,10 +31,11 @@ PLACED_NETLIST := $(OUT)/equiv/placed.v
 
 # A stage reruns only when the content of its inputs changes. Each signature
 # is a hash of those inputs and the tool versions, and is rewritten only when
-# the hash moves, so that its date changes only then.
+# the hash moves, so that its date changes only then. The inputs' names stay
+# out of it, so that a build folder keeps its stages when it is moved.
 define sign
 	@mkdir -p $(dir $(1))
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(2); } | sha256sum > $(1).new
+	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(2) | cut -d ' ' -f 1; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -45,7 +46,7 @@ SPARE_LIST := $(LAYOUT)/spares.csv
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS) \
 	CLOCK_ROUTING=$(CLOCK_ROUTING) SPARE_ISLANDS=$(SPARE_ISLANDS) SPARE_LIST=$(SPARE_LIST)
 
-.PHONY: check-spares spare-mix unit-slack clock-paths release-2.0 period-probe check-gate-timing release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
+.PHONY: spare-trial check-spares spare-mix unit-slack clock-paths release-2.0 period-probe check-gate-timing release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -106,7 +107,7 @@ eco: $(LAYOUT)/9_eco.gds
 TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
 
 $(SIGNATURES)/cts: $(LAYOUT)/5_place.odb FORCE
-	$(call sign,$@,$(LAYOUT)/5_place.odb flow/cts.tcl flow/clock_arrival.tcl flow/clock_balance.tcl $(CTS_SETUP) $(CLOCK_ROUTING) $(TIMING_SCRIPTS))
+	$(call sign,$@,$(LAYOUT)/5_place.odb $(SPARE_LIST) flow/cts.tcl flow/clock_arrival.tcl flow/clock_balance.tcl $(CTS_SETUP) $(CLOCK_ROUTING) $(TIMING_SCRIPTS))
 
 $(SIGNATURES)/route: $(LAYOUT)/6_cts.odb FORCE
 	$(call sign,$@,$(LAYOUT)/6_cts.odb flow/route.tcl flow/pin_columns.tcl $(CLOCK_ROUTING) $(TIMING_SCRIPTS))
@@ -237,7 +238,7 @@ check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF) $(SPARE_LIST)
 # every spare of the placement stage's list in the final layout, unmoved,
 # unresized, tied and unconnected
 check-spares: $(FINAL).def $(FINAL).v $(SPARE_LIST)
-	python3 scripts/check_spares.py --list $(SPARE_LIST) --def $(FINAL).def --netlist $(FINAL).v
+	python3 scripts/check_spares.py --list $(SPARE_LIST) --islands $(SPARE_ISLANDS) --mix flow/spare_mix.csv --def $(FINAL).def --netlist $(FINAL).v
 
 # the control logic by function class, the slack and extent of each unit, and
 # the clock tree cell by cell, from which the spares and the tree are planned
@@ -254,6 +255,18 @@ clock-paths: $(addsuffix .odb,$(CLOCK_STAGES))
 		$(STAGE_ENV) STAGE_IN=$$stage.odb CLOCK_PATHS=$${stage}_paths CTS_SETUP=$(CTS_SETUP) $(call stage_command,flow/clock_paths.tcl) > $(LOGS)/clock_paths_$$(basename $$stage).log 2>&1; \
 	done
 	python3 scripts/clock_paths.py $(LAYOUT)/6_cts_paths --against $(FINAL)_paths | tee $(LOGS)/clock_paths.log
+
+# a trial metal-only change on the routed database, its clock report and the
+# base layers against the final layout's (plan, Release 3.1, Trial change)
+TRIAL := $(LAYOUT)/9_spare_trial
+
+spare-trial: $(FINAL).odb $(FINAL).def $(SPARE_LIST)
+	$(STAGE_ENV) STAGE_IN=$(FINAL).odb $(call stage_command,flow/spare_trial.tcl) > $(LOGS)/spare_trial.log 2>&1 || { tail -n 5 $(LOGS)/spare_trial.log; exit 1; }
+	@grep -E 'trial at|gated spare' $(LOGS)/spare_trial.log $(TRIAL).rpt
+	$(STAGE_ENV) STAGE_IN=$(TRIAL).odb CLOCK_REPORT=$(TRIAL)_clock.csv CLOCK_ESTIMATE= CTS_SETUP=$(CTS_SETUP) \
+		$(call stage_command,flow/clock_report.tcl) > $(LOGS)/clock_spare_trial.log 2>&1 || { tail -n 4 $(LOGS)/clock_spare_trial.log; exit 1; }
+	@grep -E '^(SS|FF|TT):|clock tree' $(LOGS)/clock_spare_trial.log
+	python3 scripts/check_base.py --base $(FINAL).def --change $(TRIAL).def
 
 # SLVT share of the final netlist
 check-cells: $(FINAL).v
