@@ -807,61 +807,70 @@ The mix follows the control logic of the pass controller, the bridge and registe
      - TIELOx1, TIEHIx1
      - 1, 1
 
-An island is 14.9 um of row (4.02 um2) in two rows. The reset synchronizers' DFFASRHQN flip-flops are not spared, since a change there is not a metal-only change.
+An island is 14.9 um of row (4.02 um2) in two rows. The mix departs from the counts on purpose: the large AND-OR cells that synthesis packs (OA332, AO332) rarely fit a small change, so the island takes the two- and three-input forms of each class and more NAND, NOR and XOR cells than the netlist holds, for decodes, compares and count bits. The 10% of buffers in the count are mostly repair buffers. Three flip-flops with two AO22 cells give a load enable to two of them. The reset synchronizers' DFFASRHQN flip-flops are not spared, since a change there is not a metal-only change.
 
-The pitch of each unit's islands comes from the slack of its own endpoints at SS in release 3.0's layout (``flow/unit_slack.tcl``). A listed change adds one logic level, 31 to 36 ps at SS on the counters' paths of layout k (33 ps is taken), and the wire from the unit's farthest flip-flop to the nearest island and back, about 1.5 ps per um of that distance with the island's x2 cells. The 5th-percentile slack is taken, since the tightest 5% are the 32-bit counters' adds, which no pitch can serve (below). An island grid of x pitch p and r rows over the core's 63.2 um has its farthest point p/2 + 31.6/r away.
+The pitch of each unit's islands comes from the slack of its own endpoints at SS in release 3.0's layout (``flow/unit_slack.tcl``). A listed change adds one logic level, 31 to 36 ps at SS on the counters' paths of layout k, of which the worst, 36 ps, is taken, and the wire from the unit's farthest flip-flop to the nearest island and back, about 1.5 ps per um of that distance with the island's x2 cells, with 15% more for detours, since a metal-only change cannot move cells out of a wire's way. The 5th-percentile slack is taken, since the tightest 5% are the 32-bit counters' adds in the pass controller and the bridge, which no pitch can serve (below). The farthest flip-flop may then lie (slack - 36 ps) / 1.725 ps per um away. An island grid of x pitch p and r rows over the core's 63.2 um has its farthest point p/2 + 31.6/r away.
 
 .. list-table:: Pitch by unit
    :header-rows: 1
 
    * - Unit
      - Worst and 5th-percentile slack
-     - After one level
      - Farthest flip-flop
      - Islands
    * - Pass controller
      - +10.9 and +67.4 ps
-     - 34.4 ps
-     - 23 um
-     - 3 rows at 21 um, columns at 25 um (west region, x 2 to 66 um)
+     - 18.2 um
+     - 4 rows, columns at 12.8 um (west region, x 2 to 66 um): 14.3 um
    * - Bridge and registers
      - +8.3 and +98.1 ps
-     - 65.1 ps
-     - 43 um
+     - 36.0 um
      - shares the pass controller's
    * - Spill arbiter
      - +32.0 and +86.2 ps
-     - 53.2 ps
-     - 35 um
-     - 2 rows at 31.6 um, columns at 31 um (front end, x 66 to 190 um)
+     - 29.1 um
+     - 2 rows, columns at 24.8 um (front end, x 66 to 190 um): 28.2 um
    * - Dispatcher
      - +53.4 and +69.6 ps
-     - 36.6 ps
-     - 24 um
-     - 3 rows, columns at 19 um (x 190 to 228 um)
+     - 19.5 um
+     - 4 rows, columns at 12.7 um (x 190 to 228 um): 14.3 um
+   * - Probe pipelines
+     - +12.8 and +143.2 ps
+     - 62.1 um
+     - 3 rows, one column (x 228 to 316 um): 54.5 um
    * - Result packer
      - +204.4 and +297.7 ps
-     - 264.7 ps
-     - any
-     - one column (x 316 to 335 um)
-   * - Probe pipelines (not a control unit)
-     - as the spill arbiter
-     -
-     - 35 um
-     - 2 rows, columns at 44 um (x 228 to 316 um)
+     - 151.7 um
+     - 2 rows, one column (x 316 to 335 um)
 
-No pitch serves a change on the 32-bit adds of the statistics counters (``KEYS_IN``, +8.3 ps) or of the pass counter (+10.9 ps), such as a saturating counter of that width: one level takes three times their slack. Such a change goes to an all-layer release.
+No pitch serves a change on the 32-bit adds of the statistics counters (``KEYS_IN``, +8.3 ps) or of the pass counter (+10.9 ps), such as a saturating counter of that width: one level takes three times their slack. A saturating counter of a few bits or a compare needs two to three levels, which the pass controller and the dispatcher can take only on endpoints with 36 ps more than their 5th percentile. The units and changes below are not planned for, and go to an all-layer release:
 
-``scripts/spare_islands.py`` places the islands on the floorplan at these pitches and moves each one that falls within 6 um of a register file's box (its 2.16 um keep-out and the channels that its pins face) or within 5 um of the core's edge, where the north and south stream routes enter, to the nearest free point within half a pitch, or drops it. It gives 23 islands (``flow/spare_islands.csv``, generated and committed): nine in the west region, eight in the front end, three by the dispatcher, two in the probe region and one by the result packer, 667 cells and 92.6 um2, 0.44% of the core's 21,020 um2. The probe region's grid reaches 37.8 um and the pass controller's 23.0 um, against 35 and 22.9 um, and the moved and dropped islands reach further. No check measures the distance from each unit's flip-flops to its nearest island. The cells' share of the core is 52.6% of the synthesized netlist with the macros and 53.1% with the spares.
+.. list-table::
+   :header-rows: 1
+
+   * - Unit or change
+     - Reason
+   * - Input unit
+     - 5th percentile +65.7 ps over a 47 um band along the north edge, with the admission flip-flop at +15.4 ps; a change must lie within 17 um of a front-end island
+   * - Stager lanes
+     - 5th percentile +51.0 ps, so a change must lie within 9 um of an island
+   * - The set update loop and the register file pins
+     - One cycle with +12.8 ps, and the register files' pin channels hold no island
+   * - A new port or a moved pin
+     - The pins are frozen at release 2.0's places
+   * - The ``hclk`` logic of the bridge
+     - The spare flip-flops are on ``clk_core``; a ``clk_core`` spare there would make an unsynchronized crossing
+
+``scripts/spare_islands.py`` places the islands on the floorplan at these pitches and moves each one that falls within 4 um of a register file's box (its 2.16 um keep-out and the channels that its pins face), within 3 um of the core's edge or on another island to the nearest free point within a pitch, or drops it. It gives 41 islands (``flow/spare_islands.csv``, generated and committed): 20 in the west region, ten in the front end, seven by the dispatcher, three in the probe region and one by the result packer, 1,189 cells and 165.0 um2, 0.78% of the core's 21,020 um2. The cells' share of the core is 52.6% for the synthesized netlist with the macros and 53.4% with the spares. The floorplan check measures, on the placed design, the distance from each unit's flip-flops to the nearest island and fails above the figures of the table. Flip-flops that placement puts in a register file's pin channel, where no island may stand, are reported apart.
 
 Spare insertion
 ~~~~~~~~~~~~~~~
 
-The placement stage inserts the islands after global placement and after the clock gates have moved to their flip-flops, so that no spare is in a chain. Each island's inputs are tied to its own tie cells, outputs are left open, gates and tie cells are ``dont_touch`` and so are their tie nets, and the flip-flops are left free, since the tree builder stops on a ``dont_touch`` flip-flop. After legalizing, every spare is fixed where it stands and listed with its cell, function, island, place, orientation and tie cell in ``spares.csv``, which the hand-off carries as ``sie_spares.csv``. ``make check-spares`` compares the final layout's spares, cell, place, orientation and ties included, with that list and fails on any difference, and a sign-off fault removes one spare to show it failing. The chain check, the placed-design check and the unconstrained-endpoint check know the spares by that list alone, and still fail on any other scan flop outside a chain, any other gate that clocks nothing and any other untimed endpoint. The scan shift simulation states how many spare flip-flops are left out of the chains.
+The placement stage inserts the islands after global placement and after the clock gates have moved to their flip-flops, so that no spare is in a chain. Each island's inputs are tied to its own tie cells, outputs are left open, gates and tie cells are ``dont_touch`` and so are their tie nets, and the flip-flops are left free for the tree builder, which stops on a ``dont_touch`` flip-flop, and are made ``dont_touch`` once the tree is built. After legalizing, every spare is fixed where it stands and listed with its cell, function, island, place, orientation and tie cell in ``spares.csv``, which the hand-off carries as ``sie_spares.csv``. ``make check-spares`` compares the final layout's spares, cell, place, orientation and ties included, with that list and fails on any difference, and a sign-off fault removes one spare to show it failing. The chain check, the placed-design check and the unconstrained-endpoint check know the spares by that list alone, and still fail on any other scan flop outside a chain, any other gate that clocks nothing and any other untimed endpoint. The scan shift simulation states how many spare flip-flops are left out of the chains.
 
 A metal-only change adds no cell, so a spare flip-flop must already be clocked. The spare flip-flops are sinks of the ``clk_core`` tree from the start, with D, SI and SE tied low, so the skew figures of the release include them and a change that uses one moves no clock pin. The spare clock gate has its pins tied. A change that gates spare flip-flops through it moves their clock pins to its output, one gate delay (about 25 ps at SS) after the island's leaf, and must take the gate's clock from the parent net of that leaf, one tree level earlier, which the spare map's island places and the routed tree's arrivals give.
 
-The placed-cell goal counts the spares apart: release 3.0's 56,500 for the design's own cells and 667 for the spares and their ties, so sign-off's ``placed_cells`` must stay at or under 57,167.
+The placed-cell goal counts the spares apart: release 3.0's 56,500 for the design's own cells (54,305 placed in release 3.0) and 1,189 for the spares and their ties, so sign-off's ``placed_cells`` must stay at or under 57,689, and ``make check-spares`` holds the spares to exactly the islands and the mix of the tables.
 
 Pins
 ~~~~
@@ -901,7 +910,7 @@ The clock report then holds the routed skew to 27 ps at SS and FF, as before. On
 Goals
 ~~~~~
 
-Release 3.0's goals stay: period at most 0.833 ns, partition power at most 75.0 mW, set pass at most 65.0 mW, clock network at most 7.0 mW, synthesized cells at most 44,000 and die area at most 22,749 um2. The placed-cell goal is 57,167, as derived above. The spares add leakage only, about 0.02 mW at TT for 667 cells, and their flip-flops' clock pins about 0.05 mW to the clock network.
+Release 3.0's goals stay: period at most 0.833 ns, partition power at most 75.0 mW, set pass at most 65.0 mW, clock network at most 7.0 mW, synthesized cells at most 44,000 and die area at most 22,749 um2. The placed-cell goal is 57,689, as derived above. The spares add leakage, about 0.04 mW at TT for 1,189 cells, and their 123 flip-flops about 0.2 mW of clock power (1.25 fJ a cycle each at 833 ps), inside the clock network's goal, which release 3.0 met by 0.26 mW.
 
 Verification
 ------------
