@@ -521,62 +521,62 @@ The plan's *Release 3.1* section was read once by a reviewer with no part in it,
    * - S1
      - The plan's only routed result for the full change was 29.8 ps, over the 27 ps target, and the spares were never varied alone.
      - high
-     - The release inputs were laid out with both balance steps: 18.5 and 20.3 ps routed. A layout of k with the spares alone was not run, and a layout of the release inputs without the spares was started but is not part of the release record.
-     - run ``r24_tree``
+     - The release layout with both balance steps routes at 19.9 and 19.3 ps, and the same inputs without spares at 15.1 and 19.1 ps, although that layout misses two other rules of the clock report: its routed FF skew is 5.7 ps over its tree stage's estimate, and one register file branch reads 60.3 ps of slew at TT. Layout k with the spares alone was not run.
+     - runs ``r24_tree`` and ``r25_release``
    * - S2
-     - The probe region's grid reaches 37.8 um against 35 um, the pass controller's 23.0 against 22.9 um, 33 ps a level is the middle of 31 to 36 ps, and moved or dropped islands reach further, unchecked.
+     - The probe region's grid reached 37.8 um against 35 um, the pass controller's 23.0 against 22.9 um, 33 ps a level was the middle of 31 to 36 ps, and moved or dropped islands reached further, unchecked.
      - high
-     - Open. The misses are stated in the plan. A placed-design check of each unit's farthest flip-flop from its nearest island was not written.
-     - not covered
+     - The pitch takes 36 ps a level, 15% for detours and each unit's own slack (41 islands), and the floorplan check measures each unit's farthest flip-flop from its nearest island and fails over the plan's figure. It failed on the 23-island layout and passes on the release layout.
+     - floorplan check of run ``r25_release``
    * - S3
-     - One level does not cover a saturating counter or a compare, the 5th-percentile rule does not fit units without counters, the probe pipelines borrow the spill arbiter's slack, and the slack is release 3.0's.
+     - One level does not cover a saturating counter or a compare, the 5th-percentile rule does not fit units without counters, the probe pipelines borrowed the spill arbiter's slack, and the slack is release 3.0's.
      - high
-     - Open. No trial change was timed on release 3.1's database.
-     - not covered
+     - The probe pipelines, the input unit and the lanes are measured on their own, and the plan names the units and changes that no island serves. Two- and three-level changes are served only on endpoints with that much slack. No trial change with logic on a design path was timed.
+     - plan, Release 3.1, Spare cells
    * - S4
-     - No trial metal-only change was run and no check holds the base layers.
+     - No trial metal-only change was run and no check held the base layers.
      - high
-     - The integration notes name the layers a change may touch. A base-layer comparison and a dry-run change were not made.
-     - not covered
+     - ``make spare-trial`` gates a spare flip-flop through the spare clock gate at the island that arrives latest, with a spare NAND2 on its data, routing only the touched nets, and ``scripts/check_base.py`` holds every component, pin and special net to the base (it fails on release 3.0 against release 3.1).
+     - run ``r25_release``
    * - S5
      - Taking the spare gate's clock from the parent net delays that net's other leaves, and a metal-only change cannot rebalance.
      - medium
-     - Open. The risk is named in the integration notes; the skew left after the release (8.5 and 6.7 ps to the 27 ps target) is the margin for such a change.
-     - not covered
+     - The trial change measures it: the gated spare flip-flop arrives 1.9 ps after its leaf at SS (332.9 against 331.0 ps), and the skew after the change is 19.9 and 20.3 ps, against 19.9 and 19.3 ps before it.
+     - run ``r25_release``
    * - S6
      - A used spare flip-flop is unscanned, and hclk has no spare flip-flop.
      - medium
-     - Open. The integration notes say that a used spare flip-flop stays off the chains and is not covered by the scan patterns, and that an hclk register change has no spare.
+     - Open. The integration notes say that a used spare flip-flop stays off the chains and outside the scan patterns, and the plan names hclk register changes as not served.
      - not covered
    * - S7
-     - ``check-spares`` compares with a list that the same run writes and does not check the clock net of a spare flip-flop.
+     - ``check-spares`` compared with a list that the same run writes and did not check the clock net of a spare flip-flop.
      - medium
-     - The check also fails on a tied spare clock, an output with a load and an unlisted ``spare_*`` cell; its fault removes a spare. A comparison with the island table's counts was not added.
-     - fault ``removed_spare`` of run ``r25_release``
+     - The check also holds the list to the island table and the mix (it fails with one spare left out of the list), and fails on a tied spare clock, an output with a load and an unlisted ``spare_*`` cell. Its sign-off fault removes a spare.
+     - fault ``removed_spare``
    * - S8
-     - Changes that no spare can serve are named only in part: the input unit, the lanes, the set update loop, register file pins, new ports and hclk logic.
+     - Changes that no spare can serve were named only in part: the input unit, the lanes, the set update loop, register file pins, new ports and hclk logic.
      - medium
-     - Open; listed as a weakness.
-     - not covered
+     - The plan lists each with its reason.
+     - plan, Release 3.1, Spare cells
    * - S9
      - The island mix departs from the counts it quotes (26% AND-OR against 47%, 26% NAND, NOR, AOI and OAI against 8%, 9% XOR against 0.2%).
      - medium
-     - Open. The mix favours universal gates for decodes and compares; no mapping of trial changes onto the island was made.
-     - not covered
+     - The plan gives the reason: small changes need the two- and three-input forms, and the count's buffers are repair buffers. No mapping of trial changes onto an island was made.
+     - plan, Release 3.1, Spare cells
    * - S10
-     - The spare flip-flops are free through repair and balancing, and each tie net carries about 30 inputs.
+     - The spare flip-flops were free through repair and balancing, and each tie net carries about 30 inputs.
      - medium
-     - ``check-spares`` found every spare as inserted on the release layout; sign-off's electrical check judged the tie nets.
-     - runs ``r24_tree`` and ``r25_release``
+     - The spare flip-flops are ``dont_touch`` once the tree is built. Sign-off's electrical check judges the tie nets, and ``check-spares`` found every spare as inserted.
+     - run ``r25_release``
    * - S11
-     - The placed-cell goal is loose, and the spares' clock power (about 0.1 mW) is not in the power derivation.
+     - The placed-cell goal was loose, and the spares' clock power was not in the power derivation.
      - low
-     - Open; the measured power is in run ``r25_release``.
+     - The goal is release 3.0's 56,500 plus the 1,189 spares and ties, which ``check-spares`` counts exactly, and the plan counts about 0.2 mW of spare flip-flop clock power.
      - run ``r25_release``
    * - S12
      - The routed step works mostly in one direction and changes SS and FF unequally.
      - low
-     - Confirmed by run ``r24_tree``: it stopped at 29.8 ps where the late groups were SLVT already.
+     - Confirmed: it stopped at 29.8 ps on one layout where the late groups were SLVT already. Listed as a weakness.
      - run ``r24_tree``
 
 Release 3.0 reading

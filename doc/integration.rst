@@ -11,15 +11,15 @@ Release 3.1 is release 3.0 with spare cells in its base layers and every pin at 
 Metal-only changes
 ------------------
 
-The base layers hold 23 spare islands of 29 cells each (*Set-intersection engine*, Release 3.1, Spare cells). The hand-off's ``sie_spares.csv`` lists every spare and tie cell with its instance, cell, function, island, origin (um), orientation and the tie cell that its inputs are on. In each island, 23 logic cells (INVx2, BUFx4, AND2x2, OR2x2, NAND2x2, NOR2x2, AOI21x1, OAI21x1, AO21x2, OA21x2, AO32x2, OA211x2, AO22x2, XOR2x2, XNOR2x2), three SDFHx1 scan flip-flops, one ICGx1 clock gate, a TIELOx1 and a TIEHIx1 stand within about 8 um of the listed place.
+The base layers hold 41 spare islands of 29 cells each (*Set-intersection engine*, Release 3.1, Spare cells). The hand-off's ``sie_spares.csv`` lists every spare and tie cell with its instance, cell, function, island, origin (um), orientation and the tie cell that its inputs are on. In each island, 23 logic cells (INVx2, BUFx4, AND2x2, OR2x2, NAND2x2, NOR2x2, AOI21x1, OAI21x1, AO21x2, OA21x2, AO32x2, OA211x2, AO22x2, XOR2x2, XNOR2x2), three SDFHx1 scan flip-flops, one ICGx1 clock gate, a TIELOx1 and a TIEHIx1 stand within about 8 um of the listed place.
 
 A change may use:
 
 - any spare logic cell, by taking its inputs off the island's tie net and connecting its output;
 - a spare flip-flop, whose clock pin is already on the ``clk_core`` tree and whose D, SI and SE are tied low; a change connects D (and QN) and leaves SI and SE tied, since the spare flip-flops are in no scan chain and the scan patterns do not cover them;
-- the spare clock gate, with its CLK taken from the parent net of the island's leaf net, one tree level earlier, so that the gated flip-flops arrive within the skew target; ENA and SE are connected by the change.
+- the spare clock gate, with its CLK taken from the parent net of the island's leaf net, one tree level earlier, so that the gated flip-flops arrive within the skew target; ENA and SE are connected by the change. ``make spare-trial`` makes such a change at the island that arrives latest and reports the skew after it.
 
-Every base layer stays: all cells, their places and orientations, the diffusion, poly and contact layers, and V0 and M1 where they belong to the cells. A change routes on M2 to M7 and the vias V1 to V6 only, and leaves M8, M9 and the grid's straps and vias as they are. A change rips up only the tie connections of the spares that it uses and the nets it touches, routes them incrementally (global routing started and ended incrementally around the edits, the touched nets' wires removed, then detailed routing), and is signed off on the result as a release is: ``make signoff`` with every own check, of which ``make check-spares`` then holds the unused spares to the list. The changed spares leave the list in the change's own commit.
+Every base layer stays: all cells, their places and orientations, the diffusion, poly and contact layers, and V0 and M1 where they belong to the cells. A change routes on M2 to M7 and the vias V1 to V6 only, and leaves M8, M9 and the grid's straps and vias as they are. A change rips up only the tie connections of the spares that it uses and the nets it touches, routes them incrementally (global routing started and ended incrementally around the edits, the touched nets' wires removed, then detailed routing), and is signed off on the result as a release is: ``make signoff`` with every own check, of which ``make check-spares`` then holds the unused spares to the list. The changed spares leave the list in the change's own commit, and ``scripts/check_base.py`` holds every component, pin and special net of the changed layout to the base.
 
 No spare serves a change on the 32-bit adds of the statistics counters or of the pass counter, whose slack at SS (+8.3 and +10.9 ps in the flow's extraction of release 3.0) takes no extra logic level. A change as wide as release 1.1's, 96 gates across the counters, is beyond the spares and goes to an all-layer release.
 

@@ -872,6 +872,11 @@ A metal-only change adds no cell, so a spare flip-flop must already be clocked. 
 
 The placed-cell goal counts the spares apart: release 3.0's 56,500 for the design's own cells (54,305 placed in release 3.0) and 1,189 for the spares and their ties, so sign-off's ``placed_cells`` must stay at or under 57,689, and ``make check-spares`` holds the spares to exactly the islands and the mix of the tables.
 
+Trial change
+~~~~~~~~~~~~
+
+``make spare-trial`` makes one metal-only change on the routed database as a later release would, and is not part of the release. At the island whose spare flip-flops arrive latest, the spare clock gate takes its clock from the net above the island's leaf and its enable from a second spare flip-flop, one spare flip-flop moves to the gate's output, and a spare NAND2 feeds it from its own output and the high tie (an enable tied high passes no edge in the timer). The cells used lose their ``dont_touch``, only the touched nets are routed again, and ``scripts/check_base.py`` then holds every component, pin and special net to the base layout, failing on any difference. The clock report on the result must stay within the same 27 ps target, which shows the skew with a spare gate and flip-flop connected at the island with the latest leaf.
+
 Pins
 ~~~~
 
@@ -905,7 +910,7 @@ The fix acts on the groups, in two scripted steps, within the clock network's go
 - **After the tree** (``flow/clock_balance.tcl``, in the tree stage), each gated group and ungated leaf cluster that lies more than 6 ps from the flip-flops' median at SS or FF tries, one at a time, another trunk net within 40 um, a size step of its gate, of the buffers that the gate drives or of its leaves, and keeps the one that lowers the skew at SS and FF most. On layout k's placement this took the tree stage from 19.6 and 16.8 ps to 16.0 and 14.5 ps before the register file branches.
 - **After routing** (in the final stage), the same groups are balanced again on the extracted wires by threshold voltage alone: a late group's gate and buffers take SLVT, an early group's LVT, which keeps every footprint and every wire, so no net is routed again. On a routed layout with the exact pins and the spares whose tree read 33.5 and 27.2 ps, 179 cells took 29.8 and 25.6 ps.
 
-The clock report then holds the routed skew to 27 ps at SS and FF, as before. On the release inputs the tree stage read 30.5 and 22.0 ps before the first step and 16.3 and 14.0 ps after it, and the routed tree 26.4 and 22.8 ps before the second step and 18.5 and 20.3 ps after it, with 180 cells changed (run ``r24_tree``). The second step has no knob for a late group whose cells are all SLVT already, which stopped it at 29.8 ps on one layout of that run.
+The clock report then holds the routed skew to 27 ps at SS and FF, as before. On the release inputs the tree stage read 22.0 and 20.7 ps before the first step and 17.3 and 17.6 ps after it, and the routed tree 22.6 and 21.0 ps before the second step and 19.9 and 19.3 ps after it, with 177 cells changed (run ``r25_release``). The second step has no knob for a late group whose cells are all SLVT already, which stopped it at 29.8 ps on one layout of run ``r24_tree``.
 
 Goals
 ~~~~~
