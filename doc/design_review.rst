@@ -611,7 +611,7 @@ Release 3.0's documents and run records (commit 45f7a6e) were read with no flow 
    * - G4
      - The setup margin (+13.7 ps in sign-off) sits on the 32-bit counter adds, which new placement can move.
      - low
-     - The run record gives setup and hold against release 3.0's and names where any loss went.
+     - Sign-off's setup rose from +13.7 to +20.4 ps and hold fell from +9.3 to +8.5 ps. The counters' adds now keep +33.1 ps in the flow's extraction (+8.3 in release 3.0), and the least setup lies on the admission flip-flop's port path. The hold loss is on a scan shift stage without logic, whose margin follows the skew between neighbouring chain flip-flops. The run record gives both against release 3.0's.
      - run ``r25_release``
 
 Not reached by the review

@@ -1,44 +1,134 @@
 Release 3.1
 ===========
 
-Release 3.1 is commit e827e5e. Its layout was built from synthesis to GDS with ``make`` in ``build/sie/`` and repeated the trial layout of the same inputs exactly (final DEF SHA-256 ba51d2d43ed5...). The RTL is release 3.0's, so no equivalence run against release 3.0 was needed.
+Release 3.1 is commit 3dde921, on a layout built from synthesis to GDS with ``make`` at 8 threads (final DEF SHA-256 4be55ef77490...). Its RTL is release 3.0's, so no equivalence run against release 3.0 was needed. An earlier layout of the same flow with 23 islands (commit e827e5e) failed the reach check that the plan reading asked for (pass controller 20.2 um, spill arbiter 31.2 um, dispatcher 24.9 um) and was replaced by this one. Its whole sign-off run was stopped before its last checks, and no figure of it is quoted below.
 
 .. image:: r25_release.png
+
+A whole sign-off run with ``--record`` renewed ``runs/signoff.csv``::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 50 s
+    SIGNOFF PASS sie: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+RELEASE_RUN
+
+Against release 3.0
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal or limit
+     - Release 3.0 (``r23_release``)
+     - Release 3.1
+   * - Setup slack at SS (sign-off)
+     - 0
+     - +13.7 ps
+     - +20.4 ps
+   * - Hold slack at FF (sign-off)
+     - 0
+     - +9.3 ps
+     - +8.5 ps
+   * - Power, partition pass and set pass
+     - at most 75.0 and 65.0 mW
+     - 73.9 and 63.7 mW
+     - 73.75 and 63.8 mW
+   * - Clock network power, partition pass
+     - at most 7.0 mW
+     - 6.74 mW
+     - 6.67 mW
+   * - Synthesized cells
+     - at most 44,000
+     - 42,597
+     - 42,597
+   * - Placed cells: design, spares and ties, all
+     - at most 57,689 in all
+     - 54,305, none, 54,305
+     - 53,443, 1,189, 54,632
+   * - Spare cells and their area
+     -
+     - none
+     - 41 islands, 1,107 cells and 82 tie cells, 165.0 um2 (0.78% of the core)
+   * - SLVT share
+     - at most 28%
+     - 5.9%
+     - 6.8% (3,724 cells)
+   * - Static drop at 1.25 times the peak
+     - at most 3% per rail
+     - 2.55% (VSS)
+     - IR_DROP
+   * - Routed skew at the flops, SS and FF
+     - at most 27 ps
+     - 25.2 and 19.4 ps
+     - 19.9 and 19.3 ps
+   * - Sign-off's clock skew figure (every register clock pin, latches at their active edge)
+     - not bounded
+     - 32.8 ps
+     - 25.0 ps
+   * - Die area
+     - at most 22,749 um2
+     - 22,748.4 um2
+     - 22,748.4 um2
+   * - Pins off release 2.0's places
+     - none
+     - 204
+     - none
+
+Setup gained 6.7 ps in sign-off, since the tree is one level shallower (323 ps at SS against 349) and the counters' adds were placed afresh. Hold lost 0.8 ps at FF, HOLD_WHERE
 
 Spares and pins
 ---------------
 
-The placement stage inserted 23 islands, 621 spare cells and 46 tie cells, and the final layout holds every one as inserted::
+The placement stage inserted 41 islands, and the final layout holds every spare as inserted::
 
-    spares: 621 cells in 23 islands and 46 tie cells as inserted (and2 46, ao21 23, ao22 46, ao32 23, aoi21 23, buffer 46, clock_gate 23, flip_flop 69, inverter 92, nand2 46, nor2 46, oa21 23, oa211 23, oai21 23, or2 23, xnor2 23, xor2 23)
-    PASS scan chains: 16 chains, 15939 scan flops, 69 spare flops off the chains
-    PASS spare cells: 667 spare cells, none in a keep-out
+    spares: 1107 cells in 41 islands and 82 tie cells as inserted (and2 82, ao21 41, ao22 82, ao32 41, aoi21 41, buffer 82, clock_gate 41, flip_flop 123, inverter 164, nand2 82, nor2 82, oa21 41, oa211 41, oai21 41, or2 41, xnor2 41, xor2 41)
+    PASS scan chains: 16 chains, 15939 scan flops, 123 spare flops off the chains
+    PASS spare cells: 1189 spare cells, none in a keep-out
+    PASS spare reach: 41 islands; farthest flip-flops: pass controller 15.2 um, bridge and registers 15.8 um, spill arbiter 27.0 um, dispatcher 13.0 um (114 in channels, up to 24.1 um), result packer 29.9 um (39 in channels, up to 52.2 um), probe pipelines 36.6 um (653 in channels, up to 58.6 um)
 
-With one spare flip-flop left out of the list, the floorplan check fails (``FAIL scan chains: 1 scan flops on no chain, such as spare_0_23``). The spare check failed on the removed, moved, resized, connected, unlisted and wrongly tied spares of its test fixtures, and sign-off's fault ``removed_spare`` plants the first. Sign-off's ``frozen`` check passed all four items against release 2.0's final DEF (ports, pins, pin order, outline), so no pin lies off release 2.0's place.
+The spare check fails with one spare left out of the list (``FAIL island 3 holds 28 cells, not the mix``) and on the removed, moved, resized, connected, unlisted and wrongly tied spares of its test fixtures, and sign-off's fault ``removed_spare`` plants the first. The floorplan check fails with one spare flip-flop left out of the list (``FAIL scan chains: 1 scan flops on no chain``). The gate enable report counts 596 enables, the 41 spare gates among them, with +44.3 ps of setup at SS and +47.8 ps of hold at FF. Sign-off's ``frozen`` check passed ports, pins, pin order and outline against release 2.0's final DEF.
 
 Clock tree
 ----------
 
 ::
 
-    tree: 616 groups, skew 30.5 ps at SS and 22.0 at FF before balancing
-    tree: 23 changes in 203 trials, skew 16.3 ps at SS and 14.0 at FF
-    SS: flops 279.3 to 300.2 ps (mean 289.8, skew 20.9), register files 200.4 to 210.9 ps, lead 79.0 ps
-    FF: flops 183.0 to 202.9 ps (mean 191.5, skew 19.9), register files 134.6 to 143.0 ps, lead 48.5 ps
-    routed: 616 groups, skew 26.4 ps at SS and 22.8 at FF before balancing
-    routed: 180 cells changed threshold voltage in 302 trials, skew 18.5 ps at SS and 20.3 at FF
-    SS: flops 290.4 to 308.9 ps (mean 297.4, skew 18.5), register files 206.8 to 216.7 ps, lead 80.7 ps
-    FF: flops 188.3 to 208.7 ps (mean 196.8, skew 20.3), register files 137.4 to 147.0 ps, lead 49.8 ps
-    TT: slew at 19927 clock tree pins at most 52.5 ps (sram_clock_buffer_stager_3_rclk/A)
-    clock wire: 3331 nets, 50313.2 um (M5 29.2%, M6 48.9%, M7 20.2%)
+    tree: 635 groups, skew 22.0 ps at SS and 20.7 at FF before balancing
+    tree: 24 changes in 201 trials, skew 17.3 ps at SS and 17.6 at FF
+    SS: flops 304.3 to 323.6 ps (mean 314.5, skew 19.3), register files 224.8 to 236.5 ps, lead 78.0 ps
+    FF: flops 192.5 to 211.0 ps (mean 202.9, skew 18.5), register files 146.1 to 154.3 ps, lead 48.6 ps
+    routed: 635 groups, skew 22.6 ps at SS and 21.0 at FF before balancing
+    routed: 177 cells changed threshold voltage in 300 trials, skew 19.9 ps at SS and 19.4 at FF
+    SS: flops 314.3 to 334.3 ps (mean 322.9, skew 19.9), register files 232.0 to 243.6 ps, lead 79.2 ps
+    FF: flops 197.9 to 217.3 ps (mean 208.3, skew 19.3), register files 151.0 to 159.0 ps, lead 49.3 ps
+    TT: slew at 19925 clock tree pins at most 50.2 ps (gen_lane[0].u_stager_lane.gen_entry[11].u_clock_gate.u_icg/CLK)
+    clock wire: 3275 nets, 49986.4 um (M5 29.1%, M6 49.2%, M7 19.9%)
 
-The 69 spare flip-flops are among the flops of these figures. The routed balance left setup at SS at +28.2 ps and hold at FF at +8.1 ps in the flow's extraction (+33.7 and +8.1 ps before it).
+Of the 177 cells, 146 went to LVT and 31 to SLVT. The 123 spare flip-flops are among the flops of these figures. In the flow's extraction setup at SS was +7.6 ps before the routed balance and +17.1 ps after it, and hold at FF +8.7 ps.
+
+The same inputs without spares (``SPARE_ISLANDS=``) routed at 15.1 and 19.1 ps, inside 27 ps, but that layout misses two other rules of the clock report: its FF skew is 5.7 ps over its tree stage's 13.4 ps, and the branch of probe pipeline 0's register files reads 60.3 ps of slew at TT at its farthest pin buffer. Two other branch structures were laid out to mend that slew and were not kept: a branch for each register file routed at 28.3 ps with the spares, and a branch for each pair of banks at 20.3 and 23.8 ps with the spares, with the no-spare layout then 0.1 ps over the estimate rule.
+
+Sign-off's clock skew figure of 25.0 ps is the spread over every register clock pin of ``clk_core``, lockup latches at their falling edge included, which the clock report's flops-only figure leaves out.
+
+Trial metal-only change
+-----------------------
+
+``make spare-trial`` gated one spare flip-flop of island 34, whose spare flip-flops arrive latest (331.0 ps at SS), through the island's spare clock gate clocked from the net above the leaf, with a second spare flip-flop on the enable and a spare NAND2 on the data::
+
+    gated spare flip-flop spare_34_24: 332.9 ps at SS, 216.7 ps at FF, against 331.0 ps at SS on its leaf
+    SS: flops 314.3 to 334.3 ps (mean 322.9, skew 19.9), register files 232.0 to 243.6 ps, lead 79.2 ps
+    FF: flops 197.9 to 218.2 ps (mean 208.3, skew 20.3), register files 151.0 to 159.0 ps, lead 49.3 ps
+    base: 239137 components, 1034 pins and 2 special nets as in the base; 5 nets routed again, 4 added, 0 removed
+
+The base check fails on release 3.0's final DEF against release 3.1's (``FAIL 148824 components removed``).
 
 Own checks
 ----------
 
-On the release layout: the clock report, the scan shift simulation of the final netlist (``SCAN PASS``), the four-state check on the RTL and the synthesized netlist (``XCHECK PASS``), the bridge testbench at 0.833, 0.943, 2.9 and 10 ns, the gate enable report (578 enables with the 23 spare gates, worst setup +53.1 ps at SS and hold +46.8 ps at FF), the SLVT share (5.7%, 3,102 of 54,365 cells), the spare check, the floorplan targets and the view checks (``VIEWS PASS``) passed. The drop check reads the sign-off run's report.
+On the release layout the clock report, the scan shift simulation of the final netlist (``SCAN PASS``), the four-state check of the RTL and the synthesized netlist, the bridge testbench at 0.833, 0.943, 2.9 and 10 ns, the gate enable report, the SLVT share, the spare check, the floorplan targets (eight, with the spare cells and their reach), the view checks (``VIEWS PASS``) and the trial change passed. CLEAN_CLONE
 
-The placed cells are 54,365, of which 667 are spares and ties, so 53,698 are the design's own (release 3.0 had 54,305).
-
-What was not run: ``signoff run --release``, a clean-clone ``make signoff``, layout k with the spares alone, a layout of the release inputs without the spares, and a trial metal-only change.
+What was not run: layout k with the spares alone, a trial change with logic on a design path, and ATPG with a spare in use.

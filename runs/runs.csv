@@ -30,4 +30,4 @@ r21_period_probe,measure,-59.2,,9.4,,,,53657,release 2.0's final layout rebuilt 
 r22_layout,final,0.0,0.0,0.0,34,0,13619,54305,release 3.0 layout at 833 ps: input skid and spill output slice behind clock gates; every clock net on M5 to M7; leaf clusters of 24 sinks within 30 um on BUFx6f; skew 25.2 ps SS and 19.4 ps FF (estimate 22.2 and 16.6); flow extraction setup 8.3 ps and hold 9.6 ps; 11 layouts
 r23_release,final,0.0,0.0,0.0,34,0,13619,54305,release 3.0 at d0d28a6: signoff --release SIGNOFF PASS (31 passed; faults 9 of 9; goals 10 of 10); make signoff on a clean clone SIGNOFF PASS (30 passed) with the same DEF and every own check in 48 minutes; 73.9 mW partition and 63.7 mW set pass; setup 13.7 ps and hold 9.3 ps at 833 ps
 r24_tree,final,,,,,,,,release 3.1 clock tree: layouts changing one input against layout k (exact pins 26.5 ps routed; scan budget 190 ps 28.0 ps); group balance after the tree; double spacing on clock nets (not kept); routed threshold-voltage balance: 29.8 ps on one layout and 18.5 ps on the release inputs
-r25_release,final,0.0,0.0,0.0,,0,,54365,release 3.1 at e827e5e: 23 spare islands (621 spares and 46 ties) and release 2.0's exact pins; routed skew 18.5 ps SS and 20.3 ps FF; flow extraction setup 28.2 ps and hold 8.1 ps; own checks pass; sign-off frozen 4 of 4
+r25_release,final,0.0,0.0,0.0,,0,10217,54632,release 3.1 at 3dde921: 41 spare islands (1107 spares and 82 ties) and release 2.0's exact pins; routed skew 19.9 ps SS and 19.3 ps FF; sign-off setup 20.4 ps and hold 8.5 ps; 73.75 mW partition and 63.8 mW set pass; signoff --record SIGNOFF PASS (30 passed)

@@ -74,9 +74,9 @@ plusargs = ["+timing=bus +seed=1", "+timing=read +seed=2 +period_ns=1.25", "+tim
 [[fault]]
 name = "scan_record_swap"
 build = "python3 tests/faults/swap_scan_flops.py $out/layout/scan_chains.csv 5 100"
-command = "make OUT=$out scan-sim-final -o $out/layout/8_final.v -o $out/layout/scan_chains.csv"
+command = "make OUT=$out scan-sim-final -o $out/layout/8_final.v -o $out/layout/scan_chains.csv -o $out/layout/spares.csv"
 says = "chain 5 position"
-needs = ["$out/layout/8_final.v", "$out/layout/scan_chains.csv"]
+needs = ["$out/layout/8_final.v", "$out/layout/scan_chains.csv", "$out/layout/spares.csv"]
 release = true
 
 [[fault]]
