@@ -322,6 +322,8 @@ Hand-off views
      - Timing model of the block as one cell, for each mode and corner, with the die area as its area
    * - ``sie_bumps.csv``
      - Bump map: name, supply and centre of every bump over the outline
+   * - ``sie_spares.csv``
+     - Spare map: instance, cell, function, island, origin (um), orientation and tie cell of every spare and tie cell
    * - ``sie_ir.rpt``
      - Static drop: the workload run and window, the power, and each rail's worst drop with its place and instance, at the measured power and at 1.25 times, against the limits
 

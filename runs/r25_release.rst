@@ -139,4 +139,18 @@ Own checks
 
 On the release layout the clock report, the scan shift simulation of the final netlist (``SCAN PASS``), the four-state check of the RTL and the synthesized netlist, the bridge testbench at 0.833, 0.943, 2.9 and 10 ns, the gate enable report, the SLVT share, the spare check, the floorplan targets (eight, with the spare cells and their reach), the view checks (``VIEWS PASS``) and the trial change passed. The clean-clone rebuild is recorded below.
 
+``make signoff`` on a clean clone of commit 33a6bcb, with an empty HOME, built release 2.0's final layout at its commit (final DEF b2a03f1c78ad..., as recorded) and release 3.1 from synthesis to GDS (final DEF 4be55ef77490..., equal to the working copy's), and passed the whole sign-off and every own check in 51 minutes::
+
+    clock tree: skew, register file lead and slew within limits
+    VIEWS PASS: LEF 337.014 x 67.5 um with 1034 pins, models of 22748.445 um2, 54656 extracted nets, mean clock-to-output func SS 385.9 ps TT 293.2 ps FF 242.8 ps, shift SS 385.9 ps FF 242.8 ps
+    SIGNOFF PASS sie: 30 passed; not applicable: lock, antenna, rebuilt, levels
+    SCAN PASS
+    XCHECK PASS
+    clk_core 0.833 ns: BRIDGE PASS
+    IR PASS: worst VSS 2.390% (16.7 mV) at 1.25 times the power, limit 3%
+    floorplan: 8 passed, 0 failed
+    spares: 1107 cells in 41 islands and 82 tie cells as inserted
+
+``lock`` is not applicable in a clone. CI (``bash .ci/run`` with an empty environment) on a clean clone of 33a6bcb passed 17 of 17.
+
 What was not run: layout k with the spares alone, a trial change with logic on a design path, and ATPG with a spare in use.
