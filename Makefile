@@ -46,7 +46,7 @@ SPARE_LIST := $(LAYOUT)/spares.csv
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS) \
 	CLOCK_ROUTING=$(CLOCK_ROUTING) SPARE_ISLANDS=$(SPARE_ISLANDS) SPARE_LIST=$(SPARE_LIST)
 
-.PHONY: spare-trial check-spares spare-mix unit-slack clock-paths release-2.0 period-probe check-gate-timing release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
+.PHONY: check-spares-cases spare-trial check-spares spare-mix unit-slack clock-paths release-2.0 period-probe check-gate-timing release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -235,10 +235,21 @@ check-gate-timing: $(FINAL).odb
 check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF) $(SPARE_LIST)
 	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --spares $(SPARE_LIST) $(PLACED_DEF)
 
-# every spare of the placement stage's list in the final layout, unmoved,
-# unresized, tied and unconnected
-check-spares: $(FINAL).def $(FINAL).v $(SPARE_LIST)
-	python3 scripts/check_spares.py --list $(SPARE_LIST) --islands $(SPARE_ISLANDS) --mix flow/spare_mix.csv --def $(FINAL).def --netlist $(FINAL).v
+# every spare of the placement stage's list in the final layout, unmoved and
+# unresized, and tied and unconnected unless the change's list of used spares
+# names it
+check-spares: $(FINAL).odb $(SPARE_LIST) $(USED_SPARES)
+	@mkdir -p $(LOGS)
+	$(STAGE_ENV) STAGE_IN=$(FINAL).odb SPARE_MIX=flow/spare_mix.csv SPARE_USED=$(USED_SPARES) \
+		$(call stage_command,flow/check_spares.tcl) > $(LOGS)/check_spares.log 2>&1 || { tail -n 20 $(LOGS)/check_spares.log; exit 1; }
+	@tail -n 1 $(LOGS)/check_spares.log
+
+# the spare check on its own small layouts, each good one passing and each
+# bad one failing with its message
+check-spares-cases:
+	@mkdir -p $(OUT)/spare_cases
+	THREADS=$(THREADS) bash tests/spares/cases.sh tests/cases/spares $(OUT)/spare_cases \
+		'$(call stage_command,tests/spares/case_db.tcl)' '$(call stage_command,flow/check_spares.tcl)'
 
 # the control logic by function class, the slack and extent of each unit, and
 # the clock tree cell by cell, from which the spares and the tree are planned

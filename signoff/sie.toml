@@ -96,22 +96,22 @@ release = true
 
 [[fault]]
 patch = "tests/faults/ir_over_limit.patch"
-command = "make OUT=$out check-ir IR_REPORT=tests/fixtures/ir_report.json"
+command = "make OUT=$out check-ir IR_REPORT=tests/cases/ir_report.json"
 says = "IR FAIL"
 
 [[fault]]
 name = "other_window_peak"
 build = "python3 tests/faults/other_window_peak.py build/signoff/sie_set/report.json"
-command = "make OUT=$out check-ir IR_REPORT=tests/fixtures/ir_report.json"
+command = "make OUT=$out check-ir IR_REPORT=tests/cases/ir_report.json"
 says = "more than the"
 needs = ["build/signoff/sie_set/report.json"]
 
 [[fault]]
 name = "removed_spare"
-build = "python3 tests/faults/remove_spare.py $out/layout"
-command = "make OUT=$out check-spares -o $out/layout/8_final.def -o $out/layout/8_final.v -o $out/layout/spares.csv"
+build = "make OUT=$out THREADS=2 --eval 'removed-spare: ; STAGE_IN=$(LAYOUT)/8_final.odb SPARE_LIST=$(SPARE_LIST) $(call stage_command,tests/faults/remove_spare.tcl)' removed-spare"
+command = "make OUT=$out THREADS=2 check-spares -o $out/layout/8_final.odb -o $out/layout/spares.csv"
 says = "is missing"
-needs = ["$out/layout/8_final.def", "$out/layout/8_final.v", "$out/layout/spares.csv"]
+needs = ["$out/layout/8_final.odb", "$out/layout/spares.csv"]
 release = true
 
 [[fault]]
