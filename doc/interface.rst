@@ -245,8 +245,8 @@ Registers are 32 bits wide. Bits not listed read as zero and ignore writes. Rese
    * - 0x000
      - ``ID``
      - RO
-     - 0x53494501
-     - Block identification.
+     - 0x53494502
+     - Block identification. Release 3.2 reads 0x53494502, and releases up to 3.1 read 0x53494501, so software finds ``STATUS.DONE`` by this value.
    * - 0x004
      - ``CTRL``
      - WO
@@ -256,7 +256,7 @@ Registers are 32 bits wide. Bits not listed read as zero and ignore writes. Rese
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 ``BUSY``: a job list is running. Bit 1 ``WAITING``: the current job's pass runs, from the cycle that ``JOB`` shows the job until the pass's last output has left (the side B end marker of a partition pass, the end beat or the overflow of a set pass). ``PASS_COUNT`` counts the end up to about 70 cycles later.
+     - Bit 0 ``BUSY``: a job list is running. Bit 1 ``WAITING``: the current job's pass runs, from the cycle that ``JOB`` shows the job until the pass's last output has left (the side B end marker of a partition pass, the end beat or the overflow of a set pass). ``PASS_COUNT`` counts the end up to about 70 cycles later. Bit 2 ``DONE`` (release 3.2; zero in earlier releases): a job list has ended and no ``START`` has been taken since, as described under Job list end.
    * - 0x00C
      - ``JOB``
      - RO
@@ -397,6 +397,31 @@ Keys are hashed with CRC-32C (reflected polynomial 0x82F63B78, initial value and
 
 Software writes ``CTRL.START``. The engine then offers one job at a time in ``JOB``, with ``STATUS.WAITING`` set, and software streams the job's pair, side A and then side B, on the input. When the pass ends, ``PASS_COUNT`` increments and ``JOB`` shows the next job. When no job is left, ``JOB`` reads zero and ``STATUS.BUSY`` clears. The first job is a partition pass at level 0 over the two whole columns, whose path is zero.
 
+Job list end
+~~~~~~~~~~~~
+
+``STATUS.DONE`` lets software that polls the engine tell a job list that has ended from one that has not started, however short the list. It sets at the ``clk_core`` edge *E* at which ``BUSY`` clears as a job list ends, whether the list ends with its last pass or goes on to its end after an overflow at the last slice level. It clears at the edge at which ``BUSY`` sets for the next ``START`` that is taken, the edge after that write's perform edge *S*. A core reset clears it. A ``CLEAR``, a ``START`` that is ignored (and sets ``ERROR.START``), a read, any other write and an AHB reset alone leave it as it is, and a ``START`` written together with ``CLEAR`` acts on it as a ``START``.
+
+A read returns ``STATUS`` as it stands before the read's perform edge, so for every read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Perform edge of the read
+     - ``BUSY``
+     - ``DONE``
+   * - After a core reset, before the first ``START`` is taken
+     - 0
+     - 0
+   * - After *S*, up to and including *E*
+     - 1
+     - 0
+   * - After *E*, up to and including the next ``START``'s perform edge
+     - 0
+     - 1
+
+No read returns ``DONE`` and ``BUSY`` both set, and the first read that returns ``BUSY`` clear after a job list returns ``DONE`` set. The edge *S* + 1 itself is never a read's perform edge, because the next access is performed only after the engine's acknowledge of the ``START`` write has crossed to ``hclk`` and the next request has crossed back, at least five ``clk_core`` edges after *S* at the specified clock periods. A core reset during a job list clears ``BUSY`` and ``DONE`` together, so such a list leaves ``DONE`` clear.
+
 At the end of a partition pass at level *L* the engine decides on each of the 32 pairs that it spilled. A pair with no key on one side is empty and gets no job. A pair at level 3, or with a side A count of at most ``CAPACITY``, gets a set pass. Any other pair gets a partition pass at level *L* + 1. Jobs are given depth first: all jobs that come from a pair are given before the next pair, and pairs are taken in increasing partition number. The counts of a partition pass stay in ``COUNT_A`` and ``COUNT_B`` until the next partition pass starts. During a partition pass they show its running counts.
 
 A set pass builds a set of the pair's side A keys in 256 sets of four entries (128 sets in each of two probe pipelines). It overflows when a set would need a fifth distinct key. Side B keys that match a side A key leave on the result stream, once for each distinct key. Copies of a key count once. When a set pass at level 1 or 2 overflows, its pair is next given a partition pass at its own level. When a set pass at level 3 overflows, the pair is split into two slices by the next hash bit above those that the slice already uses, and each slice is given a set pass, the slice whose new bit is 0 first. A slice that overflows is split in the same way before its sibling is taken, so slices are walked depth first. A slice that uses all nine slice bits (hash bits 23 to 31) and still overflows sets ``ERROR.UNRESOLVED`` and ``UNRESOLVED``, and the list goes on with the next slice.
@@ -447,7 +472,7 @@ Where requests meet
    * - AHB read of a counter at the counting edge of an event
      - Returns the value without the event, since the read samples at its perform edge.
    * - ``CTRL.START`` while ``STATUS.BUSY`` is set
-     - Ignored, and ``ERROR.START`` is set.
+     - Ignored, and ``ERROR.START`` is set. ``STATUS.DONE`` is clear and stays so.
    * - ``CTRL.CLEAR`` at the counting edge of an event
      - The event is lost. The counter counts from zero the events whose counting edges come after the clear.
    * - ``CTRL.START`` and ``CTRL.CLEAR`` in one write
