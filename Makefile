@@ -10,8 +10,17 @@ SHELL := /bin/bash
 
 # build is a link to a cache folder; a fresh checkout gets a plain folder
 BUILD := $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; elif [ ! -e build ]; then mkdir build; fi; echo build)
-OUT := $(BUILD)/sie
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# ECO=done judges release 3.2, the metal-only change on release 3.1's layout
+# (plan, Release 3.2); without it make builds and judges release 3.1.
+ECO ?=
+BASE_OUT := $(BUILD)/sie
+DONE_OUT := $(BUILD)/done
+OUT := $(if $(filter done,$(ECO)),$(DONE_OUT),$(BASE_OUT))
+BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BASE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+DONE_SOURCE := $(DONE_OUT)/src
+DONE_DESIGN := $(DONE_SOURCE)/design.json
+RTL := $(if $(filter done,$(ECO)),$(addprefix $(DONE_SOURCE)/,$(BASE_RTL)),$(BASE_RTL))
 FINAL := $(OUT)/layout/8_final
 CLOCK_STAGES := $(OUT)/layout/6_cts $(FINAL)
 FLOORPLAN_DEF := $(OUT)/layout/2_floorplan.def
@@ -42,11 +51,39 @@ endef
 # the spare-cell islands; SPARE_ISLANDS= lays the block out without spares
 SPARE_ISLANDS ?= flow/spare_islands.csv
 SPARE_LIST := $(LAYOUT)/spares.csv
+USED_SPARES :=
+CLOCK_ESTIMATE := $(LAYOUT)/6_cts_clock.csv
+XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
+BRIDGE_LIST := tests/bridge/bridge.f
+
+# Release 3.2 keeps release 3.1's floorplan, chains, bumps and spares; its
+# layout is the ECO stage's, on release 3.1's finished database. The checks
+# read these names, and the layout stages name their own files, so that no
+# stage of release 3.1 can run under ECO=done.
+BASE_LAYOUT := $(BASE_OUT)/layout
+DONE_FINAL := $(DONE_OUT)/layout/9_done
+SPARE_USED := $(DONE_OUT)/layout/spares_used.csv
+ifeq ($(ECO),done)
+FINAL := $(DONE_FINAL)
+CLOCK_STAGES := $(FINAL)
+FLOORPLAN_DEF := $(BASE_LAYOUT)/2_floorplan.def
+PLACED_DEF := $(FINAL).def
+SCAN_CHAINS := $(BASE_LAYOUT)/scan_chains.csv
+BUMP_MAP := $(BASE_LAYOUT)/bumps.csv
+SPARE_LIST := $(BASE_LAYOUT)/spares.csv
+SIGNOFF_CONFIG := signoff/sie_done.toml
+OTHER_WINDOW := $(BUILD)/signoff/sie_done_set/report.json
+USED_SPARES := $(SPARE_USED)
+CLOCK_ESTIMATE := $(BASE_LAYOUT)/6_cts_clock.csv
+XCHECK_BENCH := $(DONE_SOURCE)/tests/xcheck/xcheck_tb.sv
+BRIDGE_LIST := $(DONE_OUT)/bridge.f
+endif
+USED_OPTION = $(if $(USED_SPARES),--used $(USED_SPARES))
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS) \
-	CLOCK_ROUTING=$(CLOCK_ROUTING) SPARE_ISLANDS=$(SPARE_ISLANDS) SPARE_LIST=$(SPARE_LIST)
+	CLOCK_ROUTING=$(CLOCK_ROUTING) SPARE_ISLANDS=$(SPARE_ISLANDS) SPARE_LIST=$(LAYOUT)/spares.csv
 
-.PHONY: check-spares-cases spare-trial check-spares spare-mix unit-slack clock-paths release-2.0 period-probe check-gate-timing release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
+.PHONY: done done-source done-signoff check-masks check-spares-cases spare-trial check-spares spare-mix unit-slack clock-paths release-2.0 period-probe check-gate-timing release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -56,10 +93,27 @@ check-tools:
 	done
 	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing: $(FLOW_HOME)/platforms/asap7"; exit 1; }
 
+# Release 3.2's sources: the RTL, the bench, the model and the own benches
+# with the change's patches, in a copy under the build folder
+DONE_PATCHES := $(sort $(wildcard eco/done/*.patch))
+DONE_COPIED := rtl tb model tests sim
+
+done-source: $(DONE_DESIGN)
+
+$(DONE_OUT)/signatures/source: FORCE
+	$(call sign,$@,design.json $(shell git ls-files $(DONE_COPIED) 2>/dev/null || find $(DONE_COPIED) -type f) $(DONE_PATCHES) scripts/eco_design.py)
+
+$(DONE_DESIGN) $(addprefix $(DONE_SOURCE)/,$(BASE_RTL)) &: $(DONE_OUT)/signatures/source
+	rm -rf $(DONE_SOURCE)
+	mkdir -p $(DONE_SOURCE)
+	cp -r $(DONE_COPIED) $(DONE_SOURCE)/
+	for patch in $(DONE_PATCHES); do patch -s -p1 -d $(DONE_SOURCE) < $$patch; done
+	python3 scripts/eco_design.py design.json $(DONE_SOURCE) $(DONE_DESIGN)
+
 # synthesis
 synth: $(NETLIST)
 
-$(SIGNATURES)/synth: FORCE
+$(SIGNATURES)/synth: $(if $(filter done,$(ECO)),$(DONE_DESIGN)) FORCE
 	$(call sign,$@,design.json $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
 
 $(NETLIST): $(SIGNATURES)/synth
@@ -95,7 +149,7 @@ $(LAYOUT)/3_pdn.odb $(LAYOUT)/3_pdn.def $(LAYOUT)/bumps.csv &: $(SIGNATURES)/pdn
 $(LAYOUT)/4_scan.odb $(LAYOUT)/4_scan.def &: $(SIGNATURES)/scan
 	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/3_pdn.odb $(call stage_command,flow/scan.tcl) > $(LOGS)/4_scan.log 2>&1
 
-$(LAYOUT)/5_place.odb $(LAYOUT)/5_place.def $(SPARE_LIST) &: $(SIGNATURES)/place
+$(LAYOUT)/5_place.odb $(LAYOUT)/5_place.def $(LAYOUT)/spares.csv &: $(SIGNATURES)/place
 	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/4_scan.odb $(call stage_command,flow/place.tcl) > $(LOGS)/5_place.log 2>&1
 
 # clock tree, routing and the finished layout
@@ -107,7 +161,7 @@ eco: $(LAYOUT)/9_eco.gds
 TIMING_SCRIPTS := flow/setup.tcl flow/timing.tcl $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk
 
 $(SIGNATURES)/cts: $(LAYOUT)/5_place.odb FORCE
-	$(call sign,$@,$(LAYOUT)/5_place.odb $(SPARE_LIST) flow/cts.tcl flow/clock_arrival.tcl flow/clock_balance.tcl $(CTS_SETUP) $(CLOCK_ROUTING) $(TIMING_SCRIPTS))
+	$(call sign,$@,$(LAYOUT)/5_place.odb $(LAYOUT)/spares.csv flow/cts.tcl flow/clock_arrival.tcl flow/clock_balance.tcl $(CTS_SETUP) $(CLOCK_ROUTING) $(TIMING_SCRIPTS))
 
 $(SIGNATURES)/route: $(LAYOUT)/6_cts.odb FORCE
 	$(call sign,$@,$(LAYOUT)/6_cts.odb flow/route.tcl flow/pin_columns.tcl $(CLOCK_ROUTING) $(TIMING_SCRIPTS))
@@ -131,6 +185,61 @@ $(LAYOUT)/8_final.odb $(LAYOUT)/8_final.def $(LAYOUT)/8_final.v &: $(SIGNATURES)
 # when ECO_SPEF names them, and extracts its own otherwise.
 $(LAYOUT)/9_eco.odb $(LAYOUT)/9_eco.def $(LAYOUT)/9_eco.v &: $(SIGNATURES)/eco
 	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/8_final.odb ECO_SPEF=$(ECO_SPEF) $(call stage_command,flow/eco.tcl) > $(LOGS)/9_eco.log 2>&1
+
+# Release 3.2's ECO stage on release 3.1's finished database: the patch
+# derived from both synthesized netlists, the spares mapped and wired, the
+# touched nets routed alone and spliced into the DEF, and the database,
+# netlist and timing report of the result (plan, Release 3.2)
+BASE_NETLIST := $(BASE_OUT)/synth/sie.v
+DONE_PATCH := $(DONE_OUT)/layout/patch.csv
+LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+DONE_ENV = STAGE_OUT=$(DONE_OUT)/layout THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
+
+done: $(DONE_FINAL).gds $(DONE_FINAL).rpt
+
+$(DONE_OUT)/signatures/patch: $(BASE_NETLIST) $(DONE_OUT)/synth/sie.v FORCE
+	$(call sign,$@,$(BASE_NETLIST) $(DONE_OUT)/synth/sie.v $(BASE_LAYOUT)/8_final.v eco/done/patch.toml scripts/eco_patch.py)
+
+$(DONE_PATCH): $(DONE_OUT)/signatures/patch
+	@mkdir -p $(dir $@) $(DONE_OUT)/logs
+	python3 scripts/eco_patch.py --base-synth $(BASE_NETLIST) --change-synth $(DONE_OUT)/synth/sie.v \
+		--base $(BASE_LAYOUT)/8_final.v --patch eco/done/patch.toml --liberty $(LIBERTY) \
+		--table $@ --report $(DONE_OUT)/layout/patch.rpt > $(DONE_OUT)/logs/9_done_patch.log 2>&1 || { tail -n 5 $(DONE_OUT)/logs/9_done_patch.log; exit 1; }
+
+$(DONE_OUT)/signatures/eco_done: $(BASE_LAYOUT)/8_final.odb $(DONE_PATCH) FORCE
+	$(call sign,$@,$(BASE_LAYOUT)/8_final.odb $(BASE_LAYOUT)/spares.csv $(DONE_PATCH) flow/setup.tcl flow/eco_done.tcl flow/eco_done_route.tcl \
+		flow/eco_done_final.tcl flow/pin_columns.tcl scripts/eco_splice.py tools/tools.mk)
+
+$(DONE_FINAL).odb $(DONE_FINAL).def $(DONE_FINAL).v $(SPARE_USED) $(DONE_FINAL)_map.csv &: $(DONE_OUT)/signatures/eco_done
+	$(DONE_ENV) STAGE_IN=$(BASE_LAYOUT)/8_final.odb SPARE_LIST=$(BASE_LAYOUT)/spares.csv ECO_PATCH=$(DONE_PATCH) \
+		$(call stage_command,flow/eco_done.tcl) > $(DONE_OUT)/logs/9_done_edit.log 2>&1 || { tail -n 5 $(DONE_OUT)/logs/9_done_edit.log; exit 1; }
+	$(DONE_ENV) ECO_EDIT_DEF=$(DONE_FINAL)_edit.def ECO_NETS=$(DONE_FINAL)_nets.txt \
+		$(call stage_command,flow/eco_done_route.tcl) > $(DONE_OUT)/logs/9_done_route.log 2>&1 || { tail -n 5 $(DONE_OUT)/logs/9_done_route.log; exit 1; }
+	python3 scripts/eco_splice.py --edited $(DONE_FINAL)_edit.def --routed $(DONE_FINAL)_routed.def \
+		--nets $(DONE_FINAL)_nets.txt --output $(DONE_FINAL).def
+	$(DONE_ENV) $(call stage_command,flow/eco_done_final.tcl) > $(DONE_OUT)/logs/9_done_final.log 2>&1 || { tail -n 5 $(DONE_OUT)/logs/9_done_final.log; exit 1; }
+
+# the same report on release 3.1's layout, for the change's endpoints and nets
+$(DONE_FINAL).rpt: $(DONE_FINAL).odb flow/eco_done_report.tcl $(TIMING_SCRIPTS)
+	$(DONE_ENV) STAGE_IN=$(DONE_FINAL).odb SPARE_USED=$(SPARE_USED) ECO_NETS=$(DONE_FINAL)_nets.txt ECO_REPORT=$@ ECO_TITLE="release 3.2" \
+		$(call stage_command,flow/eco_done_report.tcl) > $(DONE_OUT)/logs/9_done_report.log 2>&1 || { tail -n 5 $(DONE_OUT)/logs/9_done_report.log; exit 1; }
+	$(DONE_ENV) STAGE_IN=$(BASE_LAYOUT)/8_final.odb SPARE_USED=$(SPARE_USED) ECO_NETS=$(DONE_FINAL)_nets.txt ECO_REPORT=$(DONE_FINAL)_base.rpt \
+		ECO_TITLE="release 3.1" $(call stage_command,flow/eco_done_report.tcl) > $(DONE_OUT)/logs/9_done_base_report.log 2>&1 \
+		|| { tail -n 5 $(DONE_OUT)/logs/9_done_base_report.log; exit 1; }
+	@paste -d '|' $(DONE_FINAL)_base.rpt $@ | sed 's/|/  |/'
+
+$(DONE_OUT)/layout/%.gds: $(DONE_OUT)/layout/%.def flow/gds_merge.py
+	@mkdir -p $(DONE_OUT)/logs
+	klayout -zz -rd layout_def=$< -rd layout_gds=$@ -r flow/gds_merge.py > $(DONE_OUT)/logs/$*_gds.log 2>&1
+
+# release 3.2's masks against release 3.1's, each layer merged: only V1 to
+# V6 and M2 to M7 may differ (plan, Release 3.2, Masks)
+RECUT_MASKS := $(DONE_OUT)/layout/recut_masks.csv
+
+check-masks: $(BASE_LAYOUT)/8_final.gds $(DONE_FINAL).gds
+	@mkdir -p $(DONE_OUT)/logs
+	python3 scripts/check_masks.py --base $(BASE_LAYOUT)/8_final.gds --change $(DONE_FINAL).gds --csv $(RECUT_MASKS) \
+		| tee $(DONE_OUT)/logs/check_masks.log
 
 # GDS from the DEF and the cell libraries' layouts
 $(LAYOUT)/%.gds: $(LAYOUT)/%.def flow/gds_merge.py
@@ -159,7 +268,7 @@ VIEW_ENV = STAGE_IN=$(FINAL).odb VIEW_OUT=$(HANDOFF) VIEW_WORK=$(VIEW_WORK) THRE
 views: check-views
 
 check-views: $(HANDOFF_VIEWS)
-	python3 scripts/check_views.py --def $(FINAL).def --lef $(HANDOFF)/sie.lef \
+	python3 scripts/check_views.py --def $(FINAL).def --lef $(HANDOFF)/sie.lef $(if $(filter done,$(ECO)),--same-lef $(BASE_OUT)/handoff/sie.lef) \
 		--netlist $(HANDOFF)/sie.v --spef $(HANDOFF)/sie.spef \
 		$(foreach model,$(MODELS),--lib $(subst _,:,$(model))=$(HANDOFF)/sie_$(model).lib) \
 		--sdc $(SDC_FUNC)=$(HANDOFF)/sie_func.sdc --sdc $(SDC_SHIFT)=$(HANDOFF)/sie_shift.sdc
@@ -192,9 +301,9 @@ $(HANDOFF)/sie.gds: $(FINAL).gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/sie_spares.csv: $(SPARE_LIST)
+$(HANDOFF)/sie_spares.csv: $(SPARE_LIST) $(USED_SPARES)
 	@mkdir -p $(HANDOFF)
-	cp $< $@
+	python3 scripts/spare_map.py --spares $(SPARE_LIST) $(USED_OPTION) --output $@
 
 $(HANDOFF)/sie_bumps.csv: $(BUMP_MAP)
 	@mkdir -p $(HANDOFF)
@@ -219,7 +328,7 @@ check-clock: $(addsuffix .odb,$(CLOCK_STAGES))
 	@for stage in $(CLOCK_STAGES); do \
 		log=$(LOGS)/clock_$$(basename $$stage).log; \
 		echo "clock report of $$stage.odb"; \
-		estimate=; if [ $$stage = $(FINAL) ]; then estimate=$(LAYOUT)/6_cts_clock.csv; fi; \
+		estimate=; if [ $$stage = $(FINAL) ]; then estimate=$(CLOCK_ESTIMATE); fi; \
 		$(STAGE_ENV) STAGE_IN=$$stage.odb CLOCK_REPORT=$${stage}_clock.csv CLOCK_ESTIMATE=$$estimate CTS_SETUP=$(CTS_SETUP) $(call stage_command,flow/clock_report.tcl) > $$log 2>&1 || { tail -n 4 $$log; exit 1; }; \
 	done
 	@tail -n 8 $(LOGS)/clock_$(notdir $(FINAL)).log
@@ -233,14 +342,14 @@ check-gate-timing: $(FINAL).odb
 	@head -n 6 $(FINAL)_gates.rpt
 
 check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF) $(SPARE_LIST)
-	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --spares $(SPARE_LIST) $(PLACED_DEF)
+	python3 flow/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --spares $(SPARE_LIST) $(USED_OPTION) $(PLACED_DEF)
 
 # every spare of the placement stage's list in the final layout, unmoved and
 # unresized, and tied and unconnected unless the change's list of used spares
 # names it
 check-spares: $(FINAL).odb $(SPARE_LIST) $(USED_SPARES)
 	@mkdir -p $(LOGS)
-	$(STAGE_ENV) STAGE_IN=$(FINAL).odb SPARE_MIX=flow/spare_mix.csv SPARE_USED=$(USED_SPARES) \
+	$(STAGE_ENV) STAGE_IN=$(FINAL).odb SPARE_LIST=$(SPARE_LIST) SPARE_MIX=flow/spare_mix.csv SPARE_USED=$(USED_SPARES) \
 		$(call stage_command,flow/check_spares.tcl) > $(LOGS)/check_spares.log 2>&1 || { tail -n 20 $(LOGS)/check_spares.log; exit 1; }
 	@tail -n 1 $(LOGS)/check_spares.log
 
@@ -318,7 +427,7 @@ endef
 # netlist, chain record
 define scan_simulation
 	@mkdir -p $(SIM_OUT)/scan $(LOGS)
-	python3 tests/scan/chains.py $(2) $(SIM_OUT)/scan --netlist $(1) --spares $(SPARE_LIST)
+	python3 tests/scan/chains.py $(2) $(SIM_OUT)/scan --netlist $(1) --spares $(SPARE_LIST) $(USED_OPTION)
 	python3 scripts/cell_models.py --kit $(CELL_MODELS) --own sim --output $(SIM_OUT)/scan/cells.v $(1)
 	printf '%s\n' +incdir+$(SIM_OUT)/scan $(SIM_OUT)/scan/cells.v $(1) tests/scan/scan_tb.sv > $(SIM_OUT)/scan/files.f
 	$(call simulate,$(LOGS)/scan_sim.log,$(SIM_OUT)/scan/files.f,scan_tb,$(SCAN_SEED),SCAN)
@@ -330,17 +439,20 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SPARE_LIST)
 scan-sim-final: $(FINAL_NETLIST) $(SCAN_CHAINS) $(SPARE_LIST)
 	$(call scan_simulation,$(FINAL_NETLIST),$(SCAN_CHAINS))
 
-xcheck: $(NETLIST)
+xcheck: $(NETLIST) $(if $(filter done,$(ECO)),$(DONE_DESIGN))
 	@mkdir -p $(SIM_OUT)/xcheck $(LOGS)
-	printf '%s\n' $(RTL) sim/ICGx1_ASAP7_75t_L.sv sim/fakeregfile_128x64.sv tests/xcheck/xcheck_tb.sv > $(SIM_OUT)/xcheck/rtl.f
+	printf '%s\n' $(RTL) sim/ICGx1_ASAP7_75t_L.sv sim/fakeregfile_128x64.sv $(XCHECK_BENCH) > $(SIM_OUT)/xcheck/rtl.f
 	$(call simulate,$(LOGS)/xcheck_rtl.log,$(SIM_OUT)/xcheck/rtl.f,xcheck_tb,$(XCHECK_SEED),XCHECK)
 	python3 scripts/cell_models.py --kit $(CELL_MODELS) --own sim --output $(SIM_OUT)/xcheck/cells.v $(NETLIST)
-	printf '%s\n' $(SIM_OUT)/xcheck/cells.v $(NETLIST) tests/xcheck/xcheck_tb.sv > $(SIM_OUT)/xcheck/synth.f
+	printf '%s\n' $(SIM_OUT)/xcheck/cells.v $(NETLIST) $(XCHECK_BENCH) > $(SIM_OUT)/xcheck/synth.f
 	$(call simulate,$(LOGS)/xcheck_synth.log,$(SIM_OUT)/xcheck/synth.f,xcheck_tb,$(XCHECK_SEED),XCHECK)
 
 # the AHB bridge alone at four clk_core periods, with resets across its accesses
-bridge-sim:
-	$(call bridge_simulation,$(BUILD)/bridge,tests/bridge/bridge.f,0.833 0.943 2.9 10,$(BRIDGE_SEED))
+bridge-sim: $(BRIDGE_LIST)
+	$(call bridge_simulation,$(OUT)/bridge,$(BRIDGE_LIST),0.833 0.943 2.9 10,$(BRIDGE_SEED))
+
+$(DONE_OUT)/bridge.f: $(DONE_DESIGN)
+	sed 's#^#$(DONE_SOURCE)/#' $(DONE_SOURCE)/tests/bridge/bridge.f > $@
 
 # CTRL.START with CTRL.CLEAR at the earliest edges after a job list ends: from
 # the bus alone, with a status read two edges after the last counted event,
@@ -499,7 +611,15 @@ ci:
 # -k signoff runs all of them where one fails. The sign-off run comes after the
 # views, since one of its planted faults damages a view, and the drop check
 # reads the report of the sign-off run.
-signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells check-gate-timing check-spares views
+ifeq ($(ECO),done)
+signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells check-gate-timing check-spares check-masks views
+else
+signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells check-gate-timing check-spares views done-signoff
+endif
+
+# release 3.2, after release 3.1
+done-signoff:
+	$(MAKE) ECO=done signoff
 
 # static drop at 1.25 times the measured peak-workload power
 IR_REPORT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
@@ -518,7 +638,7 @@ set-power: $(NETLIST) $(FINAL).gds macro-lib
 	signoff run $(SIGNOFF_CONFIG) --only power -D power_from=set_window_start_ns -D power_to=set_window_end_ns \
 		--out $(dir $(OTHER_WINDOW))
 
-signoff-run: $(NETLIST) $(FINAL).gds check-clock macro-lib views $(RELEASE_2_0_DEF)
+signoff-run: $(NETLIST) $(FINAL).gds check-clock macro-lib views $(if $(filter done,$(ECO)),,$(RELEASE_2_0_DEF))
 	signoff run $(SIGNOFF_CONFIG)
 
 model:

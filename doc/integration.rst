@@ -3,6 +3,19 @@ Integration notes
 
 ``sie`` is one flat block with twelve ``fakeregfile_128x64`` macros inside. It sits between the column decoder (north) and the spill DMA (south), with results leaving east to the next operator and AHB-Lite, clocks, resets and scan on the west edge. Its ports and registers are specified in *Interface*.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with ``STATUS.DONE`` (bit 2) and the ``ID`` value 0x53494502, made in the metal and via layers alone on release 3.1's base layers (*Set-intersection engine*, Release 3.2). Every cell, its place, orientation and threshold voltage, the pins, the outline, the bump map, the clock tree and every net but 23 are release 3.1's. The LEF abstract equals release 3.1's but for the order of its pins, so the chip's floorplan and routing to the block stay as they are. The netlist, parasitics, timing models and GDS are new.
+
+Software reads ``ID`` first. 0x53494502 means that ``STATUS.DONE`` exists, and 0x53494501 (releases up to 3.1) that it reads zero. A driver that polls ``STATUS`` then waits for ``DONE`` in place of ``BUSY`` clear: ``DONE`` sets at the edge at which ``BUSY`` clears at the end of a job list, stays set until the next ``START`` is taken, and is clear after a core reset, so a list that starts and ends between two polls is still seen, and one that has not started is not taken for one that has ended (*Interface*, Job list end). Every other register, port and cycle behaviour is release 3.1's.
+
+The change uses eight spares of islands 11 and 15, next to the registers unit: one AOI21x1, two OR2x2, three NOR2x2, one AO32x2 and one SDFHx1, which holds the new register ``list_started``. The hand-off's ``sie_spares.csv`` marks them in its ``used_by`` column with the cell of the change that each one takes. The used flip-flop is clocked by its leaf of the ``clk_core`` tree as built and is in no scan chain, so the chains keep release 3.1's lengths, order and ``scan_out`` polarity, and the test patterns' structure stays as published. In capture the scan patterns neither load nor observe ``list_started``, and ATPG must take its output as unknown. The three read-data flip-flops that it feeds are on their chains as before.
+
+The masks that change are V1 to V6 and M2 to M7, twelve in all. The mask comparison of release 3.2's GDS with release 3.1's, each layer merged, found every other layer unchanged: the well, fin and active, the implant and threshold-voltage layers, gate and gate cut, the local interconnect and V0, M1, and V7, M8, V8 and M9 (``make ECO=done check-masks``). A fab recuts the twelve masks and keeps the rest of release 3.1's set.
+
+At the release 3.2 commit, ``make ECO=done views`` writes its views to ``build/done/handoff/``, and ``make views`` those of release 3.1 to ``build/sie/handoff/``.
+
 Release 3.1
 -----------
 
@@ -19,7 +32,7 @@ A change may use:
 - a spare flip-flop, whose clock pin is already on the ``clk_core`` tree and whose D, SI and SE are tied low; a change connects D (and QN) and leaves SI and SE tied, since the spare flip-flops are in no scan chain and the scan patterns do not cover them;
 - the spare clock gate, with its CLK taken from the parent net of the island's leaf net, one tree level earlier, so that the gated flip-flops arrive within the skew target; ENA and SE are connected by the change. ``make spare-trial`` makes such a change at the island that arrives latest and reports the skew after it.
 
-Every base layer stays: all cells, their places and orientations, the diffusion, poly and contact layers, and V0 and M1 where they belong to the cells. A change routes on M2 to M7 and the vias V1 to V6 only, and leaves M8, M9 and the grid's straps and vias as they are. A change rips up only the tie connections of the spares that it uses and the nets it touches, routes them incrementally (global routing started and ended incrementally around the edits, the touched nets' wires removed, then detailed routing), and is signed off on the result as a release is: ``make signoff`` with every own check, of which ``make check-spares`` then holds the unused spares to the list. The changed spares leave the list in the change's own commit, and ``scripts/check_base.py`` holds every component, pin and special net of the changed layout to the base.
+Every base layer stays: all cells, their places and orientations, the diffusion, poly and contact layers, and V0 and M1 where they belong to the cells. A change routes on M2 to M7 and the vias V1 to V6 only, and leaves M8, M9 and the grid's straps and vias as they are. A change rips up only the tie connections of the spares that it uses and the nets it touches, routes them incrementally (global routing started and ended incrementally around the edits, the touched nets' wires removed, then detailed routing), and is signed off on the result as a release is: ``make signoff`` with every own check, of which ``make check-spares`` then holds the unused spares to the list. The spares that a change uses are named in a list of its own (``spares_used.csv`` of the ECO stage), which the chain check, the scan record and the spare check read, and ``scripts/check_base.py`` holds every component, pin and special net of the changed layout to the base.
 
 No spare serves a change on the 32-bit adds of the statistics counters or of the pass counter, whose slack at SS (+8.3 and +10.9 ps in the flow's extraction of release 3.0) takes no extra logic level. A change as wide as release 1.1's, 96 gates across the counters, is beyond the spares and goes to an all-layer release.
 

@@ -348,7 +348,7 @@ def check_spares(placed, sizes, spares):
     return problems, "%d spare cells, none in a keep-out" % len(spares)
 
 
-def check_chains(placed, spares):
+def check_chains(placed, spares, used):
     nets = placed["nets"]
     components = placed["components"]
     pin_net = {}
@@ -437,7 +437,11 @@ def check_chains(placed, spares):
     if len(hclk_chains) != 1:
         problems.append("hclk flops lie on chains %s" % hclk_chains)
     spare_flops = [n for n in spares if master(n).startswith("SDFH")]
-    return problems, "%d chains, %d scan flops, %d spare flops off the chains" % (len(clocks), len(chained), len(spare_flops))
+    used_flops = sorted(n for n in used if master(n).startswith("SDFH"))
+    for name in sorted(used - spares):
+        problems.append("used spare %s is not a listed spare" % name)
+    note = "; in use, not scanned: %s" % ", ".join(used_flops) if used_flops else ""
+    return problems, "%d chains, %d scan flops, %d spare flops off the chains%s" % (len(clocks), len(chained), len(spare_flops), note)
 
 
 def check_layers(placed, layers):
@@ -478,8 +482,16 @@ def main():
     parser.add_argument("placed", help="DEF of the placement stage")
     parser.add_argument("--floorplan", help="DEF of the floorplan stage, by default 2_floorplan.def beside it")
     parser.add_argument("--spares", required=True, help="the placement stage's spare-cell list")
+    parser.add_argument("--used", help="spares that a metal-only change took into use")
     args = parser.parse_args()
     spares = read_spares(args.spares)
+    used = set()
+    if args.used:
+        with open(args.used) as listing:
+            reader = csv.DictReader(listing)
+            if reader.fieldnames is None or "instance" not in reader.fieldnames:
+                sys.exit("%s is no used-spare list" % args.used)
+            used = {row["instance"] for row in reader}
     floorplan_def = args.floorplan or os.path.join(os.path.dirname(args.placed), "2_floorplan.def")
     sizes, layers = read_lef()
     floorplan = read_def(floorplan_def)
@@ -489,7 +501,7 @@ def main():
         ("keep-outs", lambda: check_keepouts(placed, sizes)),
         ("pin sides", lambda: check_pins(placed)),
         ("macro orientation", lambda: check_macros(placed, sizes)),
-        ("scan chains", lambda: check_chains(placed, set(spares))),
+        ("scan chains", lambda: check_chains(placed, set(spares), used)),
         ("spare cells", lambda: check_spares(placed, sizes, set(spares))),
         ("spare reach", lambda: check_reach(placed, spares, sizes)),
         ("routing layers", lambda: check_layers(placed, layers)),

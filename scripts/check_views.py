@@ -6,6 +6,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="layout", required=True, help="DEF of the finished layout")
 parser.add_argument("--lef", required=True)
+parser.add_argument("--same-lef", help="an earlier release's abstract that this one must equal, pin order aside")
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--spef", required=True)
 parser.add_argument("--lib", action="append", default=[], metavar="MODE:CORNER=FILE",
@@ -76,6 +77,15 @@ for name in set(lef_pins) & set(layout_pins):
         fail(f"LEF pin {name} is {lef_pins[name]}, the layout's {layout_pins[name]}")
 if not re.search(r"^\s*OBS\b", lef, re.M):
     fail("LEF has no obstructions")
+if arguments.same_lef:
+    # A database read back from DEF lists the supply pins first.
+    earlier = read(arguments.same_lef)
+    pin_block = re.compile(r"^\s*PIN (\S+)\n.*?^\s*END \1\s*\n", re.M | re.S)
+    if pin_block.sub("", earlier) != pin_block.sub("", lef):
+        fail(f"LEF differs from {arguments.same_lef} outside its pins")
+    blocks = sorted(match.group(0) for match in pin_block.finditer(lef))
+    if blocks != sorted(match.group(0) for match in pin_block.finditer(earlier)):
+        fail(f"LEF pins differ from those of {arguments.same_lef}")
 
 # netlist
 netlist = read(arguments.netlist)
@@ -164,6 +174,7 @@ summary = ", ".join(f"{mode} " + " ".join(f"{corner} {delay:.1f} ps" for corner,
                     for mode, corners in clock_to_output.items())
 if failures:
     sys.exit(1)
-print(f"VIEWS PASS: LEF {die_um[0]} x {die_um[1]} um with {len(lef_pins)} pins, "
+print(f"VIEWS PASS: LEF {die_um[0]} x {die_um[1]} um with {len(lef_pins)} pins"
+      f"{', equal to ' + arguments.same_lef + ' but for pin order' if arguments.same_lef else ''}, "
       f"models of {die_area:.3f} um2, "
       f"{len(spef_nets)} extracted nets, mean clock-to-output {summary}")

@@ -17,6 +17,7 @@ def main():
     parser.add_argument("output", help="folder for chains.svh and stages.svh")
     parser.add_argument("--netlist", required=True, help="netlist whose scan flops the record must hold")
     parser.add_argument("--spares", required=True, help="the layout's spare-cell list")
+    parser.add_argument("--used", help="spares that a metal-only change took into use")
     arguments = parser.parse_args()
 
     chains = {}
@@ -66,6 +67,17 @@ def main():
         else:
             for row in reader:
                 spares.add(row["instance"])
+    # A spare flip-flop in use is a functional register off the chains.
+    used = set()
+    if arguments.used:
+        with open(arguments.used) as listing:
+            reader = csv.DictReader(listing)
+            if reader.fieldnames is None or "instance" not in reader.fieldnames:
+                errors.append(f"{arguments.used} has no instance column")
+            else:
+                used = {row["instance"] for row in reader if row.get("function") == "flip_flop"}
+        for instance in sorted(used - spares):
+            errors.append(f"used spare {instance} is not a listed spare")
     chained = {instance for entries in chains.values() for _, instance, _ in entries}
     netlist_flops = set()
     for cell, name in re.findall(r"^\s*(SDFH\w+)\s+(\\\S+|\S+)\s*\(", open(arguments.netlist).read(), re.M):
@@ -97,6 +109,8 @@ def main():
         body.write("\n".join(stages) + "\n")
     print(f"{CHAINS} chains, {sum(lengths)} flops, {len(stages) - sum(lengths)} lockup latches, "
           f"longest {max(lengths)}; {len(spare_flops)} spare flops, not scanned")
+    for instance in sorted(used):
+        print(f"spare flop {instance} is in use as a functional register, not scanned")
 
 
 if __name__ == "__main__":
