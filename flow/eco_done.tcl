@@ -2,7 +2,7 @@
 # patch table takes the nearest free spare of its function, its inputs leave
 # the island's tie and join the tapped nets, and the changed registers take
 # their data from the patch. Nothing is placed, sized or repaired. The touched
-# nets lose their wires here and are routed alone by flow/eco_done_route.tcl.
+# nets are routed alone by flow/eco_done_route.tcl.
 source [file dirname [info script]]/setup.tcl
 
 set block [ord::get_db_block]
@@ -36,6 +36,25 @@ proc pin_location {iterm} {
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc centre {points} {
+  return [list [expr {round([mean [lmap point $points {lindex $point 0}]])}] \
+    [expr {round([mean [lmap point $points {lindex $point 1}]])}]]
+}
+
+# the net of a tap whose driver lies nearest a point, or the first one
+proc nearest_driver {names point} {
+  set best ""
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    set at [driver_location $net]
+    set reach [expr {$point eq "" ? 0 : [distance $point $at]}]
+    if {$best eq "" || $reach < [lindex $best 2]} {
+      set best [list $net $at $reach]
+    }
+  }
+  return $best
 }
 
 proc distance {a b} {
@@ -89,8 +108,8 @@ dict for {cell info} $cells {
 }
 
 # Cells are mapped from the changed registers back to the taps, each on the
-# free spare nearest the mean of its loads, or of its taps' drivers where no
-# load is mapped yet.
+# free spare nearest the mean of its mapped loads and its taps' drivers, so
+# that both its output and its input wires stay short.
 set mapped {}
 set reaches {}
 set order {}
@@ -121,15 +140,19 @@ while {[llength $order] < [dict size $cells]} {
   }
   lassign $best cell score points
   set info [dict get $cells $cell]
-  if {$points eq ""} {
-    dict for {pin row} [dict get $info pins] {
-      if {[dict get $row kind] eq "tap"} {
-        lappend points [driver_location [$block findNet [lindex [dict get $row nets] 0]]]
-      }
+  set loads_at ""
+  if {$points ne ""} {
+    set loads_at [centre $points]
+  }
+  dict for {pin row} [dict get $info pins] {
+    if {[dict get $row kind] eq "tap"} {
+      lappend points [lindex [nearest_driver [dict get $row nets] $loads_at] 1]
     }
   }
-  set target [list [expr {round([mean [lmap point $points {lindex $point 0}]])}] \
-    [expr {round([mean [lmap point $points {lindex $point 1}]])}]]
+  set target [centre $points]
+  if {$loads_at eq ""} {
+    set loads_at $target
+  }
   set function [dict get $info function]
   if {![dict exists $free $function] || [llength [dict get $free $function]] == 0} {
     error "no free spare $function for $cell"
@@ -137,16 +160,17 @@ while {[llength $order] < [dict size $cells]} {
   set choice ""
   set index 0
   foreach spare [dict get $free $function] {
-    set reach [distance $target [location [$block findInst [lindex $spare 0]]]]
+    set here [location [$block findInst [lindex $spare 0]]]
+    set reach [distance $target $here]
     if {$choice eq "" || $reach < [lindex $choice 1]} {
-      set choice [list $index $reach]
+      set choice [list $index $reach [distance $loads_at $here]]
     }
     incr index
   }
   set spare [lindex [dict get $free $function] [lindex $choice 0]]
   dict set free $function [lreplace [dict get $free $function] [lindex $choice 0] [lindex $choice 0]]
   dict set mapped $cell $spare
-  dict set reaches $cell [lindex $choice 1]
+  dict set reaches $cell [lindex $choice 2]
   lappend order $cell
   puts [format "eco: %s (%s) on %s of island %s, %.1f um from its loads" $cell $function {*}$spare \
     [expr {double([lindex $choice 1]) / $units}]]
@@ -154,6 +178,7 @@ while {[llength $order] < [dict size $cells]} {
 
 # nets of the patch's outputs
 set touched {}
+set losing {}
 set patch_nets {}
 dict for {signal cell} $outputs {
   set net [odb::dbNet_create $block eco_done_$signal]
@@ -163,10 +188,12 @@ dict for {signal cell} $outputs {
 
 proc rewire {iterm net} {
   upvar touched touched
+  upvar losing losing
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $old setDoNotTouch 0
     dict set touched [$old getName] $old
+    dict set losing [$old getName] 1
     $iterm disconnect
   }
   $net setDoNotTouch 0
@@ -185,15 +212,7 @@ foreach cell $order {
     set signal [dict get $row signal]
     switch [dict get $row kind] {
       tap {
-        set nearest ""
-        foreach name [dict get $row nets] {
-          set net [$block findNet $name]
-          set reach [distance $here [driver_location $net]]
-          if {$nearest eq "" || $reach < [lindex $nearest 1]} {
-            set nearest [list $net $reach]
-          }
-        }
-        set net [lindex $nearest 0]
+        set net [lindex [nearest_driver [dict get $row nets] $here] 0]
         dict set taps $cell $pin [$net getName]
         rewire [$inst findITerm $pin] $net
       }
@@ -250,11 +269,13 @@ foreach cell $order {
 }
 close $used
 
-# touched nets lose their wires
+# A net that loses a pin loses its wires, which would otherwise reach the pin
+# and short it. A tapped net keeps its wires, and the router adds a branch.
 set listing [open $out/9_done_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
   set net [dict get $touched $name]
-  if {[$net getWire] ne "NULL"} {
+  set keep [expr {![dict exists $losing $name]}]
+  if {[$net getWire] ne "NULL" && !$keep} {
     odb::dbWire_destroy [$net getWire]
   }
   puts $listing $name

@@ -24,8 +24,8 @@ while {[gets $used line] >= 0} {
 }
 close $used
 
-proc slack {pin kind scene} {
-  set paths [find_timing_paths -to $pin -path_delay $kind -scenes $scene]
+proc slack {pin kind scene {option -to}} {
+  set paths [find_timing_paths $option $pin -path_delay $kind -scenes $scene]
   if {$paths eq ""} {
     return "untimed"
   }
@@ -44,17 +44,26 @@ close $out
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set out [open $report a]
-puts $out "touched nets, routed length"
+puts $out "touched nets, routed length and the least slack through each"
 set total 0.0
 set names [split [string trim [read [open $::env(ECO_NETS)]]] \n]
 foreach name $names {
   set net [$block findNet $name]
   set length 0.0
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    set length [expr {[[$net getWire] getLength] / double($units)}]
+  set slacks {}
+  if {$net ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
+      set length [expr {[[$net getWire] getLength] / double($units)}]
+    }
+    set timed [get_nets $name]
+    foreach {kind scene} {max SS min SS max FF min FF} {
+      lappend slacks [slack $timed $kind $scene -through]
+    }
+  } else {
+    set slacks {- - - -}
   }
   set total [expr {$total + $length}]
-  puts $out [format "  %-28s %8.2f um" $name $length]
+  puts $out [format "  %-26s %7.2f um  setup SS %9s  hold SS %9s  setup FF %9s  hold FF %9s" $name $length {*}$slacks]
 }
 puts $out [format "  %d nets, %.2f um" [llength $names] $total]
 close $out

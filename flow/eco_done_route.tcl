@@ -1,4 +1,5 @@
-# The touched nets of the ECO, routed alone on M2 to M7. The router reroutes
+# The touched nets of the ECO, routed alone on M2 to M7, where a tapped net
+# keeps its wires and gains a branch. The router reroutes
 # neighbouring nets, clock trunks included, even where their wires are marked
 # fixed, so in this scratch database every other net becomes a special net
 # whose shapes stand as special wires, which the router leaves as they are.

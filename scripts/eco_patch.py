@@ -4,7 +4,8 @@
 The base and changed RTL are both synthesized. Their registers are compared by
 the function of each next state, in a random simulation of both netlists from
 the same register and port values, which gives the registers that the change
-adds, removes or alters. The patch file gives the added gates by function and
+adds, removes or alters. A bus that the patch names takes every value in
+turn, so that its decodes are exercised whole. The patch file gives the added gates by function and
 the existing nets that they tap, each tap by its function; every net of the
 base layout's netlist with that function is a candidate. The base netlist with
 the patch is then simulated again, and every register that the change alters
@@ -170,14 +171,28 @@ class Netlist:
         return values
 
 
-def sources(sparse, aliases):
+def counting(index):
+    """Bit index of the cycle number in every cycle, so that a bus counts up."""
+    word = 0
+    for cycle in range(WIDTH):
+        if (cycle >> index) & 1:
+            word |= 1 << cycle
+    return word
+
+
+def sources(buses, enumerate_buses, aliases):
+    """Register and port values: the named buses either take every value in
+    turn or are mostly zero, and everything else is random."""
     def source(key):
         key = aliases.get(key, key)
         draw = random.Random(hashlib.sha256(key.encode()).digest())
         word = draw.getrandbits(WIDTH)
-        # a sparse register's output QN is mostly high, so its value mostly zero
-        if any(key.startswith(f"reg:{prefix}") for prefix in sparse):
-            word |= draw.getrandbits(WIDTH) | draw.getrandbits(WIDTH)
+        for prefix in buses:
+            match = re.match(rf"reg:{re.escape(prefix)}\[(\d+)\]\$\S*:QN$", key)
+            if match and enumerate_buses:
+                return MASK ^ counting(int(match.group(1)))
+            if match:
+                return word | draw.getrandbits(WIDTH) | draw.getrandbits(WIDTH)
         return word
     return source
 
@@ -199,79 +214,89 @@ def main():
 
     patch = tomllib.load(open(args.patch, "rb"))
     functions = liberty_functions(args.liberty)
-    sparse = patch.get("sparse", [])
-    report = []
-
-    # registers that the change adds, removes or alters
-    base_synth = Netlist(args.base_synth, functions)
-    change_synth = Netlist(args.change_synth, functions)
-    source = sources(sparse, {})
-    base_next = next_states(base_synth, base_synth.simulate(source))
-    change_next = next_states(change_synth, change_synth.simulate(source))
-    added = sorted(set(change_next) - set(base_next))
-    removed = sorted(set(base_next) - set(change_next))
-    altered = sorted(name for name in set(base_next) & set(change_next) if base_next[name] != change_next[name])
-    report.append(f"synthesized netlists: {len(base_next)} and {len(change_next)} registers")
-    report += [f"added register {name}" for name in added]
-    report += [f"removed register {name}" for name in removed]
-    report += [f"altered register {name}" for name in altered]
-
+    buses = patch.get("buses", [])
     flops = patch.get("flop", [])
     gates = patch.get("gate", [])
-    if removed:
-        sys.exit("the change removes registers, which a metal-only change keeps:\n" + "\n".join(report))
+    base_synth = Netlist(args.base_synth, functions)
+    change_synth = Netlist(args.change_synth, functions)
+    base = Netlist(args.base, functions)
+    spare_names = {flop["name"]: change_synth.register(flop["register"]) for flop in flops}
+    aliases = {f"reg:spare:{name}:QN": f"reg:{register}:QN" for name, register in spare_names.items()}
+    for gate in gates:
+        if gate["function"] not in SPARE_FUNCTIONS:
+            sys.exit(f"gate {gate['name']}: no spare cell has function {gate['function']}")
+        function, pins = SPARE_FUNCTIONS[gate["function"]]
+        if sorted(gate["inputs"]) != sorted(pins):
+            sys.exit(f"gate {gate['name']}: {gate['function']} has inputs {pins}")
+        functions[f"spare:{gate['function']}"] = {"Y": function}
+    functions["spare:flip_flop"] = {"QN": None}
+    outputs = {flop["qn"]: flop["name"] for flop in flops}
+    outputs.update({gate["name"]: gate["name"] for gate in gates})
+
+    # Two stimuli: the buses mostly zero, and the buses taking every value in
+    # turn. A register is altered if either shows it, and a tap's nets must
+    # have its function in both.
+    report = []
+    altered = set()
+    added = set()
+    taps = {}
+    checks = []
+    for enumerate_buses in (False, True):
+        stimulus = "every value of " + ", ".join(buses) if enumerate_buses else "random, " + ", ".join(buses) + " mostly zero"
+        source = sources(buses, enumerate_buses, {})
+        base_next = next_states(base_synth, base_synth.simulate(source))
+        change_next = next_states(change_synth, change_synth.simulate(source))
+        removed = sorted(set(base_next) - set(change_next))
+        if removed:
+            sys.exit(f"the change removes registers, which a metal-only change keeps: {', '.join(removed)}")
+        added |= set(change_next) - set(base_next)
+        altered |= {name for name in set(base_next) & set(change_next) if base_next[name] != change_next[name]}
+
+        source = sources(buses, enumerate_buses, aliases)
+        values = base.simulate(source)
+        by_value = {}
+        for net, value in values.items():
+            if net not in ("1'b0", "1'b1"):
+                by_value.setdefault(value, []).append(net)
+
+        def q(name):
+            return MASK ^ values[bits(base.cells[base.register(name)][1]["QN"])[0]]
+
+        def d(name):
+            return values[bits(base.registers[base.register(name)]["D"])[0]]
+
+        def bus(name, low, high):
+            return [q(f"{name}[{index}]") for index in range(low, high + 1)]
+
+        def any_of(words):
+            result = 0
+            for word in words:
+                result |= word
+            return result
+
+        for tap, formula in patch["taps"].items():
+            target = eval(formula, {"__builtins__": {}}, {"q": q, "d": d, "bus": bus, "any_of": any_of}) & MASK
+            if target in (0, MASK):
+                sys.exit(f"tap {tap} is constant in the simulation ({stimulus}): {formula}")
+            nets = set(by_value.get(target, []))
+            taps[tap] = nets if tap not in taps else taps[tap] & nets
+            if not taps[tap]:
+                sys.exit(f"no net of the base netlist has the function of tap {tap} ({stimulus}): {formula}")
+        checks.append((stimulus, source, change_next))
+
+    report.append(f"synthesized netlists: {len(base_synth.registers)} and {len(change_synth.registers)} registers")
+    report += [f"added register {name}" for name in sorted(added)]
+    report += [f"altered register {name}" for name in sorted(altered)]
     declared_added = sorted(change_synth.register(flop["register"]) for flop in flops)
     declared_altered = sorted(base_synth.register(name) for gate in gates for name in gate.get("drives", []))
-    if declared_added != added or declared_altered != altered:
+    if declared_added != sorted(added) or declared_altered != sorted(altered):
         sys.exit("the patch's registers differ from the synthesized change:\n" + "\n".join(report)
                  + f"\npatch adds {declared_added}, alters {declared_altered}")
-
-    # taps of the base layout's netlist, by function
-    base = Netlist(args.base, functions)
-    aliases = {}
-    spare_names = {}
-    for flop in flops:
-        synthesized = change_synth.register(flop["register"])
-        spare_names[flop["name"]] = synthesized
-        aliases[f"reg:spare:{flop['name']}:QN"] = f"reg:{synthesized}:QN"
-    source = sources(sparse, aliases)
-    values = base.simulate(source)
-    by_value = {}
-    for net, value in values.items():
-        if net not in ("1'b0", "1'b1"):
-            by_value.setdefault(value, []).append(net)
-
-    def q(name):
-        return MASK ^ values[bits(base.cells[base.register(name)][1]["QN"])[0]]
-
-    def d(name):
-        return values[bits(base.registers[base.register(name)]["D"])[0]]
-
-    def bus(name, low, high):
-        return [q(f"{name}[{index}]") for index in range(low, high + 1)]
-
-    def any_of(words):
-        result = 0
-        for word in words:
-            result |= word
-        return result
-
-    taps = {}
-    for tap, formula in patch["taps"].items():
-        target = eval(formula, {"__builtins__": {}}, {"q": q, "d": d, "bus": bus, "any_of": any_of}) & MASK
-        if target in (0, MASK):
-            sys.exit(f"tap {tap} is constant in the simulation: {formula}")
-        nets = sorted(by_value.get(target, []))
-        if not nets:
-            sys.exit(f"no net of the base netlist has the function of tap {tap}: {formula}")
-        taps[tap] = nets
+    taps = {tap: sorted(nets) for tap, nets in taps.items()}
+    for tap, nets in taps.items():
         report.append(f"tap {tap}: {len(nets)} nets ({', '.join(nets[:4])}{', ...' if len(nets) > 4 else ''})")
 
     # the patched base netlist, with the first net of each tap
-    outputs = {flop["qn"]: flop["name"] for flop in flops}
-    outputs.update({gate["name"]: gate["name"] for gate in gates})
-    extra = []
-
     def connection(signal):
         if signal == "1":
             return "1'b1"
@@ -283,34 +308,25 @@ def main():
             return taps[signal][0]
         sys.exit(f"signal {signal} is neither a tap nor a patch output")
 
-    for gate in gates:
-        if gate["function"] not in SPARE_FUNCTIONS:
-            sys.exit(f"gate {gate['name']}: no spare cell has function {gate['function']}")
-        function, pins = SPARE_FUNCTIONS[gate["function"]]
-        if sorted(gate["inputs"]) != sorted(pins):
-            sys.exit(f"gate {gate['name']}: {gate['function']} has inputs {pins}")
-        master = f"spare:{gate['function']}"
-        functions[master] = {"Y": function}
-        extra.append((f"spare:{gate['name']}", (master, {**{pin: connection(signal) for pin, signal in gate["inputs"].items()},
-                                                          "Y": f"patch:{gate['name']}"})))
-    for flop in flops:
-        functions["spare:flip_flop"] = {"QN": None}
-        extra.append((f"spare:{flop['name']}", ("spare:flip_flop", {"D": connection(flop["d"]), "QN": f"patch:{flop['qn']}"})))
-    values = base.simulate(source, extra)
-
+    extra = [(f"spare:{gate['name']}", (f"spare:{gate['function']}",
+              {**{pin: connection(signal) for pin, signal in gate["inputs"].items()}, "Y": f"patch:{gate['name']}"}))
+             for gate in gates]
+    extra += [(f"spare:{flop['name']}", ("spare:flip_flop", {"D": connection(flop["d"]), "QN": f"patch:{flop['qn']}"}))
+              for flop in flops]
     failures = []
-    for gate in gates:
-        for name in gate.get("drives", []):
-            register = base_synth.register(name)
-            if values[f"patch:{gate['name']}"] != change_next[register]:
-                failures.append(f"{name} does not take the changed next state")
-    for flop in flops:
-        if values[connection(flop["d"])] != change_next[spare_names[flop["name"]]]:
-            failures.append(f"{flop['register']} does not take the changed next state")
+    for stimulus, source, change_next in checks:
+        values = base.simulate(source, extra)
+        for gate in gates:
+            for name in gate.get("drives", []):
+                if values[f"patch:{gate['name']}"] != change_next[base_synth.register(name)]:
+                    failures.append(f"{name} does not take the changed next state ({stimulus})")
+        for flop in flops:
+            if values[connection(flop["d"])] != change_next[spare_names[flop["name"]]]:
+                failures.append(f"{flop['register']} does not take the changed next state ({stimulus})")
     if failures:
         sys.exit("\n".join(report + failures))
-    report.append(f"the patched netlist's {len(altered) + len(added)} changed registers take the changed next states "
-                  f"in {WIDTH} random cycles")
+    report += [f"the patched netlist's {len(altered) + len(added)} changed registers take the changed next states "
+               f"in {WIDTH} cycles of each stimulus: {'; '.join(stimulus for stimulus, _, _ in checks)}"]
 
     # the table: one row per gate or flip-flop pin
     with open(args.table, "w", newline="") as handle:

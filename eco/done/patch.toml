@@ -4,8 +4,9 @@
 # (d), and scripts/eco_patch.py finds the nets of that function. Spares take
 # the gates in the layout (flow/eco_done.tcl).
 
-# decodes of the access address are exercised with the address mostly zero
-sparse = ["u_registers.access_address"]
+# the access address is mostly zero in one stimulus and takes all of its
+# 1,024 values in turn in another
+buses = ["u_registers.access_address"]
 
 [taps]
 start_n = "~q('u_registers.start')"
@@ -14,7 +15,7 @@ busy = "q('u_pass_controller.state[0]') | q('u_pass_controller.state[1]') | q('u
 low_nonzero = "any_of(bus('u_registers.access_address', 0, 3))"
 local_word_n = "any_of(bus('u_registers.access_address', 4, 9)) | (q('u_registers.access_address[3]') & q('u_registers.access_address[2]'))"
 local_word = "~any_of(bus('u_registers.access_address', 4, 9)) & ~(q('u_registers.access_address[3]') & q('u_registers.access_address[2]'))"
-status_part = "q('u_registers.access_address[1]') & ~any_of([q('u_registers.access_address[3]'), q('u_registers.access_address[4]'), q('u_registers.access_address[5]')])"
+bit_1_and_not_3_n = "~(q('u_registers.access_address[1]') & ~q('u_registers.access_address[3]'))"
 bit_0_or_2 = "q('u_registers.access_address[0]') | q('u_registers.access_address[2]')"
 read_0_n = "~d('u_registers.local_read_data[0]')"
 read_1 = "d('u_registers.local_read_data[1]')"
@@ -33,19 +34,20 @@ function = "aoi21"
 inputs = { A1 = "start_n", A2 = "list_started_n", B = "reset" }
 
 [[gate]]
-name = "done_n"
-function = "or2"
+name = "done"
+function = "nor2"
 inputs = { A = "list_started_n", B = "busy" }
 
+# the STATUS word: bit 1 set and bits 0, 2 and 3 clear, within the local words
 [[gate]]
-name = "status_done"
+name = "status_word"
 function = "nor2"
-inputs = { A = "bit_0_or_2", B = "done_n" }
+inputs = { A = "bit_1_and_not_3_n", B = "bit_0_or_2" }
 
 [[gate]]
 name = "read_2_next"
 function = "ao32"
-inputs = { A1 = "local_word", A2 = "status_part", A3 = "status_done", B1 = "read_2", B2 = "1" }
+inputs = { A1 = "local_word", A2 = "status_word", A3 = "done", B1 = "read_2", B2 = "1" }
 drives = ["u_registers.local_read_data[2]"]
 
 # ID 0x53494502: bit 0 cleared and bit 1 set for the ID word
