@@ -614,6 +614,106 @@ Release 3.0's documents and run records (commit 45f7a6e) were read with no flow 
      - Sign-off's setup rose from +13.7 to +20.4 ps and hold fell from +9.3 to +8.5 ps. The counters' adds now keep +33.1 ps in the flow's extraction (+8.3 in release 3.0), and the least setup lies on the admission flip-flop's port path. The hold loss is on a scan shift stage without logic, whose margin follows the skew between neighbouring chain flip-flops. The run record gives both against release 3.0's.
      - run ``r25_release``
 
+Release 3.2 change
+------------------
+
+The plan's Release 3.2 section and the interface's Job list end were read against concrete cases by a reviewer with no part in them, with only those documents. Each finding was checked against the design and fixed in the plan, or shown wrong by the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan named the ID decode's inputs as the local word decode and address bits 3 to 0 without their functions, so a reading in which the local word leaves out bits 4 and 5 makes ``word_id`` true at words 16, 32 and 48.
+     - medium
+     - Shown wrong: the local word tap is *a*\ [9:4] all zero and not (*a*\ [3] and *a*\ [2]). The plan now gives every tap's function over all ten address bits, and the patch check runs a second stimulus in which the access address takes all 1,024 values.
+     - ``scripts/eco_patch.py`` in run ``r26_done``; sign-off's ``equiv`` and ``rtl``
+   * - D2
+     - Hold on the new path from the start flip-flop to the spare flip-flop rested on both lying in one gated group, which they need not; with the tree's whole spread against it the margin could be negative.
+     - medium
+     - The plan predicts hold from release 3.1's clock arrivals of both pins: 207.4 and 207.5 ps at FF, 0.1 ps of skew. The flow reads +29.1 ps at FF on the path, and sign-off's least hold is release 3.1's.
+     - run ``r26_done``
+   * - D3
+     - ``nets_rerouted`` at 23 is the exact count, with no room for a hold fix.
+     - medium
+     - None: the goal is the plan's count for the planned change, and the plan says that a delay spare adds its nets to the count and the goal. No hold fix was needed.
+     - sign-off's ``goals`` in run ``r26_done``
+   * - D4
+     - The estimate covered the four endpoints, while the 15 touched nets carry their new branches to every other load, with taps chosen by distance alone.
+     - medium
+     - The ECO stage now reports the least setup and hold through every touched net on both layouts. A tapped net keeps its wires and gains a branch, and each spare sits between its loads and its taps. Through every touched net the least setup at SS falls by at most 57.9 ps, on the patched endpoint ``local_read_data[2]`` (+280.4 to +222.5 ps), and the least slack through any touched net is +86.2 ps (``bit_1_and_not_3_n``, +93.5 ps in release 3.1).
+     - ``9_done.rpt`` of run ``r26_done``; sign-off's ``slack``
+   * - D5
+     - The unscanned flip-flop departs from full scan, makes ``local_read_data[2]``'s capture unknown with the STATUS word decoded, and release 3.1's patterns no longer match the ID read; the plan also said that ``list_started`` is not loaded in capture and feeds three read-data flip-flops.
+     - medium
+     - The plan and integration notes state the departure, that the flip-flop loads its functional next state at every capture edge, that it reaches only bit 2, and that ATPG runs again on the release 3.2 netlist on release 3.1's chains. Full scan of the new register needs an all-layer release.
+     - plan and integration notes; scan shift simulation of the final netlist
+   * - D6
+     - Equivalence pairs registers by name, so the spare flip-flop cannot match ``u_registers.list_started``, and the plan's final proof could not pass.
+     - medium
+     - Shown wrong: sign-off's ``equiv`` (6 of 6) and ``rtl`` (7 of 7) pass on the change, pairing the spare with ``list_started`` by function. The RTL states exactly the gate's next state, ``~core_reset & (start | list_started)``.
+     - sign-off's ``equiv`` and ``rtl`` in run ``r26_done``
+   * - D7
+     - The mask check held an explicit list of layers, which left out fin, dummy gate, gate cut, the local interconnect, V9 and the pin and label datatypes; an M1 difference was both allowed and failed; the planted fault touched only a threshold-voltage layer.
+     - low
+     - The comparison covers every layer and datatype in either GDS and allows only V1 to V6 and M2 to M7. An M1 difference fails and the route is made again. A second fault adds a box on M1.
+     - faults ``vt_swap`` and ``m1_shape``; ``make ECO=done check-masks``
+   * - D8
+     - Taps named without their function or polarity (the start pulse, the reset's level, which ``busy``) admit readings in which ``DONE`` sets before a ``START`` or sticks at zero.
+     - low
+     - Each tap is now defined by its function, and the patch check fails unless the patched netlist takes the changed netlist's next states, which catches a wrong polarity or a wrong source. The bench covers the first list after reset and writes other than ``START``.
+     - ``scripts/eco_patch.py`` and fault ``wrong_patch_gate``; bench run ``done``
+   * - D9
+     - The plan named no verification cases for the change, and a bench that predicts one value for a read within 0.2 ns of the end edge fails at random, while one that skips such reads misses the rule that matters there.
+     - medium
+     - The plan lists the cases. Every ``STATUS`` read is held to (0, 0) before the first ``START`` after reset and to (1, 0) or (0, 1) after it at every edge, with the exact value predicted away from the window.
+     - bench run ``done`` and every patched run
+
+Release 3.1 reading
+-------------------
+
+Release 3.1's documents and run records (commit 11d4cd3) were read with no flow run. Each case below comes from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The routed clock balance swaps threshold voltage, an implant change, so no metal-only change can use it, and the least hold sits on shift stages whose margin follows the skew between neighbouring chain flip-flops.
+     - medium
+     - The change touches no clock net and no clock pin: the used flip-flop is a sink as built and stays off the chains, and every clock net keeps release 3.1's wiring as a held net. Skew is 19.9 and 19.3 ps before and after, and hold +8.5 ps. A hold fix would use a spare buffer or an inverter pair as delay.
+     - clock report and sign-off in runs ``r26_done`` and ``r27_release``
+   * - K2
+     - Plan reading rows S3 (no change with logic on a design path timed), S6 (a used spare flip-flop is unscanned) and S9 (no mapping of a change onto an island) are open.
+     - medium
+     - S3: the change puts logic on four design endpoints and 15 design nets, timed in the flow and in sign-off. S6: the departure from full scan is stated, with its test consequence. S9: ``scripts/eco_patch.py`` and the ECO stage map the change onto islands 11 and 15. What remains open: no ATPG run, on release 3.1 or 3.2.
+     - run ``r26_done``
+   * - K3
+     - The README ran to about 17,000 characters, with full sections for two releases.
+     - low
+     - The README keeps the current release's section and one table of earlier releases, each with its rebuild command; the detail stays in the run records and integration notes.
+     - the README
+   * - K4
+     - About 600 of the spare check's 821 lines parsed DEF, Verilog and Liberty by hand, where the layout database answers by query, and the project's own test inputs stood in ``tests/fixtures/``.
+     - low
+     - The spare check now queries the layout database and the timing libraries, and so do the ECO stage's spare selection and its report. The patch derivation simulates the netlists from their Verilog with the kit's Liberty functions, for which the database has no query, and the mask comparison reads the GDS with the layout viewer's library. The project's own test inputs are in ``tests/cases/``, with 15 small spare-check layouts that CI runs.
+     - ``make check-spares-cases``; CI
+   * - K5
+     - The same inputs without spares route inside 27 ps but miss two other clock-report rules, and layout k with spares alone was not run.
+     - low
+     - None: no run was asked for, and the weakness stays listed in the README.
+     - not run
+
 Not reached by the review
 -------------------------
 

@@ -920,17 +920,48 @@ Release 3.0's goals stay: period at most 0.833 ns, partition power at most 75.0 
 Release 3.2: job list end as a metal-only change
 ------------------------------------------------
 
-Release 3.2 adds ``STATUS.DONE`` and the ``ID`` value 0x53494502 (interface document, Registers and Job list end) on release 3.1's base layers, which are at tape-out. Every cell of release 3.1 keeps its place, master and threshold voltage, so the change is made with the spares and the wiring alone, and the masks that change are those of the metal and via layers that the wiring uses. Timing repair and the routed clock balance do not run on the change. Release 3.1's RTL, scripts and database stay in place, so make still builds release 3.1's final layout exactly; the change to the RTL, the model and the benches is a set of patches in ``eco/done/``, which make applies to a copy, and the ECO stage starts from release 3.1's routed database.
+Release 3.2 adds ``STATUS.DONE`` and the ``ID`` value 0x53494502 (interface document, Registers and Job list end) on release 3.1's base layers, which are at tape-out. Every cell of release 3.1 keeps its place, master and threshold voltage, so the change is made with the spares and the wiring alone, and the masks that change are those of the metal and via layers that the wiring uses. Timing repair and the routed clock balance do not run on the change. Release 3.1's RTL, scripts and database stay in place, so make still builds release 3.1's final layout exactly. The change to the RTL, the model and the benches is a set of patches in ``eco/done/``, which make applies to a copy, and the ECO stage starts from release 3.1's routed database.
 
 Function
 ~~~~~~~~
 
-``DONE`` is held as a register ``list_started`` in the registers unit, set by a ``START`` that is taken and cleared by a core reset, with ``DONE = list_started & ~BUSY``. The controller's ``BUSY`` rises at the edge after a taken ``START``'s perform edge and falls at the edge at which the job list ends, so ``DONE`` sets at that edge and clears at the edge after the next taken ``START``, as the interface document states. The form needs one flip-flop and no signal from the pass controller beyond ``busy``, which the registers unit already reads. A register that is set at the end and cleared by ``START`` would read the same, but needs the controller's end condition as a new net and one more flip-flop or gate.
+``DONE`` is held as a register ``list_started`` in the registers unit, set by a ``START`` that is taken and cleared by a core reset, with ``DONE = list_started & ~BUSY``. The register's next state is ``~core_reset & (start | list_started)``, where ``start`` is the registers unit's one-cycle pulse after a taken ``START``'s perform edge, itself cleared by a core reset. The controller's ``BUSY`` rises at the edge after that perform edge and falls at the edge at which the job list ends, so ``DONE`` sets at that edge and clears at the edge after the next taken ``START``, as the interface document states. The form needs one flip-flop and no signal from the pass controller beyond ``busy``, which the registers unit already reads for ``STATUS.BUSY``. A register that is set at the end and cleared by ``START`` would read the same, but needs the controller's end condition as a new net and one more flip-flop or gate.
 
 Mapping
 ~~~~~~~
 
-The patched RTL is synthesized, and ``scripts/eco_patch.py`` compares the next state of every register of both synthesized netlists in a random simulation from equal register and port values (2,048 cycles, with the access address mostly zero so that its decodes are exercised). It finds one added register, ``u_registers.list_started``, and three altered ones, the read-data bits 0 to 2 of the access pipeline (``local_read_data[0]`` to ``[2]``), and nothing removed. ``eco/done/patch.toml`` gives the gates that the change adds, by spare function, and the nets that they tap, each by its function of register outputs or of a register's present next state. The script finds every net of release 3.1's final netlist with that function, simulates that netlist with the patch, and fails unless the four registers then take the changed netlist's next states. The final proof is sign-off's equivalence of the final netlist with the patched RTL.
+The patched RTL is synthesized, and ``scripts/eco_patch.py`` compares the next state of every register of both synthesized netlists in a simulation of 2,048 cycles from equal register and port values, once with random values and the access address mostly zero and once with the access address taking all of its 1,024 values in turn. It finds one added register, ``u_registers.list_started``, three altered ones, the read-data bits 0 to 2 of the access pipeline (``local_read_data[0]`` to ``[2]``), and nothing removed. ``eco/done/patch.toml`` gives the gates that the change adds, by spare function, and the nets that they tap, each by its function of register outputs or of a register's present next state. The script finds every net of release 3.1's final netlist with that function under both stimuli, simulates that netlist with the patch, and fails unless the four registers then take the changed netlist's next states. The final proof is sign-off's equivalence of the final netlist with the patched RTL, which pairs the spare flip-flop with ``list_started`` by function.
+
+.. list-table:: Taps (address bits *a* of the access address register, all ten)
+   :header-rows: 1
+
+   * - Tap
+     - Function
+     - Nets in release 3.1
+   * - ``start_n``
+     - the start register's output, inverted
+     - 1
+   * - ``reset``
+     - core reset, active high, as the registers' synchronous resets see it
+     - 25
+   * - ``busy``
+     - the pass controller's state other than idle, which ``STATUS.BUSY`` reads
+     - 2
+   * - ``local_word``, ``local_word_n``
+     - *a*\ [9:4] all zero and not (*a*\ [3] and *a*\ [2]), and its inverse
+     - 1, 2
+   * - ``low_nonzero``
+     - any of *a*\ [3:0]
+     - 1
+   * - ``bit_1_and_not_3_n``
+     - not (*a*\ [1] and not *a*\ [3])
+     - 1
+   * - ``bit_0_or_2``
+     - *a*\ [0] or *a*\ [2]
+     - 2
+   * - ``read_0_n``, ``read_1``, ``read_2``
+     - the present next state of read-data bit 0 (inverted), 1 and 2
+     - 1 each
 
 .. list-table:: Patch
    :header-rows: 1
@@ -941,28 +972,32 @@ The patched RTL is synthesized, and ``scripts/eco_patch.py`` compares the next s
      - Drives
    * - ``started_next``
      - AOI21
-     - ``~start``, ``~list_started``, core reset
-     - ``list_started`` (a spare SDFHx1)
-   * - ``done_n``, ``status_done``
-     - OR2, NOR2
-     - ``~list_started`` or ``busy``, then address bits 0 or 2
+     - ``start_n`` and ``list_started_n``, ``reset``
+     - ``list_started`` (a spare SDFHx1, output ``list_started_n``)
+   * - ``done``
+     - NOR2
+     - ``list_started_n``, ``busy``
+     -
+   * - ``status_word``
+     - NOR2
+     - ``bit_1_and_not_3_n``, ``bit_0_or_2``
      -
    * - ``read_2_next``
      - AO32
-     - the local word decode, address bit 1 with bits 3 to 5 clear, ``status_done``; the present bit 2 with the high tie
+     - ``local_word``, ``status_word``, ``done``; ``read_2`` and the high tie
      - ``local_read_data[2]``
    * - ``word_id``
      - NOR2
-     - address bits 3 to 0 not all zero, the local word decode inverted
+     - ``low_nonzero``, ``local_word_n``
      -
    * - ``read_0_next``, ``read_1_next``
      - NOR2, OR2
-     - the present bit 0 inverted and ``word_id``, the present bit 1 and ``word_id``
+     - ``read_0_n`` and ``word_id``; ``read_1`` and ``word_id``
      - ``local_read_data[0]``, ``local_read_data[1]``
 
-Every tap exists in release 3.1's netlist: the start flip-flop's output, the core reset (25 nets), ``busy`` (2), the read mux's own decodes of the address (the local word in both polarities, address bits 3 to 0 not all zero, bit 1 with bits 3 to 5 clear, bits 0 or 2) and the present next state of each read-data bit. ``ID`` needs no new decode, since ``word_id`` is the conjunction of two existing ones. The change takes seven gates and one flip-flop: one AOI21, two OR2, three NOR2, one AO32 and one SDFHx1.
+``status_word`` with ``local_word`` is the STATUS word (*a* = 2) and ``word_id`` the ID word (*a* = 0), over all ten bits. Bit 2 of every other word and bits 0 and 1 of every word but ID keep release 3.1's next state. ``ID`` needs no new decode, since ``word_id`` is the conjunction of two existing ones. The change takes seven gates and one flip-flop: one AOI21, one OR2, four NOR2, one AO32 and one SDFHx1.
 
-The ECO stage (``flow/eco_done.tcl``) maps the cells from the registers back to the taps, each on the free spare of its function nearest the mean of its loads, and takes each tap from its net whose driver is nearest the spare. The mapping table (``9_done_map.csv``) gives the function, spare instance, island, distance to the loads and the length of each output net's pins:
+The ECO stage (``flow/eco_done.tcl``) maps the cells from the registers back to the taps, each on the free spare of its function nearest the mean of its mapped loads and its taps' drivers, and takes each tap from its net whose driver is nearest the spare. The mapping table (``9_done_map.csv``) gives the function, spare instance, island, distance to the loads and the span of each output net's pins:
 
 .. list-table:: Mapping
    :header-rows: 1
@@ -972,39 +1007,39 @@ The ECO stage (``flow/eco_done.tcl``) maps the cells from the registers back to 
      - Reach to loads
      - Output net
    * - ``read_2_next``
-     - ``spare_15_19`` (15)
-     - 9.5 um
-     - 9.3 um
-   * - ``status_done``
-     - ``spare_15_12`` (15)
-     - 4.5 um
-     - 4.5 um
-   * - ``done_n``
-     - ``spare_15_8`` (15)
-     - 2.5 um
-     - 2.4 um
-   * - ``read_0_next``
+     - ``spare_11_19`` (11)
+     - 10.0 um
+     - 10.1 um
+   * - ``done``
      - ``spare_11_11`` (11)
-     - 6.6 um
-     - 6.6 um
+     - 4.3 um
+     - 4.3 um
+   * - ``status_word``
+     - ``spare_11_12`` (11)
+     - 4.9 um
+     - 4.9 um
+   * - ``read_0_next``
+     - ``spare_15_12`` (15)
+     - 19.2 um
+     - 19.2 um
    * - ``read_1_next``
      - ``spare_11_8`` (11)
      - 5.8 um
      - 5.7 um
    * - ``word_id``
-     - ``spare_11_12`` (11)
-     - 1.4 um
-     - 2.2 um
+     - ``spare_15_11`` (15)
+     - 7.1 um
+     - 15.3 um
    * - ``list_started``
-     - ``spare_15_23`` (15)
+     - ``spare_11_24`` (11)
      - 0.6 um
-     - 3.5 um
+     - 1.9 um
    * - ``started_next``
-     - ``spare_15_13`` (15)
-     - 3.5 um
-     - 3.9 um
+     - ``spare_11_13`` (11)
+     - 1.9 um
+     - 2.2 um
 
-Islands 11 and 15 lie 3 to 10 um from the read-data flip-flops, so the change stays within the registers unit's reach of 36.0 um (Release 3.1, Spare cells). By the rules of that section, a level costs 36 ps at SS and a wire 1.725 ps per um of the detour to the island and back. Against the endpoints' slack at SS in release 3.1's layout, in the flow's extraction:
+Islands 11 and 15 lie 3 to 20 um from the read-data flip-flops, within the registers unit's reach of 36.0 um (Release 3.1, Spare cells). Island 11 holds two NOR2 cells, so ``read_0_next`` and ``word_id`` go to island 15. By the rules of that section, a level costs 36 ps at SS and a wire 1.725 ps per um of the detour to the island and back. Against the endpoints' slack at SS in release 3.1's layout, in the flow's extraction:
 
 .. list-table:: Timing estimate at SS
    :header-rows: 1
@@ -1016,8 +1051,8 @@ Islands 11 and 15 lie 3 to 10 um from the read-data flip-flops, so the change st
      - Slack in release 3.1
    * - ``local_read_data[0]``
      - 0 (NOR2 for the inverter), 2 on the ``ID`` decode
-     - 13 um
-     - 22 ps, 94 ps
+     - 38 um
+     - 66 ps, 138 ps
      - +284.6 ps
    * - ``local_read_data[1]``
      - 1, 2 on the ``ID`` decode
@@ -1026,38 +1061,47 @@ Islands 11 and 15 lie 3 to 10 um from the read-data flip-flops, so the change st
      - +294.2 ps
    * - ``local_read_data[2]``
      - 1, 3 from ``busy``
-     - 19 um
-     - 69 ps, 141 ps
+     - 20 um
+     - 71 ps, 143 ps
      - +280.4 ps
    * - ``list_started``
      - 1 from the start flip-flop
-     - 8 um
-     - 50 ps
+     - 4 um
+     - 43 ps
      - a new path of one cycle
 
-Every estimate leaves more than 130 ps. Hold on these paths is at least one gate and the clock-to-output of an SDFHx1 against skew between neighbouring leaves of one gated group (release 3.1's least hold, +8.5 ps at FF, is on a scan shift stage without logic). Where a hold miss appears, a spare buffer or an inverter pair of the same island goes in as delay on the data path, since no cell may be added.
+Every estimate leaves more than 130 ps. A tapped net also carries its new branch to its other loads: the branch is at most 20 um, about 35 ps at SS on the tapped net's own paths by the same rule, and the least slack through a tapped net in release 3.1 is +93.5 ps (``bit_1_and_not_3_n``), so the ECO stage reports the slack through every touched net on both layouts, and sign-off's timing holds every endpoint.
+
+Hold on the new paths is predicted from release 3.1's clock arrivals. The start flip-flop and ``spare_11_24`` arrive at 207.4 and 207.5 ps at FF (320.6 and 320.8 ps at SS), and the core reset's flip-flop at 209.5 ps, so the new path of one AOI21 sees 0.1 ps of skew against it, and the read-data paths keep release 3.1's launch and capture. Where a hold miss appears, a spare buffer or an inverter pair goes in as delay on the data path, since no cell may be added, and the net count and goal below grow by the nets that it adds.
 
 Clock and scan
 ~~~~~~~~~~~~~~
 
-The used flip-flop is a sink of the ``clk_core`` tree as built: its clock pin stays on its leaf net, and no clock net is touched, so the tree's skew and every clock arrival stay release 3.1's. It stays off the chains, since stitching it in would change a published chain's length and ``scan_out`` polarity, and its neighbours in island 15 lie on another gate branch, where a chain would need a lockup latch that no island holds. ``spares_used.csv`` lists the used spares. It serves the chain check of the floorplan targets, the scan record and the spare check: each names the used flip-flop as a functional register off the chains and still fails on any other flip-flop off the chains, and the spare check holds every other spare to the as-inserted list. In capture ``list_started`` is neither loaded nor observed by the chains, so ATPG takes its output as unknown. The three read-data flip-flops that it feeds are on the chains.
+The used flip-flop is a sink of the ``clk_core`` tree as built: its clock pin stays on its leaf net, and no clock net is touched, so the tree's skew and every clock arrival stay release 3.1's. It stays off the chains, since stitching it in would change a published chain's length and ``scan_out`` polarity, and its neighbours in island 11 lie on another gate branch, where a chain would need a lockup latch that no island holds. ``spares_used.csv`` lists the used spares. It serves the chain check of the floorplan targets, the scan record and the spare check: each names the used flip-flop as a functional register off the chains and still fails on any other flip-flop off the chains, and the spare check holds every other spare to the as-inserted list.
+
+Release 3.2 therefore departs from full scan by one flip-flop. In capture ``list_started`` is loaded from its functional next state at every capture edge, and no chain loads or observes it, so ATPG must take its output as unknown. It reaches the chains only through ``local_read_data[2]``, whose capture is then unknown when the STATUS word is decoded with ``BUSY`` clear, and through its own next state. The ID and STATUS changes alter what the read-data flip-flops capture, so release 3.1's test patterns do not serve release 3.2: ATPG is run again on the release 3.2 netlist, on release 3.1's chains.
 
 Routing
 ~~~~~~~
 
-The touched nets are those whose connections change: the eleven tapped nets, which gain a load (two of them, the read-data bits' present next states, also lose their flip-flop), the old next-state net of bit 0, which loses its flip-flop, the tie nets of the two islands (island 15's high tie gains the AO32's input, and both low ties lose the used inputs), and eight new nets, one for each spare's output. That is 15 existing nets and 8 new ones, 23 in all, which is the goal ``nets_rerouted``. The ECO stage removes their wires and writes the edited DEF. In a scratch database read from that DEF (``flow/eco_done_route.tcl``), every other net, clock nets included, becomes a special net whose shapes stand as special wires, since the router reroutes neighbouring regular nets even where their wires are fixed (trial change of release 3.1). The 23 nets are routed there on M2 to M7 alone, and ``scripts/eco_splice.py`` copies their statements into the edited DEF, which leaves every other net's statement as release 3.1 wrote it. ``scripts/check_base.py`` then holds every component, pin and special net to release 3.1's DEF.
+The touched nets are those whose connections change: the eleven tapped nets, which gain a load (two of them, the present next states of read-data bits 1 and 2, also lose their flip-flop), the old next-state net of bit 0, which loses its flip-flop, the tie nets of the two islands (island 11's high tie gains the AO32's input, and both low ties lose the used inputs), and eight new nets, one for each spare's output. That is 15 existing nets and 8 new ones, 23 in all, which is the goal ``nets_rerouted``. A net that loses a pin loses its wires, which would otherwise still reach the pin. A tapped net keeps release 3.1's wires, and the router adds the branch to its new pin: routed again whole, the read mux's ``bit_0_or_2`` net grew from 89 to 108 um. The ECO stage writes the edited DEF. In a scratch database read from that DEF (``flow/eco_done_route.tcl``), every other net, clock nets included, becomes a special net whose shapes stand as special wires, since the router reroutes neighbouring regular nets even where their wires are fixed (trial change of release 3.1, where the mask comparison found a bystander net with new M2 and M3 wires). The 23 nets are routed there on M2 to M7 alone, and ``scripts/eco_splice.py`` copies their statements into the edited DEF, which leaves every other net's statement as release 3.1 wrote it. ``scripts/check_base.py`` then holds every component, pin and special net to release 3.1's DEF.
 
 Masks
 ~~~~~
 
-Every connection to a cell pin adds a V1 via on the pin's M1, so the masks that a fab recuts are V1 to V6 and M2 to M7. M1 is recut only if a via's M1 enclosure reaches past the pin shape. ``scripts/check_masks.py`` compares release 3.2's GDS with release 3.1's layer by layer, each layer merged before the comparison, and fails if any other layer differs: the well, diffusion, implant and threshold-voltage layers, poly, the contact layers, M1 (merged), and V7, M8, V8 and M9. It lists the recut masks, which the integration notes repeat, and a sign-off fault swaps one cell's threshold voltage in a copy of the GDS to show it failing. Sign-off's ``[frozen]`` keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``base_layers`` against release 3.1's final DEF and holds V7, M8, V8 and M9. Since sign-off books a via on every layer from its bottom to its top, V1 and M1 are judged by the mask comparison.
+Every connection to a cell pin adds a V1 via on the pin's M1, so the masks that a fab may have to recut are V1 to V6 and M2 to M7. ``scripts/check_masks.py`` compares release 3.2's GDS with release 3.1's for every layer and datatype present in either, each merged before the comparison, and allows only those twelve to differ. Every other layer must be unchanged: the well, fin and active, the implant and threshold-voltage layers, gate, dummy gate and gate cut, the local interconnect and V0, M1, V7, M8, V8, M9 and V9, and the pin, label and boundary layers. M1 is recut only if a via's M1 enclosure reaches past the pin shape. The comparison then fails, and the route is made again with the via moved, since an M1 recut would change a layer that the cells' own shapes share. It lists the recut masks, which the integration notes repeat. Two sign-off faults show it failing, one with one cell's threshold voltage swapped and one with a box added on M1, each in a copy of the GDS. Sign-off's ``[frozen]`` keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``base_layers`` against release 3.1's final DEF and holds V7, M8, V8 and M9. Since sign-off books a via on every layer from its bottom to its top, V1 and M1 are judged by the mask comparison.
 
 Goals
 ~~~~~
 
 Release 3.1's limits and goals stay, and the change adds: ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` each zero, and ``nets_rerouted`` at most 23. Setup, hold and skew are recorded against release 3.1's (+20.4 ps, +8.5 ps, 19.9 and 19.3 ps).
 
-A change that a metal-only release cannot serve goes to an all-layer release. There, the layout is built again from the patched RTL, and the spares, the pins and the tree are planned as in release 3.1.
+A change that a metal-only release cannot serve goes to an all-layer release. There, the layout is built again from the patched RTL, with the spares, the pins and the tree planned as in release 3.1, and the new register goes on a chain.
+
+Verification of the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench patch adds the run ``done``, and every run of the patched bench checks each ``STATUS`` read against the job lists that it has started and seen end. Every read returns (``BUSY``, ``DONE``) of (0, 0) before the first ``START`` taken after a core reset, and (1, 0) or (0, 1) after it, never (1, 1) and never (0, 0) once a list has started. That holds at every perform edge, including those within 0.2 ns of a ``clk_core`` edge, where the read may be performed one edge earlier or later. Away from such edges the bench predicts the exact value. The run covers the first list after reset, a list whose last pair ends as an unresolved slice, ``START`` while busy with and without ``CLEAR``, ``START`` with ``CLEAR``, ``CLEAR`` during and after a list, a core reset in mid-list and after a list with an access in the first cycle after it, an AHB reset alone in mid-list and after a list, and ``ID``. The model gives ``DONE`` for each job list. The four-state check and the bridge testbench take the new ``ID`` value and ``DONE`` in their patched copies. The bench runs on the patched RTL and on the change's synthesized and final netlists, and mutants and coverage run on the patched RTL, as sign-off runs them.
 
 Verification
 ------------

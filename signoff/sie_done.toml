@@ -166,3 +166,10 @@ command = "make ECO=done OUT=$out check-masks -o $base/layout/8_final.gds -o $ou
 says = "held layers differ"
 needs = ["$base/layout/8_final.gds", "$out/layout/9_done.gds"]
 release = true
+
+[[fault]]
+name = "m1_shape"
+build = "python3 tests/faults/add_shape_gds.py $out/layout/9_done.gds $out/layout/9_done_m1.gds && mv $out/layout/9_done_m1.gds $out/layout/9_done.gds"
+command = "make ECO=done OUT=$out check-masks -o $base/layout/8_final.gds -o $out/layout/9_done.gds"
+says = "19/0 M1"
+needs = ["$base/layout/8_final.gds", "$out/layout/9_done.gds"]
