@@ -98,17 +98,21 @@ check-tools:
 DONE_PATCHES := $(sort $(wildcard eco/done/*.patch))
 DONE_COPIED := rtl tb model tests sim
 
+# The patched bench's own run takes the slot of the second partition seed,
+# which the change's configuration still runs at 0.943 ns.
+DONE_RUN := '+test=partition +seed=2' '+test=done +seed=1'
+
 done-source: $(DONE_DESIGN)
 
 $(DONE_OUT)/signatures/source: FORCE
-	$(call sign,$@,design.json $(shell git ls-files $(DONE_COPIED) 2>/dev/null || find $(DONE_COPIED) -type f) $(DONE_PATCHES) scripts/eco_design.py)
+	$(call sign,$@,design.json $(shell git ls-files $(DONE_COPIED) 2>/dev/null || find $(DONE_COPIED) -type f) $(DONE_PATCHES) scripts/eco_design.py Makefile)
 
 $(DONE_DESIGN) $(addprefix $(DONE_SOURCE)/,$(BASE_RTL)) &: $(DONE_OUT)/signatures/source
 	rm -rf $(DONE_SOURCE)
 	mkdir -p $(DONE_SOURCE)
 	cp -r $(DONE_COPIED) $(DONE_SOURCE)/
 	for patch in $(DONE_PATCHES); do patch -s -p1 -d $(DONE_SOURCE) < $$patch; done
-	python3 scripts/eco_design.py design.json $(DONE_SOURCE) $(DONE_DESIGN)
+	python3 scripts/eco_design.py design.json $(DONE_SOURCE) $(DONE_DESIGN) --run $(DONE_RUN)
 
 # synthesis
 synth: $(NETLIST)

@@ -472,7 +472,7 @@ Where requests meet
    * - AHB read of a counter at the counting edge of an event
      - Returns the value without the event, since the read samples at its perform edge.
    * - ``CTRL.START`` while ``STATUS.BUSY`` is set
-     - Ignored, and ``ERROR.START`` is set. ``STATUS.DONE`` is clear and stays so.
+     - Ignored, and ``ERROR.START`` is set. ``STATUS.DONE`` is left as it is: it is clear, and sets if the list ends at the write's perform edge.
    * - ``CTRL.CLEAR`` at the counting edge of an event
      - The event is lost. The counter counts from zero the events whose counting edges come after the clear.
    * - ``CTRL.START`` and ``CTRL.CLEAR`` in one write

@@ -15,6 +15,8 @@ def main():
     parser.add_argument("design")
     parser.add_argument("copy")
     parser.add_argument("output")
+    parser.add_argument("--run", action="append", default=[], nargs=2, metavar=("OLD", "NEW"),
+                        help="a bench run of the design replaced by one of the patched bench")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -28,6 +30,10 @@ def main():
 
     design["files"] = [moved(path) for path in design["files"]]
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    for old, new in args.run:
+        if old not in design["bench"]["plusargs"]:
+            sys.exit(f"the design has no bench run {old}")
+        design["bench"]["plusargs"][design["bench"]["plusargs"].index(old)] = new
 
     with open(args.output, "w") as handle:
         json.dump(design, handle, indent=2)

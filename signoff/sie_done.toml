@@ -78,7 +78,7 @@ max = 23
 [[extra_bench]]
 top = "sie_tb"
 files = ["build/done/src/tb/sie_tb_pkg.sv", "build/done/src/tb/sie_tb.sv"]
-plusargs = ["+test=partition +seed=1 +period_ns=0.943", "+test=recursion +seed=1 +period_ns=0.943", "+test=duplicates +seed=1 +period_ns=0.943", "+test=malformed +seed=1 +period_ns=0.943", "+test=registers +seed=1 +period_ns=0.943", "+test=corereset +seed=1 +period_ns=0.943", "+test=ahbreset +seed=1 +period_ns=0.943", "+test=resets +seed=1 +period_ns=0.943", "+test=scan +seed=1 +period_ns=0.943", "+test=partition +seed=2 +period_ns=0.943", "+test=resets +seed=2 +period_ns=0.943", "+test=done +seed=1 +period_ns=0.943"]
+plusargs = ["+test=partition +seed=1 +period_ns=0.943", "+test=recursion +seed=1 +period_ns=0.943", "+test=duplicates +seed=1 +period_ns=0.943", "+test=malformed +seed=1 +period_ns=0.943", "+test=registers +seed=1 +period_ns=0.943", "+test=corereset +seed=1 +period_ns=0.943", "+test=ahbreset +seed=1 +period_ns=0.943", "+test=resets +seed=1 +period_ns=0.943", "+test=scan +seed=1 +period_ns=0.943", "+test=partition +seed=2 +period_ns=0.943", "+test=resets +seed=2 +period_ns=0.943", "+test=done +seed=2 +period_ns=0.943"]
 
 # CTRL.START with CTRL.CLEAR at the earliest edges after a job list ends
 [[extra_bench]]
