@@ -10,9 +10,9 @@ Release 3.2 is release 3.1 with ``STATUS.DONE`` (bit 2) and the ``ID`` value 0x5
 
 Software reads ``ID`` first. 0x53494502 means that ``STATUS.DONE`` exists, and 0x53494501 (releases up to 3.1) that it reads zero. A driver that polls ``STATUS`` then waits for ``DONE`` in place of ``BUSY`` clear: ``DONE`` sets at the edge at which ``BUSY`` clears at the end of a job list, stays set until the next ``START`` is taken, and is clear after a core reset, so a list that starts and ends between two polls is still seen, and one that has not started is not taken for one that has ended (*Interface*, Job list end). Every other register, port and cycle behaviour is release 3.1's.
 
-The change uses eight spares of islands 11 and 15, next to the registers unit: one AOI21x1, two OR2x2, three NOR2x2, one AO32x2 and one SDFHx1, which holds the new register ``list_started``. The hand-off's ``sie_spares.csv`` marks them in its ``used_by`` column with the cell of the change that each one takes. The used flip-flop is clocked by its leaf of the ``clk_core`` tree as built and is in no scan chain, so the chains keep release 3.1's lengths, order and ``scan_out`` polarity, and the test patterns' structure stays as published. In capture the scan patterns neither load nor observe ``list_started``, and ATPG must take its output as unknown. The three read-data flip-flops that it feeds are on their chains as before.
+The change uses eight spares of islands 11 and 15, next to the registers unit: one AOI21x1, one OR2x2, four NOR2x2, one AO32x2 and one SDFHx1, which holds the new register ``list_started``. The hand-off's ``sie_spares.csv`` marks them in its ``used_by`` column with the cell of the change that each one takes. The used flip-flop is clocked by its leaf of the ``clk_core`` tree as built and is in no scan chain, so the chains keep release 3.1's lengths, order and ``scan_out`` polarity, and the test patterns' structure stays as published. In capture ``list_started`` loads its functional next state, and no chain loads or observes it, so ATPG must take its output as unknown; it reaches the chains only through read-data bit 2 of the access pipeline. Since the ID and STATUS reads change what the read-data flip-flops capture, release 3.1's patterns do not serve release 3.2, and ATPG is run again on the release 3.2 netlist with release 3.1's chains.
 
-The masks that change are V1 to V6 and M2 to M7, twelve in all. The mask comparison of release 3.2's GDS with release 3.1's, each layer merged, found every other layer unchanged: the well, fin and active, the implant and threshold-voltage layers, gate and gate cut, the local interconnect and V0, M1, and V7, M8, V8 and M9 (``make ECO=done check-masks``). A fab recuts the twelve masks and keeps the rest of release 3.1's set.
+The masks that change are V1 to V4 and M2 to M5, eight in all: the change's wires stay below M6. The mask comparison of release 3.2's GDS with release 3.1's, each layer merged, found every other layer unchanged: the well, fin and active, the implant and threshold-voltage layers, gate, dummy gate and gate cut, the local interconnect and V0, M1, V5, M6, V6, M7, V7, M8, V8, M9 and V9 (``make ECO=done check-masks``). A fab recuts the eight masks and keeps the rest of release 3.1's set.
 
 At the release 3.2 commit, ``make ECO=done views`` writes its views to ``build/done/handoff/``, and ``make views`` those of release 3.1 to ``build/sie/handoff/``.
 

@@ -15,11 +15,22 @@ if {[info exists ::env(IMAGE_KEEP)]} {
   }
 }
 
-# the rails and straps would hide the cells, unless IMAGE_LAYERS names some,
-# and then only the supply nets are drawn on them
+# With IMAGE_NETS (a file of net names) only those nets keep their wires, and
+# they are drawn on M2 to M7, to show what a change routed.
 set shown {}
 set options {}
-if {[info exists ::env(IMAGE_LAYERS)]} {
+if {[info exists ::env(IMAGE_NETS)]} {
+  set handle [open $::env(IMAGE_NETS)]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getName] ni $names} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set shown {M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6}
+  lappend options -display_option [list Nets/Power false] -display_option [list Nets/Ground false]
+} elseif {[info exists ::env(IMAGE_LAYERS)]} {
   set shown $::env(IMAGE_LAYERS)
   foreach kind {Signal Clock} {
     lappend options -display_option [list Nets/$kind false]
