@@ -39,3 +39,23 @@ sie_clear,setup_slack_ns,0.086761
 sie_clear,synth_cells,62174
 sie_clear,timed_endpoints,66866
 sie_clear,wire_length_um,511222
+sie_done,bench_partition_beats_per_kcycle,1000
+sie_done,bench_partition_window_end_ns,1077
+sie_done,bench_partition_window_start_ns,224
+sie_done,bench_result_latency_max_cycles,9
+sie_done,bench_set_keys_per_kcycle,1984
+sie_done,bench_set_window_end_ns,3396
+sie_done,bench_set_window_start_ns,3278
+sie_done,cell_area_um2,10217.2
+sie_done,core_area_um2,21019.6
+sie_done,die_area_um2,22748.4
+sie_done,excepted_endpoints,382
+sie_done,exceptions,18
+sie_done,hold_slack_ns,0.008504
+sie_done,max_delays_ns,13.333
+sie_done,period_ns,0.833
+sie_done,power_mw,73.7503
+sie_done,setup_slack_ns,0.020103
+sie_done,synth_cells,42965
+sie_done,timed_endpoints,68806
+sie_done,wire_length_um,457900
