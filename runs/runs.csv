@@ -31,3 +31,4 @@ r22_layout,final,0.0,0.0,0.0,34,0,13619,54305,release 3.0 layout at 833 ps: inpu
 r23_release,final,0.0,0.0,0.0,34,0,13619,54305,release 3.0 at d0d28a6: signoff --release SIGNOFF PASS (31 passed; faults 9 of 9; goals 10 of 10); make signoff on a clean clone SIGNOFF PASS (30 passed) with the same DEF and every own check in 48 minutes; 73.9 mW partition and 63.7 mW set pass; setup 13.7 ps and hold 9.3 ps at 833 ps
 r24_tree,final,,,,,,,,release 3.1 clock tree: layouts changing one input against layout k (exact pins 26.5 ps routed; scan budget 190 ps 28.0 ps); group balance after the tree; double spacing on clock nets (not kept); routed threshold-voltage balance: 29.8 ps on one layout and 18.5 ps on the release inputs
 r25_release,final,0.0,0.0,0.0,,0,10217,54632,release 3.1 at 3dde921: 41 spare islands (1107 spares and 82 ties) and release 2.0's exact pins; routed skew 19.9 ps SS and 19.3 ps FF; sign-off setup 20.4 ps and hold 8.5 ps; 73.75 mW partition and 63.8 mW set pass; signoff --record SIGNOFF PASS (30 passed)
+r26_done,eco,0.0,0.0,0.0,,0,10217,54632,release 3.2 ECO on release 3.1's routed database: 8 spares (AOI21 OR2 4xNOR2 AO32 SDFH) of islands 11 and 15; 23 nets routed alone with every other net held; masks V1-V4 and M2-M5; signoff --record SIGNOFF PASS (30 passed); setup 20.1 ps and hold 8.5 ps; skew 19.9 and 19.3 ps as release 3.1
