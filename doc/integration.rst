@@ -314,7 +314,7 @@ The project's model meets all three, and returns the old word on a read during a
 Hand-off views
 --------------
 
-``make views`` writes the views of the finished layout to ``build/sie/handoff/`` and checks them against the layout. ``make signoff`` builds them as well, and adds the drop report once the sign-off run has measured the drop.
+``make views`` writes the views of the finished layout to ``build/sie/handoff/`` and checks them against the layout. ``make signoff`` builds them as well, and adds the drop report at 1.25 times the peak power (``make check-ir``) once the sign-off run has measured the drop.
 
 .. list-table::
    :header-rows: 1

@@ -1156,8 +1156,66 @@ Mutants were caught at 30 of 30 over all modules and 18 of 20 in control logic o
    * - ``ahb_reset`` stuck at 0 in the AHB slave's holding-register gate enable (second draw)
      - Proved equivalent: the extra load happens only while the request is low, and the core never reads it. The proof of the reset-length step covers clock ratios of up to 8 to 1 and half-periods of 1 to 4 solver steps, not every ratio.
    * - The reset value of the result packer's ``out_last`` inverted (second draw)
-     - Visible: ``res_tlast`` is high for one cycle after a core reset while ``res_tvalid`` is low. ``tests/result_idle/`` kills it (``make result-idle-sim``). It is not an extra bench of the sign-off, so the sign-off's scores stay those above.
+     - Visible: ``res_tlast`` is high for one cycle after a core reset while ``res_tvalid`` is low. ``tests/result_idle/`` kills it (``make result-idle-sim``). Since release 3.3 it is an extra bench of release 3.2's sign-off configuration, which counts extra benches outside a release run, so the release scores stay those above; with the sign-off's second mutant draw (``--seed 2``), which picks this mutant, control logic scores 19 of 20 with it and 18 of 20 without.
 
 ``make mutant-proof`` runs every proof, each with a negative run that must fail and a cover that must be reached, in about 18 minutes outside CI. The proofs hold the scan controls low, as in function mode.
 
 The project's own checks cover what the sign-off does not: the scan shift simulation through every chain of the final netlist, the four-state simulation in which no control output is unknown after reset, the floorplan and scan targets of the placed design, the SLVT share, the clock report of skew and register file lead, and the static drop at 1.25 times the measured power.
+
+``make signoff`` runs them after the sign-off of release 3.1 and again on release 3.2's changed layout, and ``make -k signoff`` runs every one where another fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``check-clock``
+     - Skew at the flops (at most 27 ps, and at most 5 ps over the tree stage's estimate after routing), register file lead (at least 40 ps at FF, at most 105 ps at SS), slew at every clock tree pin in each scene of both modes (at most 60 ps at TT), and the clock wire by layer
+   * - ``scan-sim-final``
+     - A pattern through all 16 scan chains of the final netlist, checked at every output and every stage of the chain record
+   * - ``xcheck``
+     - The RTL and the synthesized netlist from an all-unknown start, failing where a control output is unknown after reset
+   * - ``bridge-sim``
+     - The AHB bridge alone at ``clk_core`` periods of 0.833, 0.943, 2.9 and 10 ns, with resets in every cycle of its accesses
+   * - ``check-ir``, ``set-power``
+     - The drop at 1.25 times the measured peak power, and the set pass's power against its goal
+   * - ``check-floorplan``, ``check-cells``
+     - The floorplan targets, and the SLVT share of the final netlist
+   * - ``check-gate-timing``
+     - The clock gates' enables as a path group of their own at each corner
+   * - ``check-spares``
+     - Every spare of the placement stage's list in the final layout by database query, with its cell, place, orientation and ties and no output connected, but for the spares that release 3.2 uses, which must be driven and loaded
+   * - ``views``
+     - The hand-off views, checked against the layout, and for release 3.2 the abstract against release 3.1's
+   * - ``check-masks`` (release 3.2)
+     - Every GDS layer against release 3.1's, each merged, with only V1 to V6 and M2 to M7 allowed to differ
+
+Each own check has a planted fault in ``signoff/sie.toml`` and ``signoff/sie_done.toml``, which the sign-off's ``faults`` check runs, the slow ones only with ``--release``. The gate enable report and the release comparison have no planted fault, and were seen to fail on a raised port delay (run ``r20_release``) and on a planted change (run ``r23_release``).
+
+Other make targets repeat the measurements and comparisons that the releases were planned from, or run a part of the flow alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make ECO=done done``
+     - Release 3.2's ECO stage, with its timing report printed beside release 3.1's
+   * - ``make check-spares-cases``
+     - The spare check on its own small layouts
+   * - ``make equiv-release RELEASE=2.0``, ``make equiv-release RELEASE=1.1 CANDIDATE=2.0``, ``make equiv-release-planted``
+     - The function comparison of the RTL with release 2.0's and of release 2.0's with release 1.1's (Release 3.0, Function equivalence), and the comparison failing on a planted change
+   * - ``make period-probe``
+     - Release 2.0's final layout timed at 833 ps by path class
+   * - ``make release-2.0``, ``make release-1.1``
+     - The final layouts of those releases, built at their commits
+   * - ``make start-clear-sim``, ``make result-idle-sim``
+     - The benches of ``START`` with ``CLEAR`` and of ``res_tlast`` after reset
+   * - ``make mutant-proof``
+     - The proofs, with SymbiYosys, that the mutants left alive by the sign-off are equivalent to the RTL
+   * - ``make power-split``, ``make load-share``
+     - The measurement of release 1.1 that release 2.0's goals rest on
+   * - ``make model``
+     - The reference model's self-test and analyses
+   * - ``make spare-trial``, ``make spare-mix``, ``make unit-slack``, ``make clock-paths``
+     - The trial change, counts, slacks and clock paths that release 3.1's spares and tree are planned from

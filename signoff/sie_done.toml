@@ -86,6 +86,12 @@ top = "start_clear_tb"
 files = ["build/done/src/tb/sie_tb_pkg.sv", "build/done/src/tests/start_clear/start_clear_tb.sv"]
 plusargs = ["+timing=bus +seed=1", "+timing=read +seed=2 +period_ns=1.25", "+timing=bus +seed=3 +period_ns=0.7", "+timing=read +seed=4", "+timing=read +seed=5 +hclk_ns=3.1"]
 
+# res_tlast low outside result beats from the first core reset on
+[[extra_bench]]
+top = "result_idle_tb"
+files = ["build/done/src/tb/sie_tb_pkg.sv", "build/done/src/tests/result_idle/result_idle_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +period_ns=2.9", "+seed=3 +period_ns=0.7", "+seed=4 +period_ns=10", "+seed=5 +period_ns=0.943"]
+
 # Faults of the project's own checks on the change's layout. The floorplan,
 # the chains, the spares as inserted and the bump map are release 3.1's.
 [[fault]]

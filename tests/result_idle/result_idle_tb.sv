@@ -416,6 +416,13 @@ module result_idle_tb;
     hresetn = 1'b1;
     repeat (6) @(posedge hclk);
 
+    // At a slow clk_core the engine is still in reset after six hclk edges,
+    // and the first access would end with ERROR. Wait out its four edges and
+    // start the access off the hclk edge.
+    repeat (4) @(posedge clk_core);
+    @(posedge hclk);
+    #(0.2 * hclk_period_ns);
+
     pair = random_below(PARTITIONS);
     run_list(pair, 1'b0);
     core_reset_pulse();
