@@ -1103,6 +1103,143 @@ Verification of the change
 
 The bench patch adds the run ``done``, and every run of the patched bench checks each ``STATUS`` read against the job lists that it has started and seen end. Every read returns (``BUSY``, ``DONE``) of (0, 0) before the first ``START`` taken after a core reset, and (1, 0) or (0, 1) after it, never (1, 1) and never (0, 0) once a list has started. That holds at every perform edge, including those within 0.2 ns of a ``clk_core`` edge, where the read may be performed one edge earlier or later. Away from such edges the bench predicts the exact value. The run covers the first list after reset, a list whose last pair ends as an unresolved slice, ``START`` while busy with and without ``CLEAR``, ``START`` with ``CLEAR``, ``CLEAR`` during and after a list, a core reset in mid-list and after a list with an access in the first cycle after it, an AHB reset alone in mid-list and after a list, and ``ID``. The model gives ``DONE`` for each job list. The four-state check and the bridge testbench take the new ``ID`` value and ``DONE`` in their patched copies. The bench runs on the patched RTL and on the change's synthesized and final netlists, and mutants and coverage run on the patched RTL, as sign-off runs them.
 
+Test
+----
+
+Every flip-flop of the block is on a scan chain but ``list_started`` (Release 3.2) and the four asynchronous stages of the two reset synchronizers. The stuck-at patterns below are generated on release 3.2's final netlist with release 3.1's chains, and handed off with the fault list and the coverage report. The layout does not change for them.
+
+Protocol
+~~~~~~~~
+
+The tester owns ``clk_core``, ``hclk``, ``rst_core_n``, ``hresetn``, ``scan_en``, ``scan_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``. Both resets stay high and ``scan_mode`` stays high through the whole test, so the register files are never written. A vector lasts 10 ns: inputs change at 0 ns, outputs are strobed at 4 ns and a pulsed clock rises at 5 ns and falls at 8 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Procedure
+     - ``scan_en``
+     - Clocks
+     - Vectors
+   * - Load and unload
+     - 1
+     - both pulse in every vector
+     - 1,058, the longest chain, for every chain
+   * - Capture, ``clk_core`` pattern
+     - 0
+     - ``clk_core`` pulses once, ``hclk`` stays low
+     - 2
+   * - Capture, ``hclk`` pattern
+     - 0
+     - ``hclk`` pulses once, ``clk_core`` stays low
+     - 2
+
+Each capture pulses one clock only. No chain passes between the clocks, so a flip-flop that samples a crossing from the other clock samples a value that was loaded and does not move in that capture, and the patterns hold for any order and skew of the two clocks' pulses on the tester. The unload of each pattern overlaps the load of the next.
+
+With ``scan_mode`` high, each reset synchronizer's asynchronous stages are released. Their first stage takes a tied high input and the second takes the first, so both hold 1 after two edges of their clock and keep it. The chain test's two loads give 2,116 edges first, so the stages are known in every capture, and the flops behind them (``timed_1`` and ``timed_2``) are on the chains.
+
+The ports
+~~~~~~~~~
+
+The patterns must hold for the block inside the chip, whatever its neighbours drive. The functional inputs are therefore unknown in every vector, and the functional outputs are never observed. A fault that only a functional input controls or only a functional output observes is ATPG untestable here, and the chip's interconnect test must cover it (integration notes, Test). A second figure, with the ports controlled and observed, is given below as an estimate.
+
+Unknown sources
+~~~~~~~~~~~~~~~
+
+The capture frame starts from the loaded chains and these unknown values:
+
+- the read data of the twelve register files, since scan writes nothing and their contents are never known;
+- ``list_started``, which no chain loads, and the unused spare flip-flops;
+- every functional input port.
+
+The input and spill skid entries, and the other flip-flops whose clock gate enable depends on an unknown, capture an unknown wherever their enable is unknown. The test generator finds those per pattern, and their expected bits are masked. The faults that each source blocks were counted before any pattern was generated, by a structural pass of the generator (``analysis.txt`` of the test stage). The pass gives each net the known values that it can take under some load of the chains, cell by cell, and treats a cell input as blocked where no value of the cell's other inputs lets it change the output. It adds one cause at a time, in the order of the table, and counts each fault under the first cause that makes it untestable. Being local, it finds a lower bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Class
+     - Collapsed faults
+   * - Unused by connectivity (the unused spares and the ties that feed only them)
+     - undetectable
+     - 7,718
+   * - Tied, or blocked by a tie
+     - undetectable
+     - 995
+   * - Protocol constants in capture (``scan_en`` low, ``scan_mode`` and the resets high)
+     - ATPG untestable
+     - 83
+   * - Observed only at functional outputs
+     - ATPG untestable
+     - 1,134
+   * - Controlled only by functional inputs, or blocked by them
+     - ATPG untestable
+     - 3,607
+   * - Blocked by ``list_started``
+     - ATPG untestable
+     - 25
+   * - Register files' write side: address, write data, mask and enables, observed only at their pins
+     - ATPG untestable
+     - 2,689
+   * - Register files' read data and its shadow: the read pins, the comparators, the stager read paths and the key multiplexers
+     - ATPG untestable
+     - 12,376
+   * - Register files' clock pins and the clock buffers that reach only them
+     - ATPG untestable
+     - 54
+   * - A scan enable stuck low at a flip-flop whose functional input is always unknown, so that shifting shows only unknowns
+     - possibly detected
+     - 749
+   * - A clock gate's clock pin stuck high, which leaves its output at the gate's enable of power-up
+     - possibly detected
+     - 593
+   * - Scan path and clock network, which capture cannot reach and the chain test decides
+     - \-
+     - 89,607
+   * - Left to test generation
+     - \-
+     - 260,530
+
+Fault model and classes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The faults are single stuck-at 0 and 1 on every pin of every cell of the final netlist, the register files included, and on every port: 482,576 faults. They are collapsed by equivalence to 380,160: a net with one load takes its driver's faults, and a gate input stuck at a value that fixes the output is that output's fault. Every fault is reported with its class, the representative's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Meaning
+   * - Detected (DT)
+     - A known scan-out bit that differs from the expected one, in capture (``capture``) or in the chain test (``chain``, ``chain-held``)
+   * - Possibly detected (PD)
+     - Only unknown values differ; no credit
+   * - Undetectable (UD)
+     - ``unused`` by connectivity, ``tied``, ``tie-blocked``, or ``redundant``: no test in the capture frame with every input of the frame free and every next state, register file input and output observed
+   * - ATPG untestable (AU)
+     - Untestable under the protocol by a cause of the table, or by the search in the capture frame (``protocol``), but testable with the frame's inputs free
+   * - Not detected (ND)
+     - Aborted: neither detected nor proven untestable
+
+The chain test comes first: the flush pattern (0011 repeated) is loaded twice, and the first load is unloaded while the second loads. Its credit comes from the generator's simulation of both loads with the fault in place, from an unknown start. A cell that no clock edge reaches in that simulation keeps its power-up value. Such a fault is simulated again with those cells at 0 and then at 1, and is detected (``chain-held``) only where both runs fail on the same chain. A lockup latch whose clock is stuck at its transparent level shifts correctly and is not detected.
+
+Test coverage is detected / (all − undetectable), and fault coverage detected / all. Both are reported for the collapsed and the uncollapsed faults, by class and by unit.
+
+Targets
+~~~~~~~
+
+The layout is frozen, so the structure sets a ceiling: the ATPG-untestable and possibly detected causes of the table, 21,310 faults, of the 371,447 that are not undetectable before generation. That is a test coverage ceiling of 94.26%. The target is the ceiling less one point, rounded down: test coverage of the collapsed faults at least 93.2%, with not detected at most 0.5% of all collapsed faults. The run compares its ATPG-untestable and possibly detected counts with the table, cause by cause. Redundant faults, which only the search finds, lower the denominator and raise the coverage.
+
+With the ports controlled and observed, the ceiling would be 95.5% (estimate, without the two port rows). An all-layer release could add a register file bypass in test (read data from a scan-loaded register, write side into observe flip-flops), worth about 15,100 faults or 4 points, and an observe flip-flop on ``list_started``. The pattern count and the test time at 10 ns are reported, with no target.
+
+Transition faults are out of this release. The integration notes say what at-speed test would need.
+
+Generation and validation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The test generator is the project's own (``atpg/``), with small cases of its own whose classes are worked out by hand (``make test-cases``): a redundant fault, a fault redundant behind a clock gate, faults blocked by an unknown input, a clock-gated flip-flop whose gate enable is detected, faults that only the chain test detects, a clock pin that only the held-cell runs detect, and an unused port. It reads the final netlist with the kit's cell functions, runs the chain test simulation, then random patterns with fault simulation, then a path-oriented decision search (PODEM) for every fault left, with 100 backtracks, again with 2,000 for those aborted, and again with random tie-breaks, eight times with 500. Compatible test cubes share a pattern before their open bits are filled at random. It runs on 8 threads with a fixed seed, so a run repeats exactly. A fault that the search finds untestable under the protocol is searched again with every input of the frame free, and is redundant where that search also finds no test.
+
+The patterns are validated in the simulator, independently of the generator, on the final netlist with the cell models of the scan shift simulation, from an unknown start (every flip-flop, latch, register file word and ``list_started`` unknown). Each unmasked ``scan_out`` bit is compared, and an unknown or wrong one fails. The first and last patterns and 8 patterns drawn with a fixed seed run with full serial loads and unloads, and every pattern runs with the chains' contents loaded directly into the flip-flops after four shift edges in ``scan_mode`` and unloaded directly. Faults planted in the same build of the netlist, selected at run time, show that each of 240 detected faults drawn with a fixed seed, every pin of every cell type among them, fails its first detecting pattern at the named bit, and each chain test fault the flush run serially. Each of 200 undetectable faults drawn with a fixed seed is proved undetectable by ABC's ``cec`` on the single-frame capture model against a copy holding the fault, with every flip-flop cut and the unknown sources and the protocol's constants free. 200 ATPG-untestable faults are simulated over the patterns, and the record says how many were detected after all. The sample sizes keep the checks within about 20 minutes of ``make signoff`` (measured in the test run's record).
+
 Verification
 ------------
 
