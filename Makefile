@@ -498,6 +498,57 @@ result-idle-sim:
 mutant-proof:
 	bash tests/mutants/proof.sh $(BUILD)/mutproof $(RTL)
 
+# Stuck-at test of release 3.2's final netlist (plan, Test). The generator
+# is the project's own, compiled here; its thread count is fixed so that a
+# run repeats exactly.
+TEST_OUT := $(DONE_OUT)/test
+TEST_THREADS := 8
+ATPG := $(BUILD)/atpg/engine
+ATPG_SOURCES := $(wildcard atpg/*.cpp atpg/*.h)
+TEST_TARGETS := atpg/targets.toml
+TEST_FILES := $(addprefix $(TEST_OUT)/,faults.csv patterns.txt summary.txt analysis.txt)
+
+.PHONY: test-patterns check-coverage test-cases
+
+$(BUILD)/atpg/signature: FORCE
+	$(call sign,$@,$(ATPG_SOURCES))
+
+$(ATPG): $(BUILD)/atpg/signature
+	g++ -O2 -std=c++17 -pthread -o $@ $(filter %.cpp,$(ATPG_SOURCES))
+
+$(DONE_OUT)/signatures/test: $(DONE_FINAL).v FORCE
+	$(call sign,$@,$(DONE_FINAL).v $(BASE_LAYOUT)/scan_chains.csv scripts/atpg_model.py $(ATPG_SOURCES))
+
+$(TEST_OUT)/model.txt: $(DONE_OUT)/signatures/test
+	@mkdir -p $(TEST_OUT)
+	python3 scripts/atpg_model.py $(DONE_FINAL).v --liberty $(LIBERTY) --chains $(BASE_LAYOUT)/scan_chains.csv --output $@
+
+$(TEST_FILES) &: $(TEST_OUT)/model.txt $(ATPG)
+	$(ATPG) --model $(TEST_OUT)/model.txt --out $(TEST_OUT) --threads $(TEST_THREADS) --seed 1 \
+		--random-blocks 1000 --backtracks 100 --proof-backtracks 200 > $(TEST_OUT)/atpg.log 2>&1 || { tail -n 20 $(TEST_OUT)/atpg.log; exit 1; }
+	@grep '^done in' $(TEST_OUT)/atpg.log
+
+$(TEST_OUT)/sie.stil: $(TEST_OUT)/patterns.txt scripts/write_stil.py
+	python3 scripts/write_stil.py $(TEST_OUT)/patterns.txt --netlist $(DONE_FINAL).v --output $@
+
+test-patterns: $(TEST_OUT)/sie.stil
+
+# fails below the plan's targets and on a fault list that does not add up
+check-coverage: $(TEST_FILES) $(TEST_TARGETS)
+	python3 scripts/test_report.py $(TEST_OUT)/faults.csv --summary $(TEST_OUT)/summary.txt --targets $(TEST_TARGETS) \
+		--output $(TEST_OUT)/coverage.rpt
+
+# the generator on small netlists with worked-out classes, and once on a wrong answer
+TEST_CASES := tests/cases/atpg
+test-cases: $(ATPG)
+	@mkdir -p $(BUILD)/atpg/cases
+	python3 scripts/atpg_model.py $(TEST_CASES)/small.v --liberty $(LIBERTY) --chains $(TEST_CASES)/chains.csv \
+		--hclk-chain 1 --output $(BUILD)/atpg/cases/model.txt
+	$(ATPG) --model $(BUILD)/atpg/cases/model.txt --out $(BUILD)/atpg/cases --threads 1 > $(BUILD)/atpg/cases/atpg.log
+	python3 scripts/check_classes.py $(TEST_CASES)/expected.csv $(BUILD)/atpg/cases/faults.csv
+	@if python3 scripts/check_classes.py $(TEST_CASES)/wrong.csv $(BUILD)/atpg/cases/faults.csv > /dev/null; then \
+		echo "the class check passed a wrong answer"; exit 1; else echo "the class check fails on a wrong answer, as it must"; fi
+
 # Release 1.1's final layout, built at its commit in a folder of its own.
 # Sign-off compares release 2.0's ports and pin order with it.
 RELEASE_1_1 := 0c3e3f7
