@@ -549,6 +549,32 @@ test-cases: $(ATPG)
 	@if python3 scripts/check_classes.py $(TEST_CASES)/wrong.csv $(BUILD)/atpg/cases/faults.csv > /dev/null; then \
 		echo "the class check passed a wrong answer"; exit 1; else echo "the class check fails on a wrong answer, as it must"; fi
 
+# Sampled faults that test generation calls undetectable, each proved on the
+# single-frame capture model of release 3.2's netlist against a copy holding
+# the fault, within the budget (about 5 minutes on 4 threads)
+UNDETECTABLE_FAULTS := $(DONE_OUT)/test/faults.csv
+UNDETECTABLE_SEED ?= 1
+UNDETECTABLE_SAMPLE ?= 1000
+UNDETECTABLE_BUDGET_S ?= 300
+UNDETECTABLE_THREADS := 4
+PROOF_OUT ?= $(DONE_OUT)/proof
+UNDETECTABLE_OPTIONS = --netlist $(DONE_FINAL).v --liberty $(LIBERTY) --seed $(UNDETECTABLE_SEED) \
+	--budget $(UNDETECTABLE_BUDGET_S) --threads $(UNDETECTABLE_THREADS)
+
+.PHONY: prove-undetectable prove-undetectable-cases
+
+prove-undetectable:
+	@mkdir -p $(PROOF_OUT)
+	python3 scripts/prove_undetectable.py $(UNDETECTABLE_OPTIONS) --faults $(UNDETECTABLE_FAULTS) \
+		--sample $(UNDETECTABLE_SAMPLE) --work $(PROOF_OUT)/work --csv $(PROOF_OUT)/undetectable.csv \
+		| tee $(PROOF_OUT)/prove_undetectable.log
+
+# the proof on hand-picked faults of the same netlist: the undetectable ones
+# pass, and each claim on a detectable fault or a missing cell fails by name
+prove-undetectable-cases:
+	@mkdir -p $(PROOF_OUT)/cases
+	bash tests/undetectable/cases.sh tests/cases/undetectable $(PROOF_OUT)/cases $(UNDETECTABLE_OPTIONS)
+
 # Release 1.1's final layout, built at its commit in a folder of its own.
 # Sign-off compares release 2.0's ports and pin order with it.
 RELEASE_1_1 := 0c3e3f7
