@@ -348,19 +348,27 @@ int Search::status(std::vector<std::pair<int, int>> &objectives) {
       if (good_lane(now) >= 0) pending = true;  // the faulty value may still settle
       else nets.push_back(net);
     }
-    if (nets.empty() || nets.size() > 10) continue;
+    // the cell's own state, where it is still open, is one more input
+    int state_source = -1;
+    if (model.type_of(entry.cell).kind != COMB && model.type_of(entry.cell).kind != ICG) {
+      int source = cell_source[entry.cell];
+      if (source >= 0 && value[source] < 0) state_source = source;
+    }
+    if ((nets.empty() && state_source < 0) || nets.size() > 10) continue;
     // the cheapest assignment of them that passes the difference
     // or, where none passes it yet, one that leaves the output open
     int best = -1, best_cost = FAR, open = -1, open_cost = FAR;
     values.assign(nets.size(), v_x());
-    for (int combination = 0; combination < (1 << nets.size()); combination++) {
+    int width = (int)nets.size() + (state_source >= 0 ? 1 : 0);
+    for (int combination = 0; combination < (1 << width); combination++) {
       int total = 0;
       for (size_t index = 0; index < nets.size(); index++) {
         values[index] = v_const((combination >> index) & 1);
         total += std::min(cost[nets[index]], 1000);
       }
       total += noise();
-      Trial trial{sim, -1, -1, v_x(), &nets, &values};
+      Val state = state_source >= 0 ? v_const((combination >> nets.size()) & 1) : v_x();
+      Trial trial{sim, -1, state_source >= 0 ? entry.cell : -1, state, &nets, &values};
       Val out = evaluate(trial);
       if (is_d(out)) {
         if (total < best_cost) {
@@ -374,11 +382,12 @@ int Search::status(std::vector<std::pair<int, int>> &objectives) {
     }
     // with no combination passing it and nothing else to settle, the entry
     // can never pass the difference
-    if (best < 0 && pending) best = open;
+    if (best < 0 && (pending || state_source >= 0)) best = open;
     if (best < 0) continue;
     size_t before = choices.size();
     for (size_t index = 0; index < nets.size(); index++)
       choices.push_back({nets[index], (best >> index) & 1, cost[nets[index]]});
+    if (state_source >= 0) choices.push_back({-1 - state_source, (best >> nets.size()) & 1, 0});
     // the hardest first, so that a conflict shows early
     std::stable_sort(choices.begin() + before, choices.end(), [](const Choice &a, const Choice &b) { return a.cost > b.cost; });
   }

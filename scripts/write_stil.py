@@ -81,7 +81,6 @@ def main():
     digest = hashlib.sha256(open(args.netlist, "rb").read()).hexdigest()
 
     # the chain test's own unload must agree with the chains' inversion
-    flush_states = "".join("0" for _ in range(sum(len(slots) for _, slots in chains)))
     for chain, (clock, slots) in enumerate(chains):
         states = {}
         for flop, slot in enumerate(slots, 1):
@@ -114,7 +113,7 @@ def main():
                   f"    ScanInversion {len(slots) & 1};", f'    ScanMasterClock "{clock}";', "  }"]
     lines += ["}", "", "Timing {", '  WaveformTable "scan" {', "    Period '10ns';", "    Waveforms {"]
     for clock in CLOCKS:
-        lines.append(f"      \"{clock}\" {{ 01P {{ '0ns' D/U/D; '5ns' D/U/U; '8ns' D/U/D; }} }}")
+        lines.append(f"      \"{clock}\" {{ 01P {{ '0ns' D/U/D; '5ns' D/U/U; }} }}")
     for name in CONTROLS:
         lines.append(f"      \"{name}\" {{ 01 {{ '0ns' D/U; }} }}")
     lines += ["      \"si\" { 01 { '0ns' D/U; } }", "      \"so\" { LHX { '0ns' X; '4ns' L/H/X; } }",
