@@ -213,11 +213,11 @@ Scan (west)
    * - ``scan_en``
      - in
      - 1
-     - Shift enable.
+     - Shift enable, which also opens every clock gate through its test pin.
    * - ``scan_mode``
      - in
      - 1
-     - Test mode: clock gates open on their test pin, resets held inactive, SRAM writes off.
+     - Test mode: resets held inactive, SRAM writes off.
    * - ``scan_in``
      - in
      - 16
