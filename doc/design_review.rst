@@ -696,8 +696,8 @@ Release 3.1's documents and run records (commit 11d4cd3) were read with no flow 
    * - K2
      - Plan reading rows S3 (no change with logic on a design path timed), S6 (a used spare flip-flop is unscanned) and S9 (no mapping of a change onto an island) are open.
      - medium
-     - S3: the change puts logic on four design endpoints and 15 design nets, timed in the flow and in sign-off. S6: the departure from full scan is stated, with its test consequence. S9: ``scripts/eco_patch.py`` and the ECO stage map the change onto islands 11 and 15. What remains open: no ATPG run, on release 3.1 or 3.2.
-     - run ``r26_done``
+     - S3: the change puts logic on four design endpoints and 15 design nets, timed in the flow and in sign-off. S6: the departure from full scan is stated, with its test consequence. S9: ``scripts/eco_patch.py`` and the ECO stage map the change onto islands 11 and 15. The ATPG run that remained open is release 3.3's, on release 3.2's layout (row L1); release 3.1 has no patterns of its own.
+     - runs ``r26_done`` and ``r28_test``
    * - K3
      - The README ran to about 17,000 characters, with full sections for two releases.
      - low
@@ -713,6 +713,131 @@ Release 3.1's documents and run records (commit 11d4cd3) were read with no flow 
      - low
      - None: no run was asked for, and the weakness stays listed in the README.
      - not run
+
+Release 3.3 change
+------------------
+
+The plan's *Test* section was read once, before any pattern was kept, by a reviewer with no part in it, who had only the specification and the interface. Each row is one of the reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The read-data row named the comparators, whose key side comes from scan-loaded flip-flops through the bypass register and the fresh-bit merge, so either the label or the count seemed wrong.
+     - high
+     - The count stands: the structural pass counts a fault only where no value of the cell's other inputs lets it through, so it is a lower bound. The row now names the read pins and the logic whose value or path they alone decide, and the coverage report lists the faults by reason and unit (stager lanes and probe pipelines).
+     - ``analysis.txt`` and ``coverage.rpt`` of run ``r28_test``
+   * - T2
+     - A clock gate's clock pin stuck high leaves its group unclocked, which by the plan's own rule should be detected by the held-cell runs, not possibly detected.
+     - high
+     - Not fixed. The generator takes the gate's output level as unknown, since its latch never opens, and the lockup latch on that branch then passes an unknown, so the held runs cannot resolve it. A held run for the gate's own latch would; it stays a listed weakness, about 540 faults in possibly detected.
+     - run ``r28_test`` (PD by reason)
+   * - T3
+     - The interface said that ``scan_mode`` opens the clock gates on their test pin, which is ``scan_en`` since release 2.0.
+     - high
+     - The interface's port table now says that ``scan_en`` opens the gates and ``scan_mode`` holds the resets and the register file writes off.
+     - *Interface*, Ports
+   * - T4
+     - The lockup latch clock stuck at its transparent level had no class, and the order in which classes are given was not stated.
+     - medium
+     - The plan classes it ATPG untestable, and states the order: the chain test's class, then the structural causes, then the search's.
+     - run ``r28_test`` (``clock-unobserved``)
+   * - T5
+     - The held-cell runs set all held cells to one value at a time, which leaves mixed power-up values unproved.
+     - medium
+     - The plan gives the reason that the two runs suffice: a held cell never loads, so each chain's output after its last held cell depends on that cell alone. The pattern bench repeats each such run with every flip-flop at 0 and at 1.
+     - planted chain-test faults of run ``r28_test``
+   * - T6
+     - The model of the synchronizer stages off the chains was not stated; a constant 1 could make their faults undetectable and drop them from the denominator.
+     - medium
+     - The stages take the value that the good simulation of the chain test leaves, and faults on their pins are ATPG untestable (off the chains), never undetectable. A stage held at 0 through the load would show through ``timed_1``, which the single capture frame does not credit; listed as a weakness.
+     - run ``r28_test``; the proof's model cuts the stages
+   * - T7
+     - Part of the port class is logic inside the block (input fan-out, skid enables, output gates), which an interconnect test cannot reach.
+     - medium
+     - The integration notes now ask for the block's netlist in the chip's own ATPG for the boundary logic, with the fault list's ``inputs`` and ``outputs`` reasons, and list wrapper cells for an all-layer release.
+     - integration notes, Test
+   * - T8
+     - 240 planted detected faults bound a false detection rate only to about 1.25%; the undetectable sample could be mostly unused spares; an ATPG-untestable fault found detected has no pass rule; held-cell faults show unknowns from an unknown start.
+     - medium
+     - The planted sample is set from measured time (record of run ``r28_test``); the undetectable sample is 1,000, drawn in turn over the reasons and cell types, so redundant faults are most of it; an untestable fault found detected is listed in the record, as the plan's sample asks, and counts as a finding; the held-cell faults run with every flip-flop forced to 0 and then to 1.
+     - run ``r28_test``
+   * - T9
+     - The serial sample need not hold an ``hclk`` capture, and no serial pattern ran with delays.
+     - medium
+     - The serial sample takes the first ``hclk`` capture pattern too. The patterns run without delays, as every netlist simulation of the project does; shift and capture timing is the sign-off's ``shift`` mode.
+     - run ``r28_test``
+   * - T10
+     - The ``scan_en`` paths are timed in no mode, the capture vectors were not described, and the tester clock had a 30% duty against the constraints' 50%.
+     - medium
+     - The plan states that the first capture vector lowers ``scan_en`` with both clocks low, a whole 10 ns before the pulse, and the STIL clocks now have the 50% duty of the shift constraints. ``scan_en`` stays untimed, as the integration notes say.
+     - ``scripts/write_stil.py``
+   * - T11
+     - No memory test, no at-speed test, and the hand-off lacked the chain definitions and a shift power figure.
+     - medium
+     - The integration notes list memory test and at-speed test as the chip's, the STIL file carries the chains, lengths and inversion, and the hand-off adds the chain record. Shift power with random fill was not measured; listed.
+     - integration notes, Test
+   * - T12
+     - Possibly detected was loosely defined, and industry tools give it 50% credit and credit scan and clock faults by implication.
+     - low
+     - The plan defines it as a known expected value against an unknown faulty one, with no credit and nothing credited by implication.
+     - plan, Test
+   * - T13
+     - 7,718 unused faults seemed more than the unused spares give (about 6,600).
+     - low
+     - The count is of every pin whose net reaches no chain, output or used cell, which adds open outputs elsewhere (full adders' unused carries, unused inputs) to the spares; the report lists it by unit.
+     - ``coverage.rpt`` of run ``r28_test``
+   * - T14
+     - The not-detected budget and the cause-by-cause comparison had no stated budget or pass rule.
+     - low
+     - The plan states the 0.5% budget beside the one point, and that the comparison is reported with no pass rule.
+     - plan, Test
+   * - T15
+     - The spare flip-flops were left out of the first sentence, and repeatability was claimed, not shown.
+     - low
+     - The first sentence names them, and two runs with identical output show the repeat.
+     - run ``r28_test``
+
+Reading of commit cf43b6a
+-------------------------
+
+The documents of commit cf43b6a were read with no flow run. Each row is one of the reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - No release had test patterns or a measured fault coverage, so full scan was a structure without a figure (row K2).
+     - medium
+     - Release 3.3 hands off stuck-at patterns of release 3.2's layout with their fault list and coverage, validated on the final netlist; K2 is closed for release 3.2. Release 3.1's base has no patterns of its own, which the integration notes state.
+     - run ``r28_test``
+   * - L2
+     - The README's picture showed the change's nets, cropped, not the block.
+     - low
+     - The README opens with a small picture of the whole final layout; the change's picture stays in its run record.
+     - the README
+   * - L3
+     - The README was about 14,000 characters, with the table of own-check targets and the other make targets.
+     - low
+     - Both moved to the plan's Verification section; the README keeps the design, picture, figures, releases with their rebuild commands, test command, tools and folders.
+     - the README
+   * - L4
+     - ``tests/result_idle/``, which kills the result packer's ``out_last`` reset mutant, was no extra bench of either sign-off configuration.
+     - low
+     - It is an extra bench of ``signoff/sie_done.toml``; with the sign-off's second mutant draw, which picks that mutant, control logic scores 19 of 20 with it and 18 of 20 without. Release runs count the design's bench alone, so their scores stay.
+     - ``signoff run signoff/sie_done.toml --only mutants --seed 2``
 
 Not reached by the review
 -------------------------

@@ -1106,12 +1106,12 @@ The bench patch adds the run ``done``, and every run of the patched bench checks
 Test
 ----
 
-Every flip-flop of the block is on a scan chain but ``list_started`` (Release 3.2) and the four asynchronous stages of the two reset synchronizers. The stuck-at patterns below are generated on release 3.2's final netlist with release 3.1's chains, and handed off with the fault list and the coverage report. The layout does not change for them.
+Every flip-flop of the block is on a scan chain but ``list_started`` (Release 3.2), the four asynchronous stages of the two reset synchronizers and the 122 unused spare flip-flops, whose outputs are open. The stuck-at patterns below are generated on release 3.2's final netlist with release 3.1's chains, and handed off with the fault list and the coverage report. The layout does not change for them.
 
 Protocol
 ~~~~~~~~
 
-The tester owns ``clk_core``, ``hclk``, ``rst_core_n``, ``hresetn``, ``scan_en``, ``scan_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``. Both resets stay high and ``scan_mode`` stays high through the whole test, so the register files are never written. A vector lasts 10 ns: inputs change at 0 ns, outputs are strobed at 4 ns and a pulsed clock rises at 5 ns and falls at 8 ns.
+The tester owns ``clk_core``, ``hclk``, ``rst_core_n``, ``hresetn``, ``scan_en``, ``scan_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``. Both resets stay high and ``scan_mode`` stays high through the whole test, so the register files are never written. A vector lasts 10 ns: inputs change at 0 ns, outputs are strobed at 4 ns and a pulsed clock rises at 5 ns and falls at the end of the vector, the waveform that the shift constraints time. The first capture vector lowers ``scan_en`` with both clocks low, so ``scan_en`` has a whole vector to settle at every flip-flop and clock gate before the capture pulse.
 
 .. list-table::
    :header-rows: 1
@@ -1135,7 +1135,7 @@ The tester owns ``clk_core``, ``hclk``, ``rst_core_n``, ``hresetn``, ``scan_en``
 
 Each capture pulses one clock only. No chain passes between the clocks, so a flip-flop that samples a crossing from the other clock samples a value that was loaded and does not move in that capture, and the patterns hold for any order and skew of the two clocks' pulses on the tester. The unload of each pattern overlaps the load of the next.
 
-With ``scan_mode`` high, each reset synchronizer's asynchronous stages are released. Their first stage takes a tied high input and the second takes the first, so both hold 1 after two edges of their clock and keep it. The chain test's two loads give 2,116 edges first, so the stages are known in every capture, and the flops behind them (``timed_1`` and ``timed_2``) are on the chains.
+With ``scan_mode`` high, each reset synchronizer's asynchronous stages are released. Their first stage takes a tied high input and the second takes the first, so both hold 1 after two edges of their clock and keep it. The chain test's two loads give 2,116 edges first, so the stages are known in every capture, and the flops behind them (``timed_1`` and ``timed_2``) are on the chains. The generator takes the stages at the value that its good simulation of the chain test leaves in them, 1, and a fault on their own pins is ATPG untestable (off the chains), never undetectable, although a stage held at 0 through the load would show through ``timed_1``.
 
 The ports
 ~~~~~~~~~
@@ -1180,7 +1180,7 @@ The input and spill skid entries, and the other flip-flops whose clock gate enab
    * - Register files' write side: address, write data, mask and enables, observed only at their pins
      - ATPG untestable
      - 2,689
-   * - Register files' read data and its shadow: the read pins, the comparators, the stager read paths and the key multiplexers
+   * - Register files' read data and its shadow: the read pins and the logic whose value or path they alone decide, in the stager lanes and the probe pipelines
      - ATPG untestable
      - 12,376
    * - Register files' clock pins and the clock buffers that reach only them
@@ -1212,7 +1212,7 @@ The faults are single stuck-at 0 and 1 on every pin of every cell of the final n
    * - Detected (DT)
      - A known scan-out bit that differs from the expected one, in capture (``capture``) or in the chain test (``chain``, ``chain-held``)
    * - Possibly detected (PD)
-     - Only unknown values differ; no credit
+     - The expected value is known and the faulty value unknown at every bit where they differ; no credit, and nothing is credited by implication
    * - Undetectable (UD)
      - ``unused`` by connectivity, ``tied``, ``tie-blocked``, or ``redundant``: no test in the capture frame with every input of the frame free and every next state, register file input and output observed
    * - ATPG untestable (AU)
@@ -1220,14 +1220,14 @@ The faults are single stuck-at 0 and 1 on every pin of every cell of the final n
    * - Not detected (ND)
      - Aborted: neither detected nor proven untestable
 
-The chain test comes first: the flush pattern (0011 repeated) is loaded twice, and the first load is unloaded while the second loads. Its credit comes from the generator's simulation of both loads with the fault in place, from an unknown start. A cell that no clock edge reaches in that simulation keeps its power-up value. Such a fault is simulated again with those cells at 0 and then at 1, and is detected (``chain-held``) only where both runs fail on the same chain. A lockup latch whose clock is stuck at its transparent level shifts correctly and is not detected.
+The chain test comes first: the flush pattern (0011 repeated) is loaded twice, and the first load is unloaded while the second loads. Its credit comes from the generator's simulation of both loads with the fault in place, from an unknown start. A cell that no clock edge reaches in that simulation keeps its power-up value. Such a fault is simulated again with those cells at 0 and then at 1, and is detected (``chain-held``) only where both runs fail on the same chain. A held cell never loads, so every stage after the last held cell of a chain carries that cell's value alone, and each chain's output depends on one held value: the two runs cover both. A lockup latch whose clock is stuck at its transparent level shifts correctly, and neither shifting nor capture shows it, so it is ATPG untestable. A class, once given, stands in this order: the chain test's (detected or possibly detected), then the structural causes of the table, then the search's.
 
 Test coverage is detected / (all − undetectable), and fault coverage detected / all. Both are reported for the collapsed and the uncollapsed faults, by class and by unit.
 
 Targets
 ~~~~~~~
 
-The layout is frozen, so the structure sets a ceiling: the ATPG-untestable and possibly detected causes of the table, 21,310 faults, of the 371,447 that are not undetectable before generation. That is a test coverage ceiling of 94.26%. The target is the ceiling less one point, rounded down: test coverage of the collapsed faults at least 93.2%, with not detected at most 0.5% of all collapsed faults. The run compares its ATPG-untestable and possibly detected counts with the table, cause by cause. Redundant faults, which only the search finds, lower the denominator and raise the coverage.
+The layout is frozen, so the structure sets a ceiling: the ATPG-untestable and possibly detected causes of the table, 21,310 faults, of the 371,447 that are not undetectable before generation. That is a test coverage ceiling of 94.26%. The target is the ceiling less one point, rounded down: test coverage of the collapsed faults at least 93.2%, with not detected at most 0.5% of all collapsed faults. The run compares its ATPG-untestable and possibly detected counts with the table, cause by cause, and explains each difference; the comparison has no pass rule. The not-detected budget of 0.5% (1,900 faults) comes on top of the one point. Redundant faults, which only the search finds, lower the denominator and raise the coverage.
 
 With the ports controlled and observed, the ceiling would be 95.5% (estimate, without the two port rows). An all-layer release could add a register file bypass in test (read data from a scan-loaded register, write side into observe flip-flops), worth about 15,100 faults or 4 points, and an observe flip-flop on ``list_started``. The pattern count and the test time at 10 ns are reported, with no target.
 
@@ -1236,7 +1236,7 @@ Transition faults are out of this release. The integration notes say what at-spe
 Generation and validation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The test generator is the project's own (``atpg/``), with small cases of its own whose classes are worked out by hand (``make test-cases``): a redundant fault, a fault redundant behind a clock gate, faults blocked by an unknown input, a clock-gated flip-flop whose gate enable is detected, faults that only the chain test detects, a clock pin that only the held-cell runs detect, and an unused port. It reads the final netlist with the kit's cell functions, runs the chain test simulation, then random patterns with fault simulation, then a path-oriented decision search (PODEM) for every fault left, with 100 backtracks, again with 2,000 for those aborted, and again with random tie-breaks, eight times with 500. Compatible test cubes share a pattern before their open bits are filled at random. It runs on 8 threads with a fixed seed, so a run repeats exactly. A fault that the search finds untestable under the protocol is searched again with every input of the frame free, and is redundant where that search also finds no test.
+The test generator is the project's own (``atpg/``), with small cases of its own whose classes are worked out by hand (``make test-cases``): a redundant fault, a fault redundant behind a clock gate, faults blocked by an unknown input, a clock-gated flip-flop whose gate enable is detected, faults that only the chain test detects, a clock pin that only the held-cell runs detect, and an unused port. It reads the final netlist with the kit's cell functions, runs the chain test simulation, then random patterns with fault simulation, then a path-oriented decision search (PODEM) for every fault left, with 100 backtracks, again with 2,000 for those aborted, and again with random tie-breaks, eight times with 500. Compatible test cubes share a pattern before their open bits are filled at random. It runs on 8 threads with a fixed seed, so a run repeats exactly, which two runs with identical output show. A fault that the search finds untestable under the protocol is searched again with every input of the frame free, and is redundant where that search also finds no test.
 
 The patterns are validated in the simulator, independently of the generator, on the final netlist with the cell models of the scan shift simulation, from an unknown start (every flip-flop, latch, register file word and ``list_started`` unknown). Each unmasked ``scan_out`` bit is compared, and an unknown or wrong one fails. The first and last patterns and 8 patterns drawn with a fixed seed run with full serial loads and unloads, and every pattern runs with the chains' contents loaded directly into the flip-flops after four shift edges in ``scan_mode`` and unloaded directly. Faults planted in the same build of the netlist, selected at run time, show that each of 240 detected faults drawn with a fixed seed, every pin of every cell type among them, fails its first detecting pattern at the named bit, and each chain test fault the flush run serially. Each of 200 undetectable faults drawn with a fixed seed is proved undetectable by ABC's ``cec`` on the single-frame capture model against a copy holding the fault, with every flip-flop cut and the unknown sources and the protocol's constants free. 200 ATPG-untestable faults are simulated over the patterns, and the record says how many were detected after all. The sample sizes keep the checks within about 20 minutes of ``make signoff`` (measured in the test run's record).
 
