@@ -533,10 +533,37 @@ $(TEST_OUT)/sie.stil: $(TEST_OUT)/patterns.txt scripts/write_stil.py
 
 test-patterns: $(TEST_OUT)/sie.stil
 
-# fails below the plan's targets and on a fault list that does not add up
+# the coverage report, which fails on a fault list that does not add up,
+# and its check, which also fails below the plan's targets
+TEST_REPORT = python3 scripts/test_report.py $(TEST_OUT)/faults.csv --summary $(TEST_OUT)/summary.txt --targets $(TEST_TARGETS)
+
+$(TEST_OUT)/coverage.rpt: $(TEST_FILES) $(TEST_TARGETS) scripts/test_report.py
+	$(TEST_REPORT) --output $@ --report-only > /dev/null
+
 check-coverage: $(TEST_FILES) $(TEST_TARGETS)
-	python3 scripts/test_report.py $(TEST_OUT)/faults.csv --summary $(TEST_OUT)/summary.txt --targets $(TEST_TARGETS) \
-		--output $(TEST_OUT)/coverage.rpt
+	$(TEST_REPORT) --output $(TEST_OUT)/coverage.rpt
+
+# release 3.2's stuck-at patterns, fault list, coverage report and chains
+ifeq ($(ECO),done)
+TEST_VIEWS := $(addprefix $(HANDOFF)/,sie_stuck_at.stil sie_faults.csv sie_coverage.rpt sie_scan_chains.csv)
+views: $(TEST_VIEWS)
+endif
+
+$(HANDOFF)/sie_stuck_at.stil: $(TEST_OUT)/sie.stil
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/sie_faults.csv: $(TEST_OUT)/faults.csv
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/sie_coverage.rpt: $(TEST_OUT)/coverage.rpt
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/sie_scan_chains.csv: $(BASE_LAYOUT)/scan_chains.csv
+	@mkdir -p $(HANDOFF)
+	cp $< $@
 
 # the generator on small netlists with worked-out classes, and once on a wrong answer
 TEST_CASES := tests/cases/atpg

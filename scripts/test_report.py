@@ -22,6 +22,7 @@ def main():
     parser.add_argument("--summary", required=True, help="the generator's summary")
     parser.add_argument("--targets", required=True, help="the test plan's targets")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--report-only", action="store_true", help="write the report and hold the list's counts, not the targets")
     args = parser.parse_args()
 
     targets = tomllib.load(open(args.targets, "rb"))
@@ -109,15 +110,18 @@ def main():
                      f"{percent(count['DT'], whole - count['UD']):9.2f}%")
 
     test, fault, undetected = figures[targets.get("basis", "collapsed")]
+    missed = []
     if test < targets["test_coverage_min"]:
-        errors.append(f"test coverage {test:.2f}% below the plan's {targets['test_coverage_min']}%")
+        missed.append(f"test coverage {test:.2f}% below the plan's {targets['test_coverage_min']}%")
     if undetected > targets["not_detected_max"]:
-        errors.append(f"not detected {undetected:.3f}% above the plan's {targets['not_detected_max']}%")
+        missed.append(f"not detected {undetected:.3f}% above the plan's {targets['not_detected_max']}%")
+    if not args.report_only:
+        errors += missed
     lines.append("")
     lines.append(f"Targets ({targets.get('basis', 'collapsed')}): test coverage >= {targets['test_coverage_min']}%, "
                  f"not detected <= {targets['not_detected_max']}%")
-    lines.append("Result: " + ("pass" if not errors else "FAIL"))
-    lines += [f"  {error}" for error in errors[:20]]
+    lines.append("Result: " + ("pass" if not errors and not missed else "FAIL"))
+    lines += [f"  {error}" for error in (errors + missed)[:20]]
     with open(args.output, "w") as out:
         out.write("\n".join(lines) + "\n")
     print("\n".join(lines[:20]))
