@@ -576,6 +576,93 @@ test-cases: $(ATPG)
 	@if python3 scripts/check_classes.py $(TEST_CASES)/wrong.csv $(BUILD)/atpg/cases/faults.csv > /dev/null; then \
 		echo "the class check passed a wrong answer"; exit 1; else echo "the class check fails on a wrong answer, as it must"; fi
 
+# Release 3.2's stuck-at patterns in the simulator, apart from the engine
+# that wrote them. The first and last patterns and a sample run in series,
+# every other pattern is loaded straight into the scan cells, and the serial
+# ones are run that way too, which must give the same bits. The sampled
+# faults of the fault list are then planted one at a time.
+PATTERNS_OUT ?= $(DONE_OUT)/patterns
+PATTERNS_STIL ?= $(DONE_OUT)/test/sie.stil
+PATTERNS_FAULTS ?= $(DONE_OUT)/test/faults.csv
+PATTERNS_NETLIST ?= $(DONE_FINAL).v
+PATTERNS_CHAINS ?= $(BASE_LAYOUT)/scan_chains.csv
+PATTERNS_BENCH := $(PATTERNS_OUT)/bench
+PATTERNS_SEED ?= 1
+PATTERNS_SERIAL ?= 8
+PATTERNS_DIRECT ?= all
+PATTERNS_THREADS ?= 4
+PLANTED_COUNT ?= 200
+PLANTED_SPREAD ?= 48
+UNTESTABLE_COUNT ?= 40
+UNTESTABLE_PATTERNS ?= 64
+PATTERNS_SIM = $(call sim_command,$(PATTERNS_BENCH)/files.f,patterns_tb,$(PATTERNS_SEED),$(PATTERNS_THREADS))
+PATTERNS_SCRIPTS := tests/patterns/bench.py tests/patterns/stil.py tests/patterns/netlist.py
+
+.PHONY: patterns-sim planted-sim untestable-sim pin-force-sim patterns-selftest
+
+# log, plusargs, pass line
+define patterns_run
+	$(PATTERNS_SIM) $(2) > $(1) 2>&1 || { tail -n 25 $(1); exit 1; }
+	@grep -q '^$(3)$$' $(1) || { tail -n 25 $(1); echo "$(1) has no $(3) line"; exit 1; }
+	@tail -n 4 $(1)
+endef
+
+$(PATTERNS_OUT)/planted.csv: $(PATTERNS_FAULTS) $(PATTERNS_NETLIST) tests/patterns/sample_faults.py tests/patterns/netlist.py
+	@mkdir -p $(PATTERNS_OUT)
+	python3 tests/patterns/sample_faults.py --faults $(PATTERNS_FAULTS) --netlist $(PATTERNS_NETLIST) --class DT --cover \
+		--count $(PLANTED_COUNT) --spread $(PLANTED_SPREAD) --seed $(PATTERNS_SEED) --output $@
+
+$(PATTERNS_OUT)/untestable.csv: $(PATTERNS_FAULTS) $(PATTERNS_NETLIST) tests/patterns/sample_faults.py tests/patterns/netlist.py
+	@mkdir -p $(PATTERNS_OUT)
+	python3 tests/patterns/sample_faults.py --faults $(PATTERNS_FAULTS) --netlist $(PATTERNS_NETLIST) --class AU \
+		--count $(UNTESTABLE_COUNT) --seed $(PATTERNS_SEED) --output $@
+
+# one build for every run: the sampled faults' input pins get nets of their own
+$(PATTERNS_BENCH)/files.f: $(PATTERNS_NETLIST) $(PATTERNS_CHAINS) $(PATTERNS_OUT)/planted.csv $(PATTERNS_OUT)/untestable.csv \
+		$(PATTERNS_SCRIPTS) scripts/cell_models.py $(wildcard sim/*.sv)
+	@mkdir -p $(PATTERNS_BENCH)
+	python3 scripts/cell_models.py --kit $(CELL_MODELS) --own sim --output $(PATTERNS_BENCH)/cells.v $(PATTERNS_NETLIST)
+	python3 tests/patterns/bench.py build --chains $(PATTERNS_CHAINS) --netlist $(PATTERNS_NETLIST) --cells $(PATTERNS_BENCH)/cells.v \
+		--faults $(PATTERNS_OUT)/planted.csv --faults $(PATTERNS_OUT)/untestable.csv --output $(PATTERNS_BENCH)
+	printf '%s\n' +incdir+$(PATTERNS_BENCH) $(PATTERNS_BENCH)/cells.v $(PATTERNS_BENCH)/sie.v tests/patterns/patterns_tb.sv > $@
+
+patterns-sim: $(PATTERNS_BENCH)/files.f $(PATTERNS_STIL)
+	python3 tests/patterns/bench.py patterns --stil $(PATTERNS_STIL) --chains $(PATTERNS_CHAINS) --output $(PATTERNS_OUT)/patterns.txt \
+		--seed $(PATTERNS_SEED) --serial-sample $(PATTERNS_SERIAL) --direct $(PATTERNS_DIRECT) --both
+	$(call patterns_run,$(PATTERNS_OUT)/patterns.log,+patterns=$(PATTERNS_OUT)/patterns.txt,PATTERNS PASS)
+
+planted-sim: $(PATTERNS_BENCH)/files.f $(PATTERNS_STIL)
+	python3 tests/patterns/bench.py planted --stil $(PATTERNS_STIL) --chains $(PATTERNS_CHAINS) --faults $(PATTERNS_OUT)/planted.csv \
+		--patterns-out $(PATTERNS_OUT)/planted_patterns.txt --faults-out $(PATTERNS_OUT)/planted_faults.txt
+	$(call patterns_run,$(PATTERNS_OUT)/planted.log,+mode=planted +patterns=$(PATTERNS_OUT)/planted_patterns.txt \
+		+faults=$(PATTERNS_OUT)/planted_faults.txt,PLANTED PASS)
+
+# Faults that the engine could not test are run against its first capture
+# patterns. The run reports how many are detected after all, and never fails
+# on that count.
+untestable-sim: $(PATTERNS_BENCH)/files.f $(PATTERNS_STIL)
+	python3 tests/patterns/bench.py planted --stil $(PATTERNS_STIL) --chains $(PATTERNS_CHAINS) --faults $(PATTERNS_OUT)/untestable.csv \
+		--untestable-patterns $(UNTESTABLE_PATTERNS) --patterns-out $(PATTERNS_OUT)/untestable_patterns.txt \
+		--faults-out $(PATTERNS_OUT)/untestable_faults.txt
+	$(call patterns_run,$(PATTERNS_OUT)/untestable.log,+mode=untestable +patterns=$(PATTERNS_OUT)/untestable_patterns.txt \
+		+faults=$(PATTERNS_OUT)/untestable_faults.txt,UNTESTABLE DONE)
+
+# A stuck input pin must reach its own cell alone. The bench gives each
+# faulted pin a net of its own, because a force on the input port of a cell
+# reached every load of the net in the simulator. The second run shows how
+# the simulator in use treats such a force, and may pass or fail.
+pin-force-sim: $(PATTERNS_BENCH)/files.f
+	printf '%s\n' $(PATTERNS_BENCH)/cells.v tests/patterns/pin_force_tb.sv > $(PATTERNS_OUT)/pin_force.f
+	$(call sim_command,$(PATTERNS_OUT)/pin_force.f,pin_force_tb,1,1) > $(PATTERNS_OUT)/pin_force.log 2>&1 \
+		|| { tail -n 20 $(PATTERNS_OUT)/pin_force.log; exit 1; }
+	@grep -q '^PIN_FORCE PASS$$' $(PATTERNS_OUT)/pin_force.log || { cat $(PATTERNS_OUT)/pin_force.log; exit 1; }
+	$(call sim_command,$(PATTERNS_OUT)/pin_force.f,pin_force_tb,1,1) +on_port > $(PATTERNS_OUT)/pin_force_port.log 2>&1 || true
+	@echo "own net: PIN_FORCE PASS; force on the port: $$(grep -o 'PIN_FORCE [A-Z]*.*' $(PATTERNS_OUT)/pin_force_port.log)"
+
+# a wrong expected bit and a wrong named bit must each fail
+patterns-selftest: $(PATTERNS_BENCH)/files.f $(PATTERNS_STIL) pin-force-sim
+	bash tests/patterns/selftest.sh $(PATTERNS_OUT)/selftest $(PATTERNS_STIL) $(PATTERNS_CHAINS) $(PATTERNS_OUT)/planted.csv "$(PATTERNS_SIM)"
+
 # Sampled faults that test generation calls undetectable, each proved on the
 # single-frame capture model of release 3.2's netlist against a copy holding
 # the fault, within the budget (about 5 minutes on 4 threads)
@@ -720,7 +807,8 @@ ci:
 # views, since one of its planted faults damages a view, and the drop check
 # reads the report of the sign-off run.
 ifeq ($(ECO),done)
-signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells check-gate-timing check-spares check-masks views
+signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells check-gate-timing check-spares check-masks views \
+	test-cases patterns-sim planted-sim untestable-sim prove-undetectable check-coverage
 else
 signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells check-gate-timing check-spares views done-signoff
 endif

@@ -3,6 +3,11 @@ Integration notes
 
 ``sie`` is one flat block with twelve ``fakeregfile_128x64`` macros inside. It sits between the column decoder (north) and the spill DMA (south), with results leaving east to the next operator and AHB-Lite, clocks, resets and scan on the west edge. Its ports and registers are specified in *Interface*.
 
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2 with its stuck-at test patterns, fault list and coverage report (*Test*, below). The layout, netlist, parasitics, timing models, LEF and GDS are release 3.2's, exactly.
+
 Release 3.2
 -----------
 
@@ -287,6 +292,45 @@ The lengths are those of runs ``r14_closure``, ``r19_layout`` and ``r22_layout``
      - both 10 ns
 
 With ``scan_en`` high the clock gates are open through their test pins. With ``scan_mode`` high both resets are held inactive and the register files are not written. In capture each clock gate follows its enable. Capture has no constraints of its own, and its paths are the functional ones at the shift rate. The register files have no memory test, and scan covers neither their contents nor the paths to and from their pins.
+
+Test
+----
+
+Release 3.3 hands off stuck-at patterns for release 3.2's layout, ``sie_stuck_at.stil`` (STIL, IEEE 1450), with the fault list ``sie_faults.csv`` and the coverage report ``sie_coverage.rpt`` (``make ECO=done views`` writes them to ``build/done/handoff/``). The patterns follow the protocol of the *Scan* table and of *Set-intersection engine*, Test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Through the test
+   * - ``scan_mode``, ``rst_core_n``, ``hresetn``
+     - 1
+   * - ``scan_en``
+     - 1 in load and unload, 0 in capture
+   * - ``clk_core``, ``hclk``
+     - 10 ns vectors, rising at 5 ns and falling at 8 ns: both in every shift vector, exactly one in each capture
+   * - ``scan_in[15:0]``
+     - Applied at 0 ns, 0 in capture
+   * - ``scan_out[15:0]``
+     - Strobed at 4 ns, the unknown bits masked
+   * - Every other input
+     - Any value: the patterns take them as unknown
+   * - Every other output
+     - Not observed
+
+A pattern names its capture clock, and the chip's test controller must pulse that clock alone, since the patterns were not generated for both clocks in one capture. The first pattern is the chain test, the flush pattern loaded twice. The test starts with the setup vector of the file, and the chain test's loads let the reset synchronizers settle. The block needs nothing else from the chip in test.
+
+The patterns take as unknown the register files' read data, ``list_started``, which release 3.2 holds in a flip-flop on no chain (the one departure from full scan), and every functional input. With them, the patterns detect 84.61% of the 380,160 collapsed faults, a test coverage of 91.74% (89.62% of the 482,576 uncollapsed faults), in the chain test and 8,877 capture patterns, 94.1 ms at 10 ns (run ``r28_test``). The plan's target of 93.2% is not met: the causes are in the coverage report by reason and unit, and in the run record. Release 3.1 has no patterns of its own.
+
+The chip's own test must add:
+
+- a test of the block's boundary, since the faults that only a functional input controls or only a functional output observes are ATPG untestable here (the ``inputs`` and ``outputs`` reasons of the report). Part of them lie inside the block, behind the input buffers and ahead of the output buffers, where an interconnect test alone cannot reach, so the chip's own ATPG must take the block's netlist (``sie.v``) with this protocol for them, or an all-layer release must add wrapper cells;
+- a memory test of the twelve register files, whose array, read path and write path the patterns do not cover, and which the block has no test logic for;
+- at-speed test, which these patterns are not.
+
+The hand-off's ``sie_scan_chains.csv`` is the chain record, stage by stage, lockup latches included, and the STIL file's scan structures give each chain's length, inversion and clock. Shift power with the patterns' random fill was not measured.
+
+At-speed test of transition faults would need launch-on-capture pulse pairs from the chip's clock controller at each clock's own period (``clk_core`` at 833 ps, ``hclk`` at 2 ns), one clock per pattern as here, with ``scan_en`` settled low before the launch edge. The capture paths would then be the functional paths within each clock, timed in ``func``, while the crossings between the clocks, the paths from the reset synchronizers and the register files' paths would be masked or held out. The block's timing models and constraints would need a capture mode for that.
 
 Register file
 -------------

@@ -179,3 +179,42 @@ build = "python3 tests/faults/add_shape_gds.py $out/layout/9_done.gds $out/layou
 command = "make ECO=done OUT=$out check-masks -o $base/layout/8_final.gds -o $out/layout/9_done.gds"
 says = "19/0 M1"
 needs = ["$base/layout/8_final.gds", "$out/layout/9_done.gds"]
+
+# Faults of the stuck-at test checks (plan, Test). The coverage check itself
+# fails on the run's own figures, which are below the plan's targets, so it
+# has no planted fault here.
+[[fault]]
+name = "stil_expected_bit"
+build = "python3 tests/faults/test_inputs.py flip-bit $out/test/sie.stil"
+command = "make ECO=done OUT=$out patterns-sim PATTERNS_SERIAL=0 -o $out/test/sie.stil -o $out/test/faults.csv -o $out/layout/9_done.v -o $base/layout/scan_chains.csv"
+says = "PATTERNS FAIL"
+needs = ["$out/test/sie.stil", "$out/test/faults.csv", "$out/layout/9_done.v", "$base/layout/scan_chains.csv"]
+
+[[fault]]
+name = "netlist_stuck_gate"
+build = "python3 tests/faults/test_inputs.py plant-netlist $out/layout/9_done.v $out/test/faults.csv"
+command = "make ECO=done OUT=$out patterns-sim PATTERNS_SERIAL=0 -o $out/test/sie.stil -o $out/test/faults.csv -o $out/layout/9_done.v -o $base/layout/scan_chains.csv"
+says = "PATTERNS FAIL"
+needs = ["$out/test/sie.stil", "$out/test/faults.csv", "$out/layout/9_done.v", "$base/layout/scan_chains.csv"]
+
+[[fault]]
+name = "undetectable_claim"
+build = "python3 tests/faults/test_inputs.py claim-undetectable $out/test/faults.csv"
+command = "make ECO=done OUT=$out prove-undetectable UNDETECTABLE_SAMPLE=20"
+says = "NOT PROVED"
+needs = ["$out/test/faults.csv", "$out/layout/9_done.v"]
+
+[[fault]]
+name = "fault_list_short"
+build = "python3 tests/faults/test_inputs.py drop-row $out/test/faults.csv"
+command = "make ECO=done OUT=$out $out/test/coverage.rpt -o $out/test/faults.csv -o $out/test/patterns.txt -o $out/test/summary.txt -o $out/test/analysis.txt"
+says = "faults listed, expected ids"
+needs = ["$out/test/faults.csv", "$out/test/patterns.txt", "$out/test/summary.txt", "$out/test/analysis.txt"]
+
+[[fault]]
+name = "planted_bit_moved"
+build = "python3 tests/faults/test_inputs.py move-bits $out/test/faults.csv"
+command = "make ECO=done OUT=$out planted-sim -o $out/test/sie.stil -o $out/test/faults.csv -o $out/layout/9_done.v -o $base/layout/scan_chains.csv"
+says = "PLANTED FAIL"
+needs = ["$out/test/sie.stil", "$out/test/faults.csv", "$out/layout/9_done.v", "$base/layout/scan_chains.csv"]
+release = true
