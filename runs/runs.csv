@@ -33,3 +33,4 @@ r24_tree,final,,,,,,,,release 3.1 clock tree: layouts changing one input against
 r25_release,final,0.0,0.0,0.0,,0,10217,54632,release 3.1 at 3dde921: 41 spare islands (1107 spares and 82 ties) and release 2.0's exact pins; routed skew 19.9 ps SS and 19.3 ps FF; sign-off setup 20.4 ps and hold 8.5 ps; 73.75 mW partition and 63.8 mW set pass; signoff --record SIGNOFF PASS (30 passed)
 r26_done,eco,0.0,0.0,0.0,,0,10217,54632,release 3.2 ECO on release 3.1's routed database: 8 spares (AOI21 OR2 4xNOR2 AO32 SDFH) of islands 11 and 15; 23 nets routed alone with every other net held; masks V1-V4 and M2-M5; signoff --record SIGNOFF PASS (30 passed); setup 20.1 ps and hold 8.5 ps; skew 19.9 and 19.3 ps as release 3.1
 r27_release,eco,0.0,0.0,0.0,,0,10217,54632,release 3.2 at e95a401: signoff --release SIGNOFF PASS for sie_done (31 passed; faults 12 of 12; goals 15 of 15) and for sie (31 passed); make signoff on a clean clone SIGNOFF PASS for both (30 passed each) with release 3.1's final DEF and the change's in 94 minutes; CI 21 of 21
+r28_test,test,,,,,,10217,54632,stuck-at patterns of release 3.2 at 798e81b and 554fd3f: 482576 faults (380160 collapsed); chain test and 8877 captures; test coverage 91.74% (target 93.2% missed) and not detected 0.565% (target 0.5% missed); 8878 patterns in the simulator with no mismatch; 418 of 418 planted faults; 1000 of 1000 undetectable faults proved; 548 s on 8 threads
