@@ -543,6 +543,11 @@ $(TEST_OUT)/coverage.rpt: $(TEST_FILES) $(TEST_TARGETS) scripts/test_report.py
 check-coverage: $(TEST_FILES) $(TEST_TARGETS)
 	$(TEST_REPORT) --output $(TEST_OUT)/coverage.rpt
 
+# the fault list's own counts, run every time
+.PHONY: check-fault-list
+check-fault-list: $(TEST_FILES) $(TEST_TARGETS)
+	$(TEST_REPORT) --output $(TEST_OUT)/coverage.rpt --report-only > /dev/null
+
 # release 3.2's stuck-at patterns, fault list, coverage report and chains
 ifeq ($(ECO),done)
 TEST_VIEWS := $(addprefix $(HANDOFF)/,sie_stuck_at.stil sie_faults.csv sie_coverage.rpt sie_scan_chains.csv)

@@ -207,7 +207,7 @@ needs = ["$out/test/faults.csv", "$out/layout/9_done.v"]
 [[fault]]
 name = "fault_list_short"
 build = "python3 tests/faults/test_inputs.py drop-row $out/test/faults.csv"
-command = "make ECO=done OUT=$out $out/test/coverage.rpt -o $out/test/faults.csv -o $out/test/patterns.txt -o $out/test/summary.txt -o $out/test/analysis.txt"
+command = "make ECO=done OUT=$out check-fault-list -o $out/test/faults.csv -o $out/test/patterns.txt -o $out/test/summary.txt -o $out/test/analysis.txt"
 says = "faults listed, expected ids"
 needs = ["$out/test/faults.csv", "$out/test/patterns.txt", "$out/test/summary.txt", "$out/test/analysis.txt"]
 
