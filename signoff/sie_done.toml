@@ -186,14 +186,14 @@ needs = ["$base/layout/8_final.gds", "$out/layout/9_done.gds"]
 [[fault]]
 name = "stil_expected_bit"
 build = "python3 tests/faults/test_inputs.py flip-bit $out/test/sie.stil"
-command = "make ECO=done OUT=$out patterns-sim PATTERNS_SERIAL=0 -o $out/test/sie.stil -o $out/test/faults.csv -o $out/layout/9_done.v -o $base/layout/scan_chains.csv"
+command = "make ECO=done OUT=$out patterns-sim PATTERNS_SERIAL=0 PATTERNS_OUT=$out/patterns_fault -o $out/test/sie.stil -o $out/test/faults.csv -o $out/layout/9_done.v -o $base/layout/scan_chains.csv"
 says = "PATTERNS FAIL"
 needs = ["$out/test/sie.stil", "$out/test/faults.csv", "$out/layout/9_done.v", "$base/layout/scan_chains.csv"]
 
 [[fault]]
 name = "netlist_stuck_gate"
 build = "python3 tests/faults/test_inputs.py plant-netlist $out/layout/9_done.v $out/test/faults.csv"
-command = "make ECO=done OUT=$out patterns-sim PATTERNS_SERIAL=0 -o $out/test/sie.stil -o $out/test/faults.csv -o $out/layout/9_done.v -o $base/layout/scan_chains.csv"
+command = "make ECO=done OUT=$out patterns-sim PATTERNS_SERIAL=0 PATTERNS_OUT=$out/patterns_fault -o $out/test/sie.stil -o $out/test/faults.csv -o $out/layout/9_done.v -o $base/layout/scan_chains.csv"
 says = "PATTERNS FAIL"
 needs = ["$out/test/sie.stil", "$out/test/faults.csv", "$out/layout/9_done.v", "$base/layout/scan_chains.csv"]
 
@@ -214,7 +214,7 @@ needs = ["$out/test/faults.csv", "$out/test/patterns.txt", "$out/test/summary.tx
 [[fault]]
 name = "planted_bit_moved"
 build = "python3 tests/faults/test_inputs.py move-bits $out/test/faults.csv"
-command = "make ECO=done OUT=$out planted-sim -o $out/test/sie.stil -o $out/test/faults.csv -o $out/layout/9_done.v -o $base/layout/scan_chains.csv"
+command = "make ECO=done OUT=$out planted-sim PATTERNS_OUT=$out/patterns_fault -o $out/test/sie.stil -o $out/test/faults.csv -o $out/layout/9_done.v -o $base/layout/scan_chains.csv"
 says = "PLANTED FAIL"
 needs = ["$out/test/sie.stil", "$out/test/faults.csv", "$out/layout/9_done.v", "$base/layout/scan_chains.csv"]
 release = true
