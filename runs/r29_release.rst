@@ -48,6 +48,12 @@ A sign-off copy of the project leaves out built files over 1 MB, and by then the
     PASS  faults       11 of 11 items passed, 393 s
             note: 6 faults are planted only at a release
 
+The whole ``signoff run signoff/sie_done.toml`` on the same clone at commit d19c78f, with an empty HOME, then gave::
+
+    PASS  faults       11 of 11 items passed, 222 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sie_done: 30 passed; not applicable: lock, antenna, rebuilt, levels
+
 The six faults planted only at a release, ``planted_bit_moved`` among them with its new command, were not run again after commit 554fd3f.
 
 CI

@@ -34,4 +34,4 @@ r25_release,final,0.0,0.0,0.0,,0,10217,54632,release 3.1 at 3dde921: 41 spare is
 r26_done,eco,0.0,0.0,0.0,,0,10217,54632,release 3.2 ECO on release 3.1's routed database: 8 spares (AOI21 OR2 4xNOR2 AO32 SDFH) of islands 11 and 15; 23 nets routed alone with every other net held; masks V1-V4 and M2-M5; signoff --record SIGNOFF PASS (30 passed); setup 20.1 ps and hold 8.5 ps; skew 19.9 and 19.3 ps as release 3.1
 r27_release,eco,0.0,0.0,0.0,,0,10217,54632,release 3.2 at e95a401: signoff --release SIGNOFF PASS for sie_done (31 passed; faults 12 of 12; goals 15 of 15) and for sie (31 passed); make signoff on a clean clone SIGNOFF PASS for both (30 passed each) with release 3.1's final DEF and the change's in 94 minutes; CI 21 of 21
 r28_test,test,,,,,,10217,54632,stuck-at patterns of release 3.2 at 798e81b and 554fd3f: 482576 faults (380160 collapsed); chain test and 8877 captures; test coverage 91.74% (target 93.2% missed) and not detected 0.565% (target 0.5% missed); 8878 patterns in the simulator with no mismatch; 418 of 418 planted faults; 1000 of 1000 undetectable faults proved; 548 s on 8 threads
-r29_release,test,,,,,,10217,54632,release 3.3 at d19c78f: signoff --release SIGNOFF PASS sie_done at 554fd3f (31 passed; faults 17 of 17); clean clone of 554fd3f make -k signoff in 130 min: SIGNOFF PASS sie (30 passed) and the same DEF and test outputs; sie_done faults check fixed twice (11 of 11 at d19c78f); check-coverage fails (91.74% against 93.2%); CI 22 of 22
+r29_release,test,,,,,,10217,54632,release 3.3 at d19c78f: signoff --release SIGNOFF PASS sie_done at 554fd3f (31 passed; faults 17 of 17); clean clone of 554fd3f make -k signoff in 130 min: SIGNOFF PASS sie (30 passed) and the same DEF and test outputs; sie_done planted-fault commands fixed twice; SIGNOFF PASS sie_done (30 passed) on the clone at d19c78f; check-coverage fails (91.74% against 93.2%); CI 22 of 22
