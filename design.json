@@ -62,7 +62,7 @@
       "+test=ahbreset +seed=1",
       "+test=resets +seed=1",
       "+test=scan +seed=1",
-      "+test=partition +seed=2",
+      "+test=done +seed=1",
       "+test=resets +seed=2"
     ]
   },

@@ -25,7 +25,7 @@ module bridge_tb;
   localparam logic [11:0] REG_COUNT_A = 12'h100;
   localparam logic [11:0] REG_COUNT_B = 12'h180;
 
-  localparam logic [31:0] ID_VALUE = 32'h5349_4501;
+  localparam logic [31:0] ID_VALUE = 32'h5349_4502;
   localparam logic [31:0] JOB_VALUE = 32'hB4D2_A5C9;
   localparam logic [1:0] LAST_PASS_VALUE = 2'b10;
   localparam int ERROR_START = 3;
@@ -33,6 +33,10 @@ module bridge_tb;
   localparam int KIND_READ = 0;
   localparam int KIND_WRITE = 1;
   localparam int KIND_START = 2;
+
+  localparam int LIST_ENDED = 0;
+  localparam int LIST_RUNNING = 1;
+  localparam int LIST_NONE = 2;
 
   // settings
   real core_period;
@@ -582,6 +586,7 @@ module bridge_tb;
   logic [10:0] capacity_model;
   logic [4:0] error_model;
   bit busy_model;
+  bit done_model;
 
   function automatic bit word_access(request_t request);
     return request.trans[1] && request.size == 3'd2 && request.address[1:0] == 2'd0;
@@ -601,7 +606,7 @@ module bridge_tb;
     end
     case (index[3:0])
       4'h0: return ID_VALUE;
-      4'h2: return {31'd0, busy_model};
+      4'h2: return {29'd0, done_model, 1'b0, busy_model};
       4'h3: return JOB_VALUE;
       4'h4: return pass_count;
       4'h5: return {21'd0, capacity_model};
@@ -645,6 +650,8 @@ module bridge_tb;
     end else if (offset == REG_CTRL && request.wdata[0]) begin
       if (busy_model) begin
         error_model[ERROR_START] = 1'b1;
+      end else begin
+        done_model = 1'b0;
       end
       busy_model = 1'b1;
     end
@@ -659,11 +666,20 @@ module bridge_tb;
     return value;
   endfunction
 
+  // the list ends as busy falls, and STATUS shows DONE from then on
   task automatic release_busy();
+    request_t request;
+    result_t result;
+    if (busy === 1'b1) begin
+      done_model = 1'b1;
+    end
     busy_release = 1'b1;
     repeat (2) @(posedge clk_core);
     busy_release = 1'b0;
     busy_model = 1'b0;
+    request = word(REG_STATUS, 1'b0, random32());
+    transfer(request, result);
+    check_model(request, result, "STATUS read at the end of a job list");
   endtask
 
   task automatic clear_errors();
@@ -755,6 +771,40 @@ module bridge_tb;
     end
   endtask
 
+  // rst_core_n at its minimum, with the bus at rest
+  task automatic core_reset_alone();
+    settle();
+    core_reset_pin(1'b0);
+    #(RESET_CYCLES * core_period);
+    core_reset_pin(1'b1);
+    while (core_edges < core_rise_edge + 5) begin
+      @(posedge clk_core);
+    end
+    capacity_model = 11'(CAPACITY_DEFAULT);
+    busy_model = 1'b0;
+    done_model = 1'b0;
+    error_model = 5'd0;
+  endtask
+
+  // the job list that a trial meets: ended, running, or none since a core reset
+  task automatic prepare_list(int list);
+    result_t result;
+    request_t request;
+    if (list == LIST_NONE) begin
+      core_reset_alone();
+      return;
+    end
+    if (!busy_model) begin
+      request = word(REG_CTRL, 1'b1, 32'h1);
+      transfer(request, result);
+      check_model(request, result, "START");
+    end
+    if (list == LIST_ENDED) begin
+      settle();
+      release_busy();
+    end
+  endtask
+
   // statistics of the AHB reset sweep
   int cut_writes;
   int cut_passed;
@@ -767,7 +817,7 @@ module bridge_tb;
   // An access is met by hresetn at its minimum length offset ns after its
   // address is driven, and further accesses follow at once, the first with
   // its address phase at edge exit_edge after hresetn rises.
-  task automatic ahb_reset_trial(int kind, real offset, int exit_edge);
+  task automatic ahb_reset_trial(int kind, real offset, int exit_edge, int list);
     request_t request;
     request_t follow[$];
     int under_id;
@@ -783,6 +833,7 @@ module bridge_tb;
     bit late;
     string name;
 
+    prepare_list(list);
     settle();
     tag = tag + 16'd1;
     old_capacity = capacity_model;
@@ -906,9 +957,13 @@ module bridge_tb;
     if (after[4].rdata !== 32'd0) begin
       fail($sformatf("ERROR reads 0x%08h after a %s met an AHB reset", after[4].rdata, name));
     end
-    if (after[5].rdata !== {31'd0, start_count > 0}) begin
-      fail($sformatf("STATUS reads 0x%08h after a %s met an AHB reset, %0d START pulses", after[5].rdata, name,
-                     start_count));
+    if (start_count > 0) begin
+      busy_model = 1'b1;
+      done_model = 1'b0;
+    end
+    if (after[5].rdata !== expected_read(REG_STATUS)) begin
+      fail($sformatf("STATUS reads 0x%08h after a %s met an AHB reset, %0d START pulses, expected 0x%08h", after[5].rdata,
+                     name, start_count, expected_read(REG_STATUS)));
     end
 
     if (kind != KIND_READ && !completed) begin
@@ -950,9 +1005,10 @@ module bridge_tb;
     trials = 0;
     for (int kind = KIND_READ; kind <= KIND_START; kind++) begin
       for (int cycle = 0; cycle <= cycles[kind] + 1; cycle++) begin
+        // a START trial never meets a running list, which would ignore it
         for (int half = 0; half < 2; half++) begin
           ahb_reset_trial(kind, cycle * AHB_PERIOD + half * 0.95 + 0.05 + random_below(900) / 1000.0,
-                          1 + trials % 6);
+                          1 + trials % 6, kind == KIND_START && trials % 3 == LIST_RUNNING ? LIST_ENDED : trials % 3);
           trials++;
         end
       end
@@ -974,7 +1030,7 @@ module bridge_tb;
   int core_errors;
   int core_inside;
 
-  task automatic core_reset_trial(bit write, real offset);
+  task automatic core_reset_trial(bit write, real offset, int list);
     request_t requests[$];
     result_t outcome[$];
     int ids[$];
@@ -988,6 +1044,7 @@ module bridge_tb;
     result_t result;
     string name;
 
+    prepare_list(list);
     settle();
     tag = tag + 16'd1;
     old_capacity = capacity_model;
@@ -1091,6 +1148,7 @@ module bridge_tb;
     end
     capacity_model = final_value[10:0];
     busy_model = 1'b0;
+    done_model = 1'b0;
     error_model = 5'd0;
   endtask
 
@@ -1101,8 +1159,9 @@ module bridge_tb;
     core_inside = 0;
     for (int write = 0; write < 2; write++) begin
       for (int cycle = 0; cycle <= cycles + 1; cycle++) begin
+        // the two halves of a cycle meet an ended list and a running one
         for (int half = 0; half < 2; half++) begin
-          core_reset_trial(write[0], cycle * AHB_PERIOD + half * 0.95 + 0.05 + random_below(900) / 1000.0);
+          core_reset_trial(write[0], cycle * AHB_PERIOD + half * 0.95 + 0.05 + random_below(900) / 1000.0, half);
         end
       end
     end
@@ -1162,6 +1221,7 @@ module bridge_tb;
     capacity_model = 11'(CAPACITY_DEFAULT);
     error_model = 5'd0;
     busy_model = 1'b0;
+    done_model = 1'b0;
     settings_ready = 1'b1;
     note($sformatf("seed %0d, clk_core %0.3f ns, hclk %0.3f ns, hresetn held %0.3f ns%s", seed, core_period,
                    AHB_PERIOD, ahb_reset_length(), hclk_only ? " (8 hclk cycles only)" : ""));
