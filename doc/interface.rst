@@ -217,7 +217,7 @@ Scan (west)
    * - ``scan_mode``
      - in
      - 1
-     - Test mode: resets held inactive, SRAM writes off.
+     - Test mode: resets held inactive, SRAM writes off, register file read data taken from the test registers.
    * - ``scan_in``
      - in
      - 16
@@ -245,8 +245,8 @@ Registers are 32 bits wide. Bits not listed read as zero and ignore writes. Rese
    * - 0x000
      - ``ID``
      - RO
-     - 0x53494502
-     - Block identification. Release 3.2 reads 0x53494502, and releases up to 3.1 read 0x53494501, so software finds ``STATUS.DONE`` by this value.
+     - 0x53494503
+     - Block identification. Release 4.0 reads 0x53494503, release 3.2 reads 0x53494502 and releases up to 3.1 read 0x53494501, so software finds ``STATUS.DONE`` (from 0x53494502) and the memory test (from 0x53494503) by this value.
    * - 0x004
      - ``CTRL``
      - WO
@@ -302,6 +302,21 @@ Registers are 32 bits wide. Bits not listed read as zero and ignore writes. Rese
      - RO
      - 0
      - Bit 0: the last pass was a set pass. Bit 1: it overflowed.
+   * - 0x040
+     - ``BIST_CTRL``
+     - WO
+     - 0
+     - Bit 0 ``START``: writing 1 starts a memory test of the twelve register files (Memory test). Reads as zero.
+   * - 0x044
+     - ``BIST_STATUS``
+     - RO
+     - 0
+     - Bit 0 ``BUSY``: a memory test runs. Bit 1 ``DONE``: a memory test has ended since the core reset and no ``BIST_CTRL.START`` has been taken since. Bit 2 ``FAIL``: a register file has failed a compare in the running or last test. Bits 27:16 ``FAILED``: one bit for each register file, by its number in the memory test's table, set when that file fails a compare. ``FAIL`` and ``FAILED`` clear when a test starts.
+   * - 0x048
+     - ``BIST_FAIL``
+     - RO
+     - 0
+     - The first failing compare of the running or last test. Bits 6:0: word address. Bits 13:8: bit. Bits 19:16: register file number. Bits 22:20: data background. Bits 26:24: March element. Bit 31 ``VALID``: a compare has failed. Clears when a test starts.
    * - 0x100 + 4 *p*
      - ``COUNT_A[p]``
      - RO
@@ -362,6 +377,9 @@ Job format, used by ``JOB`` and ``UNRESOLVED``:
    * - 4
      - ``UNRESOLVED``
      - A slice at the last slice level overflowed. Its keys are not in the result.
+   * - 5
+     - ``BIST``
+     - ``BIST_CTRL.START`` was written while ``STATUS.BUSY`` or ``BIST_STATUS.BUSY`` was set. The write is ignored.
 
 Statistics counters
 ~~~~~~~~~~~~~~~~~~~
@@ -426,6 +444,82 @@ At the end of a partition pass at level *L* the engine decides on each of the 32
 
 A set pass builds a set of the pair's side A keys in 256 sets of four entries (128 sets in each of two probe pipelines). It overflows when a set would need a fifth distinct key. Side B keys that match a side A key leave on the result stream, once for each distinct key. Copies of a key count once. When a set pass at level 1 or 2 overflows, its pair is next given a partition pass at its own level. When a set pass at level 3 overflows, the pair is split into two slices by the next hash bit above those that the slice already uses, and each slice is given a set pass, the slice whose new bit is 0 first. A slice that overflows is split in the same way before its sibling is taken, so slices are walked depth first. A slice that uses all nine slice bits (hash bits 23 to 31) and still overflows sets ``ERROR.UNRESOLVED`` and ``UNRESOLVED``, and the list goes on with the next slice.
 
+Memory test
+~~~~~~~~~~~
+
+The block tests its twelve register files itself. Software writes ``BIST_CTRL.START`` while no job list runs, waits for ``BIST_STATUS.BUSY`` to clear, and reads ``BIST_STATUS.FAIL``. A passing test leaves ``FAIL`` clear and ``DONE`` set. The test runs at ``clk_core`` in functional operation. It writes and reads every word of every register file through its write and read ports and compares each word read with the word expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Register file
+     - Group
+   * - 0 to 3
+     - Stager lane 0 to 3
+     - 0
+   * - 4 to 7
+     - Probe pipeline 0, way 0 to 3
+     - 1
+   * - 8 to 11
+     - Probe pipeline 1, way 0 to 3
+     - 2
+
+The groups are tested one after another, in the order of the table, and the four files of a group together. Each group is tested with March C- once for each of seven data backgrounds, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Background
+     - Word written as 0 (*D*)
+   * - 0
+     - 0x0000000000000000
+   * - 1
+     - 0x5555555555555555
+   * - 2
+     - 0x3333333333333333
+   * - 3
+     - 0x0F0F0F0F0F0F0F0F
+   * - 4
+     - 0x00FF00FF00FF00FF
+   * - 5
+     - 0x0000FFFF0000FFFF
+   * - 6
+     - 0x00000000FFFFFFFF
+
+In each background the test runs the six March elements below, writing *D* as 0 and its complement as 1. Addresses rise from 0 to 127 or fall from 127 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations on each word
+   * - 0
+     - rising
+     - write 0
+   * - 1
+     - rising
+     - read 0, write 1
+   * - 2
+     - rising
+     - read 1, write 0
+   * - 3
+     - falling
+     - read 0, write 1
+   * - 4
+     - falling
+     - read 1, write 0
+   * - 5
+     - falling
+     - read 0
+
+An element that reads and writes reads a word at one edge and writes it at the next, together with the read of the next word, so a word is never read at the edge that writes it. An element takes 128 edges when it only writes and 129 edges otherwise, and the next element starts after the last edge of the one before. A background takes 773 edges, a group 5,411 and the whole test 16,233. ``BIST_STATUS.BUSY`` sets at the edge after the perform edge of the starting write and clears 16,234 edges later, when the last compare of group 2 has been recorded. While a test runs, the stager lanes and probe pipelines are idle, no input beat is accepted and no spill or result beat is sent.
+
+A compare fails when any bit of the word read differs from the word expected. Every failing compare sets the file's ``FAILED`` bit and ``FAIL``, and the first one, in test order, is recorded in ``BIST_FAIL``, with the lowest failing bit and, where several files of the group fail at the same compare, the lowest file number. ``BIST_FAIL`` then holds its value until the next test starts. The test runs to its end whatever it finds.
+
+These faults of a register file are detected: a cell stuck at 0 or 1, a cell that fails to make a transition, an address decoder fault that reaches no word, several words or the wrong word, coupling between any two words of a file and between any two bits of a word, and a read or write data bit of the ports stuck at 0 or 1.
+
 Throughput and latency
 ----------------------
 
@@ -487,3 +581,15 @@ Where requests meet
      - The access ends with ERROR unless the engine had already answered it.
    * - AHB reset during an access
      - The engine completes the access once. Its response is not seen.
+   * - ``BIST_CTRL.START`` while ``STATUS.BUSY`` or ``BIST_STATUS.BUSY`` is set
+     - Ignored, and ``ERROR.BIST`` is set. The running job list or memory test goes on.
+   * - ``CTRL.START`` while ``BIST_STATUS.BUSY`` is set
+     - Ignored, and ``ERROR.START`` is set. The memory test goes on.
+   * - Core reset during a memory test
+     - The test stops at once. After the reset ``BIST_STATUS`` and ``BIST_FAIL`` read zero, and the register files' contents are undefined.
+   * - AHB reset during a memory test
+     - The test goes on and ends as without the reset.
+   * - ``CTRL.CLEAR`` during a memory test
+     - The counters are cleared and the test goes on.
+   * - Job list after a memory test
+     - Every output and register is as after a core reset, apart from ``BIST_STATUS``, ``BIST_FAIL`` and ``ERROR.BIST``. The register files then hold test data, which no pass reads: each pass starts with its stager words empty and its sets clear, as after a reset.
