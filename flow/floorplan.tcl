@@ -223,48 +223,87 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $halo
 
-# Every pin stands at release 2.0's exact place, edge, layer and shape
-# (plan, Release 3.1, Pins), from a table generated from that release's final
-# DEF, so that chip integration places this layout in release 2.0's slot
-# without moving a route.
-set pin_file [open [file dirname [info script]]/pin_places.csv]
-set pin_lines [split [read $pin_file] "\n"]
-close $pin_file
-if {![regexp {database units per micron (\d+), die 0 0 (\d+) (\d+)} [lindex $pin_lines 1] -> table_dbu table_width table_height]
-    || $table_dbu != $dbu || $table_width != round($die_width * $dbu) || $table_height != round($die_height * $dbu)} {
-  error "the pin table's units or die ([lindex $pin_lines 1]) are not this outline's"
+# Pins keep release 2.0's edges and order, which are release 1.1's, so that the
+# chip connects the block as before. The stream pins span the front end in proportion, the west
+# and east pins the die's height, each on the nearest free track two tracks
+# from its neighbour.
+set front_east [expr {$front_west + $front_width}]
+set pin_file [open [file dirname [info script]]/pin_order.csv]
+set edge_pins {}
+foreach line [split [read $pin_file] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "edge,*" $line]} {
+    continue
+  }
+  lassign [split $line ,] edge index name layer fraction
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "pin $name of the pin order is not a port"
+  }
+  dict lappend edge_pins $edge [list $name $layer $fraction]
 }
+close $pin_file
 set placed_count 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
     incr placed_count
   }
 }
-set tabled {}
-foreach line [lrange $pin_lines 2 end] {
-  if {$line eq "" || [string match "edge,*" $line]} {
-    continue
+
+set pin_length 0.084
+set pin_width 0.024
+dict for {edge pins} $edge_pins {
+  if {$edge in {north south}} {
+    set layer M5
+    set low $front_west
+    set high $front_east
+  } else {
+    set layer M4
+    set low 0.5
+    set high [expr {$die_height - 0.5}]
   }
-  lassign [split $line ,] edge index name layer x y width height
-  if {[$block findBTerm $name] eq "NULL"} {
-    error "pin $name of the pin table is not a port"
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$edge in {north south}} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
   }
-  if {[dict exists $tabled $name]} {
-    error "pin $name is twice in the pin table"
+  set origin [expr {double($origin) / $dbu}]
+  set step [expr {double($step) / $dbu}]
+  set first [expr {int(ceil(($low - $origin) / $step))}]
+  set last [expr {int(floor(($high - $origin) / $step))}]
+
+  set tracks {}
+  set previous [expr {$first - 2}]
+  foreach pin $pins {
+    lassign $pin name pin_layer fraction
+    set track [expr {int(round(($low + $fraction * ($high - $low) - $origin) / $step))}]
+    set track [expr {max($track, $previous + 2)}]
+    lappend tracks $track
+    set previous $track
   }
-  dict set tabled $name 1
-  place_pin -pin_name $name -layer $layer \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -pin_size [list [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
-  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-  if {([$box xMin] + [$box xMax]) / 2 != $x || ([$box yMin] + [$box yMax]) / 2 != $y
-      || [$box xMax] - [$box xMin] != $width || [$box yMax] - [$box yMin] != $height} {
-    error "pin $name came out at [$box xMin] [$box yMin] [$box xMax] [$box yMax], not at the table's place"
+  set next [expr {$last + 2}]
+  for {set index [expr {[llength $tracks] - 1}]} {$index >= 0} {incr index -1} {
+    set track [expr {min([lindex $tracks $index], $next - 2)}]
+    if {$track < $first} {
+      error "$edge edge holds no room for [llength $pins] pins"
+    }
+    lset tracks $index $track
+    set next $track
   }
-  incr placed_count -1
+
+  foreach pin $pins track $tracks {
+    set along [expr {$origin + $track * $step}]
+    switch $edge {
+      north {set location [list $along [expr {$die_height - $pin_length / 2}]]; set size [list $pin_width $pin_length]}
+      south {set location [list $along [expr {$pin_length / 2}]]; set size [list $pin_width $pin_length]}
+      west {set location [list [expr {$pin_length / 2}] $along]; set size [list $pin_length $pin_width]}
+      east {set location [list [expr {$die_width - $pin_length / 2}] $along]; set size [list $pin_length $pin_width]}
+    }
+    place_pin -pin_name [lindex $pin 0] -layer $layer -location $location -pin_size $size
+    incr placed_count -1
+  }
 }
 if {$placed_count != 0} {
-  error "$placed_count signal ports are missing from the pin table"
+  error "$placed_count signal ports are missing from the pin order"
 }
 
 write_db $::env(STAGE_OUT)/2_floorplan.odb
