@@ -1,9 +1,10 @@
 # Spare cells for metal-only changes (plan, Release 3.1, Spare cells). Each
 # island holds the whole mix beside its tie cells. Gate inputs, flop data and
 # scan pins and the spare clock gate's pins are tied low, outputs stay open,
-# and the flops' clock pins join clk_core, so that the tree clocks them like
-# any other flop. Gates and ties are dont_touch; flops stay free, since the
-# tree builder stops on a dont_touch flop.
+# and the flops' clock pins join their island's clock, clk_core or hclk, so
+# that the tree clocks them like any other flop. Gates and ties are
+# dont_touch; flops stay free, since the tree builder stops on a dont_touch
+# flop.
 
 proc read_table {path} {
   set file [open $path]
@@ -49,7 +50,6 @@ proc insert_spares {islands_path mix_path list_path} {
   set row_height [expr {round(0.27 * $dbu)}]
   set site_width [expr {round(0.054 * $dbu)}]
   set core [$block getCoreArea]
-  set clock [[$block findBTerm clk_core] getNet]
   set mix [read_table $mix_path]
   set tie_lo [$db findMaster TIELOx1_ASAP7_75t_L]
   set tie_hi [$db findMaster TIEHIx1_ASAP7_75t_L]
@@ -57,6 +57,7 @@ proc insert_spares {islands_path mix_path list_path} {
   set inserted {}
   foreach island [read_table $islands_path] {
     set name [dict get $island island]
+    set clock [[$block findBTerm [dict get $island clock]] getNet]
     set x [expr {round([dict get $island x_um] * $dbu)}]
     set y [expr {[$core yMin] + round(([dict get $island y_um] * $dbu - [$core yMin]) / double($row_height)) * $row_height}]
 
