@@ -374,6 +374,21 @@ unit-slack: $(FINAL).odb
 	$(STAGE_ENV) STAGE_IN=$< UNIT_SLACK=$(LAYOUT)/unit_slack.csv $(call stage_command,flow/unit_slack.tcl) > $(LOGS)/unit_slack.log 2>&1
 	@cat $(LAYOUT)/unit_slack.csv
 
+# the set update loop's worst setup slack at SS by endpoint, on the placed
+# design with the placement estimate and on the final layout with its
+# extraction (plan, Release 4.0, Set update loop)
+.PHONY: loop-slack-place loop-slack
+
+loop-slack-place: $(LAYOUT)/5_place.odb
+	$(STAGE_ENV) STAGE_IN=$< LOOP_PARASITICS=placed LOOP_REPORT=$(LAYOUT)/5_place_loop.csv \
+		$(call stage_command,flow/loop_slack.tcl) > $(LOGS)/loop_place.log 2>&1 || { tail -n 5 $(LOGS)/loop_place.log; exit 1; }
+	@grep -E ' ps ' $(LOGS)/loop_place.log
+
+loop-slack: $(FINAL).odb
+	$(STAGE_ENV) STAGE_IN=$< LOOP_PARASITICS=routed LOOP_REPORT=$(FINAL)_loop.csv \
+		$(call stage_command,flow/loop_slack.tcl) > $(LOGS)/loop_final.log 2>&1 || { tail -n 5 $(LOGS)/loop_final.log; exit 1; }
+	@grep -E ' ps ' $(LOGS)/loop_final.log
+
 clock-paths: $(addsuffix .odb,$(CLOCK_STAGES))
 	@for stage in $(CLOCK_STAGES); do \
 		$(STAGE_ENV) STAGE_IN=$$stage.odb CLOCK_PATHS=$${stage}_paths CTS_SETUP=$(CTS_SETUP) $(call stage_command,flow/clock_paths.tcl) > $(LOGS)/clock_paths_$$(basename $$stage).log 2>&1; \
