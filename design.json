@@ -6,6 +6,7 @@
     "rtl/sie_reset_sync.sv",
     "rtl/sie_clock_gate.sv",
     "rtl/sie_sram_2p.sv",
+    "rtl/sie_mbist_compare.sv",
     "rtl/sie_input.sv",
     "rtl/sie_hash_lane.sv",
     "rtl/sie_stager_lane.sv",
@@ -14,6 +15,7 @@
     "rtl/sie_probe_pipeline.sv",
     "rtl/sie_result_packer.sv",
     "rtl/sie_pass_controller.sv",
+    "rtl/sie_mbist.sv",
     "rtl/sie_registers.sv",
     "rtl/sie_ahb_slave.sv",
     "rtl/sie.sv"
