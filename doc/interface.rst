@@ -373,7 +373,7 @@ Job format, used by ``JOB`` and ``UNRESOLVED``:
      - An input beat's side, level or path differed from the job's.
    * - 3
      - ``START``
-     - ``CTRL.START`` was written while ``STATUS.BUSY`` was set. The write is ignored.
+     - ``CTRL.START`` was written while ``STATUS.BUSY`` or ``BIST_STATUS.BUSY`` was set. The write is ignored.
    * - 4
      - ``UNRESOLVED``
      - A slice at the last slice level overflowed. Its keys are not in the result.
@@ -514,11 +514,13 @@ In each background the test runs the six March elements below, writing *D* as 0 
      - falling
      - read 0
 
-An element that reads and writes reads a word at one edge and writes it at the next, together with the read of the next word, so a word is never read at the edge that writes it. An element takes 128 edges when it only writes and 129 edges otherwise, and the next element starts after the last edge of the one before. A background takes 773 edges, a group 5,411 and the whole test 16,233. ``BIST_STATUS.BUSY`` sets at the edge after the perform edge of the starting write and clears 16,234 edges later, when the last compare of group 2 has been recorded. While a test runs, the stager lanes and probe pipelines are idle, no input beat is accepted and no spill or result beat is sent.
+Edge 0 of the test is the second rising edge of ``clk_core`` after the perform edge of the starting write, and the edges of the test are counted from it through the groups, backgrounds and elements in order. Word *k* is the *k*-th word of the element's address order. An element that only writes writes word *k* at its edge *k* and takes 128 edges. An element that reads and writes reads word *k* at its edge 2 *k* and writes it at edge 2 *k* + 1, and takes 256 edges, so every word is read after the write of the word before it and never at an edge that writes a word. The last element reads word *k* at its edge *k* and takes 129 edges. Each read is compared at the next edge, and the next element starts at the edge after the last edge of the one before. A background takes 1,281 edges, a group 8,967 and the whole test 26,901. ``BIST_STATUS.BUSY`` sets at the edge after the perform edge of the starting write and clears 26,902 edges later, when the last compare of group 2 has been recorded. While a test runs, the stager lanes and probe pipelines are idle, no input beat is accepted and no spill or result beat is sent.
 
-A compare fails when any bit of the word read differs from the word expected. Every failing compare sets the file's ``FAILED`` bit and ``FAIL``, and the first one, in test order, is recorded in ``BIST_FAIL``, with the lowest failing bit and, where several files of the group fail at the same compare, the lowest file number. ``BIST_FAIL`` then holds its value until the next test starts. The test runs to its end whatever it finds.
+A ``BIST_CTRL.START`` or ``CTRL.START`` is taken or ignored by ``STATUS.BUSY`` and ``BIST_STATUS.BUSY`` as a read performed at the same edge would return them.
 
-These faults of a register file are detected: a cell stuck at 0 or 1, a cell that fails to make a transition, an address decoder fault that reaches no word, several words or the wrong word, coupling between any two words of a file and between any two bits of a word, and a read or write data bit of the ports stuck at 0 or 1.
+A compare fails when any bit of the word read differs from the word expected. Every failing compare sets the file's ``FAILED`` bit and ``FAIL`` at the second edge after its read, and the first one, in test order, is recorded in ``BIST_FAIL`` at the same edge. Where several files of the group fail at the same compare, the file with the lowest number is recorded, with the lowest failing bit of that file. ``BIST_FAIL`` then holds its value until the next test starts. The test runs to its end whatever it finds.
+
+These faults of a register file are detected: a cell stuck at 0 or 1, a cell that fails to make a transition, an address decoder fault that reaches no word, several words or the wrong word, coupling between any two words of a file, neighbours included, state coupling between any two bits of a word, and a read or write data bit of the ports stuck at 0 or 1. A read enable stuck active is not detected, since an extra read changes no word.
 
 Throughput and latency
 ----------------------
@@ -592,4 +594,4 @@ Where requests meet
    * - ``CTRL.CLEAR`` during a memory test
      - The counters are cleared and the test goes on.
    * - Job list after a memory test
-     - Every output and register is as after a core reset, apart from ``BIST_STATUS``, ``BIST_FAIL`` and ``ERROR.BIST``. The register files then hold test data, which no pass reads: each pass starts with its stager words empty and its sets clear, as after a reset.
+     - The test changes no register but ``BIST_STATUS``, ``BIST_FAIL`` and ``ERROR.BIST``, and a job list after it gives the same outputs as after a core reset. The register files then hold test data, which no pass reads: each pass starts with its stager words empty and its sets clear, as after a reset.

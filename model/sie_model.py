@@ -37,11 +37,44 @@ ERROR_KEEP = 1 << 1
 ERROR_TUSER = 1 << 2
 ERROR_START = 1 << 3
 ERROR_UNRESOLVED = 1 << 4
+ERROR_BIST = 1 << 5
 
-ID_VALUE = 0x53494502
+ID_VALUE = 0x53494503
 
 STATUS_BUSY = 1 << 0
 STATUS_DONE = 1 << 2
+
+BIST_BUSY = 1 << 0
+BIST_DONE = 1 << 1
+BIST_FAIL = 1 << 2
+
+# register values after a core reset
+RESET_VALUES = {
+    "ID": ID_VALUE,
+    "CTRL": 0,
+    "STATUS": 0,
+    "JOB": 0,
+    "PASS_COUNT": 0,
+    "CAPACITY": CAPACITY_DEFAULT,
+    "ERROR": 0,
+    "UNRESOLVED": 0,
+    "KEYS_IN": 0,
+    "SPILL_BEATS": 0,
+    "RESULTS": 0,
+    "LAST_PASS": 0,
+    "BIST_CTRL": 0,
+    "BIST_STATUS": 0,
+    "BIST_FAIL": 0,
+}
+
+# memory test: March C- in each of seven backgrounds, three groups of files
+BIST_WORDS = 128
+BIST_GROUPS = 3
+BIST_BACKGROUNDS = [0x0000000000000000, 0x5555555555555555, 0x3333333333333333,
+                    0x0F0F0F0F0F0F0F0F, 0x00FF00FF00FF00FF, 0x0000FFFF0000FFFF,
+                    0x00000000FFFFFFFF]
+BIST_ELEMENTS = [("rising", "w0"), ("rising", "r0 w1"), ("rising", "r1 w0"),
+                 ("falling", "r0 w1"), ("falling", "r1 w0"), ("falling", "r0")]
 
 CRC32C_POLYNOMIAL = 0x82F63B78
 
@@ -279,9 +312,9 @@ class Status:
     busy: bool = False
     done: bool = False
 
-    def start(self):
-        # a START while busy is ignored and leaves DONE as it is
-        if self.busy:
+    def start(self, testing=False):
+        # a START while busy or during a memory test is ignored and leaves DONE as it is
+        if self.busy or testing:
             return False
         self.busy = True
         self.done = False
@@ -297,6 +330,81 @@ class Status:
 
     def word(self):
         return (STATUS_BUSY if self.busy else 0) | (STATUS_DONE if self.done else 0)
+
+
+# memory test timing and interlocks
+
+def bist_schedule():
+    """The accesses of one background, edge by edge: None or (operation, word,
+    value), where value is 0 for the background word and 1 for its complement. An
+    element that reads and writes reads word k at its edge 2k and writes it at
+    2k + 1; the last element's extra edge holds only the compare of its last read."""
+    edges = []
+    for order, operations in BIST_ELEMENTS:
+        words = range(BIST_WORDS) if order == "rising" else range(BIST_WORDS - 1, -1, -1)
+        steps = operations.split()
+        for word in words:
+            for step in steps:
+                edges.append((step[0], word, int(step[1])))
+        if steps[-1][0] == "r":
+            edges.append(None)
+    return edges
+
+
+def bist_edges():
+    """Edges of a background, a group and the whole test."""
+    background = len(bist_schedule())
+    group = background * len(BIST_BACKGROUNDS)
+    return background, group, group * BIST_GROUPS
+
+
+def bist_busy_edges():
+    """Edges from the one at which BUSY sets to the one at which it clears, the
+    last compare's edge included."""
+    return bist_edges()[2] + 1
+
+
+def bist_recorded(failures):
+    """The file and bit that BIST_FAIL records of one compare, from a dict of each
+    failing file's differing bits."""
+    file = min(failures)
+    difference = failures[file]
+    return file, (difference & -difference).bit_length() - 1
+
+
+@dataclass
+class MemoryTest:
+    busy: bool = False
+    done: bool = False
+    fail: bool = False
+    failed: int = 0
+    first_fail: int = 0
+
+    def start(self, list_busy):
+        """The ERROR bits that a BIST_CTRL.START sets."""
+        if list_busy or self.busy:
+            return ERROR_BIST
+        self.busy = True
+        self.done = False
+        self.fail = False
+        self.failed = 0
+        self.first_fail = 0
+        return 0
+
+    def end(self):
+        self.busy = False
+        self.done = True
+
+    def core_reset(self):
+        self.busy = False
+        self.done = False
+        self.fail = False
+        self.failed = 0
+        self.first_fail = 0
+
+    def word(self):
+        return ((BIST_BUSY if self.busy else 0) | (BIST_DONE if self.done else 0) |
+                (BIST_FAIL if self.fail else 0) | self.failed << 16)
 
 
 # job list
@@ -519,6 +627,29 @@ def selftest(broken):
     status.core_reset()
     words.append(status.word())
     check("status-done", words, [0, STATUS_BUSY, STATUS_DONE, STATUS_BUSY, 0, 0])
+
+    # memory test: edge counts, reset values and the meetings with a job list
+    check("bist-edges", [bist_edges(), bist_busy_edges()], [(1281, 8967, 26901), 26902])
+    schedule = bist_schedule()
+    reads = [edge for edge, access in enumerate(schedule) if access and access[0] == "r"]
+    writes = {edge for edge, access in enumerate(schedule) if access and access[0] == "w"}
+    check("bist-no-shared-edge", [len(reads), len(writes), any(edge in writes for edge in reads)],
+          [5 * BIST_WORDS, 5 * BIST_WORDS, False])
+    check("bist-order", [schedule[128], schedule[129], schedule[130], schedule[640], schedule[1279], schedule[1280]],
+          [("r", 0, 0), ("w", 0, 1), ("r", 1, 0), ("r", 127, 0), ("r", 0, 0), None])
+    check("bist-recorded", [bist_recorded({6: 1 << 40, 5: 1 << 52 | 1 << 60}), bist_recorded({9: 0b1100})],
+          [(5, 52), (9, 2)])
+    check("reset-values", [RESET_VALUES[name] for name in ("ID", "CAPACITY", "BIST_STATUS", "BIST_FAIL")],
+          [0x53494503, 128, 0, 0])
+    status = Status()
+    test = MemoryTest()
+    errors = [test.start(status.busy), test.start(status.busy), int(status.start(test.busy))]
+    test.end()
+    errors += [int(status.start(test.busy)), test.start(status.busy)]
+    check("bist-interlocks", errors, [0, ERROR_BIST, 0, 1, ERROR_BIST])
+    check("bist-status", test.word(), BIST_DONE)
+    test.core_reset()
+    check("bist-reset", test.word(), 0)
 
     check("decisions", [decide(1, 128, 1), decide(1, 129, 1), decide(2, 129, 1),
                         decide(3, 5000, 1), decide(2, 0, 5), decide(3, 5, 0)],

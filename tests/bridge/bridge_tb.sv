@@ -22,13 +22,19 @@ module bridge_tb;
   localparam logic [11:0] REG_PASS_COUNT = 12'h010;
   localparam logic [11:0] REG_CAPACITY = 12'h014;
   localparam logic [11:0] REG_ERROR = 12'h018;
+  localparam logic [11:0] REG_BIST_CTRL = 12'h040;
+  localparam logic [11:0] REG_BIST_STATUS = 12'h044;
   localparam logic [11:0] REG_COUNT_A = 12'h100;
   localparam logic [11:0] REG_COUNT_B = 12'h180;
 
-  localparam logic [31:0] ID_VALUE = 32'h5349_4502;
+  localparam logic [31:0] ID_VALUE = 32'h5349_4503;
   localparam logic [31:0] JOB_VALUE = 32'hB4D2_A5C9;
   localparam logic [1:0] LAST_PASS_VALUE = 2'b10;
   localparam int ERROR_START = 3;
+  localparam int ERROR_BIST = 5;
+
+  // BIST_STATUS.BUSY stays set this many clk_core edges
+  localparam int BIST_EDGES = 26902;
 
   localparam int KIND_READ = 0;
   localparam int KIND_WRITE = 1;
@@ -153,7 +159,17 @@ module bridge_tb;
     .stat_result_keys   (2'd0),
     .error_reserved     (1'b0),
     .error_keep         (1'b0),
-    .error_tuser        (1'b0)
+    .error_tuser        (1'b0),
+    .bist_group_select  (),
+    .bist_read_enable   (),
+    .bist_read_addr     (),
+    .bist_write_enable  (),
+    .bist_write_addr    (),
+    .bist_write_data    (),
+    .bist_expected_data (),
+    .bist_compare       (),
+    .bist_compare_fail  (12'd0),
+    .bist_compare_bit   ('0)
   );
 
   // The counts and PASS_COUNT carry a tag that changes with every trial, so
@@ -584,9 +600,13 @@ module bridge_tb;
 
   // register model
   logic [10:0] capacity_model;
-  logic [4:0] error_model;
+  logic [5:0] error_model;
   bit busy_model;
   bit done_model;
+  bit bist_busy_model;
+  bit bist_done_model;
+  real bist_end_ns;
+  int bist_starts;
 
   function automatic bit word_access(request_t request);
     return request.trans[1] && request.size == 3'd2 && request.address[1:0] == 2'd0;
@@ -595,7 +615,7 @@ module bridge_tb;
   function automatic bit mapped(logic [11:0] address);
     logic [9:0] index;
     index = address[11:2];
-    return (index[9:4] == 6'd0 && index[3:0] <= 4'hB) || index[9:6] == 4'd1;
+    return (index[9:4] == 6'd0 && index[3:0] <= 4'hB) || (index >= 10'h010 && index <= 10'h012) || index[9:6] == 4'd1;
   endfunction
 
   function automatic logic [31:0] expected_read(logic [11:0] address);
@@ -604,13 +624,19 @@ module bridge_tb;
     if (index[9:6] == 4'd1) begin
       return count_value(index[5:0]);
     end
+    if (index == 10'h011) begin
+      return {30'd0, bist_done_model, bist_busy_model};
+    end
+    if (index[9:4] != 6'd0) begin
+      return 32'd0;
+    end
     case (index[3:0])
       4'h0: return ID_VALUE;
       4'h2: return {29'd0, done_model, 1'b0, busy_model};
       4'h3: return JOB_VALUE;
       4'h4: return pass_count;
       4'h5: return {21'd0, capacity_model};
-      4'h6: return {27'd0, error_model};
+      4'h6: return {26'd0, error_model};
       4'hB: return {30'd0, LAST_PASS_VALUE};
       default: return 32'd0;
     endcase
@@ -638,6 +664,12 @@ module bridge_tb;
       return;
     end
     offset = request.address;
+
+    // The model has no edge of its own for the end of a memory test, so an access
+    // near it cannot be judged: traffic waits for the end before going on.
+    if (bist_busy_model && result.end_ns > bist_end_ns - 4.0 * core_period) begin
+      stop_run($sformatf("%s to 0x%03h ended within reach of the end of a memory test", name, offset));
+    end
     if (!request.write) begin
       if (result.rdata !== expected_read(offset)) begin
         fail($sformatf("%s of 0x%03h returned 0x%08h, expected 0x%08h", name, offset, result.rdata,
@@ -646,14 +678,23 @@ module bridge_tb;
     end else if (offset == REG_CAPACITY) begin
       capacity_model = request.wdata[10:0];
     end else if (offset == REG_ERROR) begin
-      error_model = error_model & ~request.wdata[4:0];
+      error_model = error_model & ~request.wdata[5:0];
     end else if (offset == REG_CTRL && request.wdata[0]) begin
-      if (busy_model) begin
+      if (busy_model || bist_busy_model) begin
         error_model[ERROR_START] = 1'b1;
       end else begin
         done_model = 1'b0;
+        busy_model = 1'b1;
       end
-      busy_model = 1'b1;
+    end else if (offset == REG_BIST_CTRL && request.wdata[0]) begin
+      if (busy_model || bist_busy_model) begin
+        error_model[ERROR_BIST] = 1'b1;
+      end else begin
+        bist_busy_model = 1'b1;
+        bist_done_model = 1'b0;
+        bist_end_ns = result.sample_ns + BIST_EDGES * core_period;
+        bist_starts++;
+      end
     end
   endfunction
 
@@ -684,8 +725,22 @@ module bridge_tb;
 
   task automatic clear_errors();
     result_t result;
-    transfer(word(REG_ERROR, 1'b1, 32'h1F), result);
-    error_model = 5'd0;
+    transfer(word(REG_ERROR, 1'b1, 32'h3F), result);
+    error_model = 6'd0;
+  endtask
+
+  // a memory test started by the traffic, read as it ends
+  task automatic finish_bist();
+    request_t request;
+    result_t result;
+    while ($realtime < bist_end_ns + 20.0 * core_period) begin
+      @(posedge clk_core);
+    end
+    bist_busy_model = 1'b0;
+    bist_done_model = 1'b1;
+    request = word(REG_BIST_STATUS, 1'b0, random32());
+    transfer(request, result);
+    check_model(request, result, "BIST_STATUS read after a memory test");
   endtask
 
   function automatic request_t random_request();
@@ -726,6 +781,9 @@ module bridge_tb;
       end
     end else if (choice < 68) begin
       request.trans = random_below(2) == 0 ? HTRANS_IDLE : HTRANS_BUSY;
+    end else if (choice < 73) begin
+      request.address = REG_BIST_CTRL + 12'(4 * random_below(3));
+      request.write = random_below(2) == 1;
     end
     return request;
   endfunction
@@ -748,7 +806,10 @@ module bridge_tb;
       settle();
       release_busy();
     end
-    if (error_model != 5'd0) begin
+    if (bist_busy_model) begin
+      finish_bist();
+    end
+    if (error_model != 6'd0) begin
       clear_errors();
     end
   endtask
@@ -769,6 +830,9 @@ module bridge_tb;
       settle();
       release_busy();
     end
+    if (bist_busy_model) begin
+      finish_bist();
+    end
   endtask
 
   // rst_core_n at its minimum, with the bus at rest
@@ -783,7 +847,9 @@ module bridge_tb;
     capacity_model = 11'(CAPACITY_DEFAULT);
     busy_model = 1'b0;
     done_model = 1'b0;
-    error_model = 5'd0;
+    bist_busy_model = 1'b0;
+    bist_done_model = 1'b0;
+    error_model = 6'd0;
   endtask
 
   // the job list that a trial meets: ended, running, or none since a core reset
@@ -1149,7 +1215,9 @@ module bridge_tb;
     capacity_model = final_value[10:0];
     busy_model = 1'b0;
     done_model = 1'b0;
-    error_model = 5'd0;
+    bist_busy_model = 1'b0;
+    bist_done_model = 1'b0;
+    error_model = 6'd0;
   endtask
 
   task automatic core_reset_sweep();
@@ -1219,9 +1287,12 @@ module bridge_tb;
     ahb_hsize = 3'd2;
     ahb_hwdata = '0;
     capacity_model = 11'(CAPACITY_DEFAULT);
-    error_model = 5'd0;
+    error_model = 6'd0;
     busy_model = 1'b0;
     done_model = 1'b0;
+    bist_busy_model = 1'b0;
+    bist_done_model = 1'b0;
+    bist_starts = 0;
     settings_ready = 1'b1;
     note($sformatf("seed %0d, clk_core %0.3f ns, hclk %0.3f ns, hresetn held %0.3f ns%s", seed, core_period,
                    AHB_PERIOD, ahb_reset_length(), hclk_only ? " (8 hclk cycles only)" : ""));
@@ -1247,12 +1318,13 @@ module bridge_tb;
       fail($sformatf("CAPACITY reads 0x%08h after reset", result.rdata));
     end
     traffic(STREAM_LENGTH, "access");
-    note($sformatf("%0d back-to-back accesses checked", STREAM_LENGTH));
+    note($sformatf("%0d back-to-back accesses checked, %0d memory tests started", STREAM_LENGTH, bist_starts));
 
     // resets across accesses
     ahb_reset_sweep();
     core_reset_sweep();
     traffic(STREAM_LENGTH, "access after the resets");
+    note($sformatf("%0d memory tests started in all", bist_starts));
 
     if (errors == 0) begin
       $display("BRIDGE PASS");

@@ -264,7 +264,7 @@ module xcheck_tb;
     join
 
     register_read(12'h000, data);
-    if (data !== 32'h5349_4502) fail($sformatf("ID read 0x%08h", data));
+    if (data !== 32'h5349_4503) fail($sformatf("ID read 0x%08h", data));
 
     register_write(12'h004, 32'h1);
     partition_pass();
