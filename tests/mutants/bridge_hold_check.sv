@@ -224,7 +224,17 @@ module bridge_hold_check
     .bridge_request     (original_ports.bridge_request),
     .bridge_address     (original_hold.bridge_address),
     .bridge_write       (original_hold.bridge_write),
-    .bridge_write_data  (original_hold.bridge_write_data)
+    .bridge_write_data  (original_hold.bridge_write_data),
+    .bist_group_select  (),
+    .bist_read_enable   (),
+    .bist_read_addr     (),
+    .bist_write_enable  (),
+    .bist_write_addr    (),
+    .bist_write_data    (),
+    .bist_expected_data (),
+    .bist_compare       (),
+    .bist_compare_fail  ('0),
+    .bist_compare_bit   ('0)
   );
 
   // The register block takes the holding registers only as it starts an

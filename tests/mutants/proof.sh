@@ -5,9 +5,10 @@ out=$1
 shift
 rtl=("$@")
 
-for file in rtl/sie_pkg.sv rtl/sie_clock_gate.sv rtl/sie_sram_2p.sv rtl/sie_stager_lane.sv rtl/sie_input.sv \
-            rtl/sie_spill_arbiter.sv rtl/sie_pass_controller.sv rtl/sie_ahb_slave.sv rtl/sie_registers.sv \
-            rtl/sie_sync.sv rtl/sie_reset_sync.sv sim/ICGx1_ASAP7_75t_L.sv sim/fakeregfile_128x64.sv \
+for file in rtl/sie_pkg.sv rtl/sie_clock_gate.sv rtl/sie_sram_2p.sv rtl/sie_mbist_compare.sv rtl/sie_stager_lane.sv \
+            rtl/sie_input.sv rtl/sie_spill_arbiter.sv rtl/sie_pass_controller.sv rtl/sie_ahb_slave.sv \
+            rtl/sie_mbist.sv rtl/sie_registers.sv rtl/sie_sync.sv rtl/sie_reset_sync.sv \
+            sim/ICGx1_ASAP7_75t_L.sv sim/fakeregfile_128x64.sv \
             tests/mutants/stager_lane_miter.sv tests/mutants/regfile_shared.sv tests/mutants/take_check.sv \
             tests/mutants/update_select_check.sv tests/mutants/side_end_check.sv tests/mutants/job_contract.sv \
             tests/mutants/bridge_hold_check.sv tests/mutants/bridge_hold_clocks.v; do
@@ -122,7 +123,7 @@ judge_jobs() {
 
 lane_files() {
     echo "$root/rtl/sie_pkg.sv $root/sim/ICGx1_ASAP7_75t_L.sv $root/rtl/sie_clock_gate.sv $root/tests/mutants/regfile_shared.sv"
-    echo "$root/rtl/sie_sram_2p.sv $root/rtl/sie_stager_lane.sv $1/sie_stager_lane_mutant.sv"
+    echo "$root/rtl/sie_sram_2p.sv $root/rtl/sie_mbist_compare.sv $root/rtl/sie_stager_lane.sv $1/sie_stager_lane_mutant.sv"
     [ -z "${2:-}" ] || echo "$root/rtl/sie_spill_arbiter.sv"
     echo "$root/tests/mutants/stager_lane_miter.sv"
 }
@@ -248,7 +249,7 @@ mutate_hold "$out/hold_always" always
 
 bridge_files() {
     echo "$base_files $root/rtl/sie_sync.sv $root/rtl/sie_reset_sync.sv $root/rtl/sie_ahb_slave.sv"
-    echo "$1/sie_ahb_slave_mutant.sv $root/rtl/sie_registers.sv $root/tests/mutants/bridge_hold_check.sv"
+    echo "$1/sie_ahb_slave_mutant.sv $root/rtl/sie_mbist.sv $root/rtl/sie_registers.sv $root/tests/mutants/bridge_hold_check.sv"
 }
 
 # Three steps, each on the same check. With steady clocks, the minimum

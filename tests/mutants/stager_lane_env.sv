@@ -1,6 +1,7 @@
 // The lane as the top drives it, for the equivalence checker, which takes no
 // assumptions: the top takes a key only while every lane is ready, and the
 // scan controls are low, since a test pin opens every queue entry's gate.
+// The memory test is idle.
 module stager_lane_env
   import sie_pkg::*;
 (
@@ -24,24 +25,34 @@ module stager_lane_env
 );
 
   sie_stager_lane u_lane (
-    .clk             (clk),
-    .core_reset      (core_reset),
-    .scan_mode       (1'b0),
-    .scan_en         (1'b0),
-    .job_kind        (job_kind),
-    .take            (take & ready),
-    .take_last       (take_last),
-    .key_valid       (key_valid),
-    .key             (key),
-    .partition       (partition),
-    .ready           (ready),
-    .group_valid     (group_valid),
-    .group_key       (group_key),
-    .group_keep      (group_keep),
-    .group_partition (group_partition),
-    .group_grant     (group_grant),
-    .flush_clear     (flush_clear),
-    .done            (done)
+    .clk                (clk),
+    .core_reset         (core_reset),
+    .scan_mode          (1'b0),
+    .scan_en            (1'b0),
+    .job_kind           (job_kind),
+    .take               (take & ready),
+    .take_last          (take_last),
+    .key_valid          (key_valid),
+    .key                (key),
+    .partition          (partition),
+    .ready              (ready),
+    .group_valid        (group_valid),
+    .group_key          (group_key),
+    .group_keep         (group_keep),
+    .group_partition    (group_partition),
+    .group_grant        (group_grant),
+    .flush_clear        (flush_clear),
+    .done               (done),
+    .bist_select        (1'b0),
+    .bist_read_enable   (1'b0),
+    .bist_read_addr     ('0),
+    .bist_write_enable  (1'b0),
+    .bist_write_addr    ('0),
+    .bist_write_data    ('0),
+    .bist_expected_data ('0),
+    .bist_compare       (1'b0),
+    .bist_fail          (),
+    .bist_fail_bit      ()
   );
 
 endmodule

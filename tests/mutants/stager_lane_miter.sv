@@ -73,6 +73,25 @@ module stager_lane_miter
   assign scan_mode = 1'b0;
   assign scan_en = 1'b0;
 
+  // memory test idle
+  logic                  bist_select;
+  logic                  bist_read_enable;
+  logic [ADDR_BITS-1:0]  bist_read_addr;
+  logic                  bist_write_enable;
+  logic [ADDR_BITS-1:0]  bist_write_addr;
+  logic [WORD_BITS-1:0]  bist_write_data;
+  logic [WORD_BITS-1:0]  bist_expected_data;
+  logic                  bist_compare;
+
+  assign bist_select = 1'b0;
+  assign bist_read_enable = 1'b0;
+  assign bist_read_addr = '0;
+  assign bist_write_enable = 1'b0;
+  assign bist_write_addr = '0;
+  assign bist_write_data = '0;
+  assign bist_expected_data = '0;
+  assign bist_compare = 1'b0;
+
   logic                            original_ready, mutant_ready;
   logic                            original_valid, mutant_valid;
   logic [LANES-1:0][KEY_BITS-1:0]  original_key, mutant_key;
@@ -93,7 +112,9 @@ module stager_lane_miter
     .group_partition (original_partition),
     .group_grant     (original_grant),
     .flush_clear     (original_flush_clear),
-    .done            (original_done)
+    .done            (original_done),
+    .bist_fail       (),
+    .bist_fail_bit   ()
   );
 
   sie_stager_lane_mutant mutant (
@@ -106,7 +127,9 @@ module stager_lane_miter
     .group_partition (mutant_partition),
     .group_grant     (mutant_grant),
     .flush_clear     (mutant_flush_clear),
-    .done            (mutant_done)
+    .done            (mutant_done),
+    .bist_fail       (),
+    .bist_fail_bit   ()
   );
 
 `ifdef MUTANT_ENTRY
