@@ -36,7 +36,7 @@ done
 
 # original lane as the reference
 gatesyn ref --top stager_lane_env "${lib_words[@]}" --blackbox regfile_pins -o "$work/golden/lane.v" \
-    rtl/sie_pkg.sv rtl/sie_clock_gate.sv tests/mutants/regfile_pins.sv rtl/sie_sram_2p.sv rtl/sie_stager_lane.sv \
+    rtl/sie_pkg.sv rtl/sie_clock_gate.sv tests/mutants/regfile_pins.sv rtl/sie_sram_2p.sv rtl/sie_mbist_compare.sv rtl/sie_stager_lane.sv \
     tests/mutants/stager_lane_env.sv > "$work/golden/ref.log" 2>&1
 
 # mutated lane as a netlist, registers kept as written
@@ -53,7 +53,7 @@ set_design_rules -same_polarity
 set_thread_count $threads
 read_rtl -top stager_lane_env -ignore_assertions -blackbox regfile_pins \
     $root/rtl/sie_pkg.sv $root/rtl/sie_clock_gate.sv $root/tests/mutants/regfile_pins.sv $root/rtl/sie_sram_2p.sv \
-    $work/mutant/sie_stager_lane.sv $root/tests/mutants/stager_lane_env.sv
+    $root/rtl/sie_mbist_compare.sv $work/mutant/sie_stager_lane.sv $root/tests/mutants/stager_lane_env.sv
 read_sdc $work/synth/clock.sdc
 set_dont_touch [get_cells -hierarchical *u_icg]
 synthesize
