@@ -13,8 +13,8 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 
 START_UTILIZATION = (0.51, 0.55)
 # the fixed outline of the specification and its area goal
-DIE_UM = (337.014, 67.5)
-DIE_AREA_MAX_UM2 = 22749.0
+DIE_UM = (348.678, 69.93)
+DIE_AREA_MAX_UM2 = 24384.0
 STRAP_TRACK_SHARE = 0.12
 TOP_SIGNAL_LAYER = 7
 CHAINS = 16

@@ -11,7 +11,15 @@ proc pin_latency {pin scene} {
   return [expr {($early + $late) / 2}]
 }
 
-# clock pins of the clk_core flops, without macros, latches and clock gates
+proc has_clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  return [regexp {\(clk_core \^\) r [-0-9.]+:[-0-9.]+} $text]
+}
+
+# Clock pins of the clk_core flops, without macros, latches and clock gates.
+# The flops behind a gate that the functional constraints hold closed, the
+# test registers' gates whose enable is scan_mode, have no clock in func and
+# are left out.
 proc flop_clock_pins {} {
   set macros {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -21,7 +29,7 @@ proc flop_clock_pins {} {
   }
   set pins {}
   foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-    if {[get_property [$pin instance] ref_name] ni $macros} {
+    if {[get_property [$pin instance] ref_name] ni $macros && [has_clock_arrival $pin SS]} {
       lappend pins $pin
     }
   }

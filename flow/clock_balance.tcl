@@ -64,6 +64,9 @@ proc balance_groups {} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {![has_clock_arrival [get_pins "[$inst getName]/GCLK"] SS]} {
+          continue
+        }
         set sinks [group_sinks $inst GCLK]
       } elseif {[string match BUF* $master] && ![string match sram_clock_* [$inst getName]]} {
         set sinks [group_sinks $inst Y]

@@ -17,15 +17,16 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# The outline is fixed (plan, Floorplan): the synthesized cells and macros at
-# 53% of a core in a strip five times as long as tall, with a 2.16 um margin
-# around 234 rows of 0.27 um and 6,161 sites of 0.054 um. A change of the
-# netlist moves the regions below, never the outline.
+# The outline is fixed (plan, Release 4.0, Outline and pins): the
+# synthesized cells and macros at 53% of a core in a strip five times as long
+# as tall, with a 2.16 um margin around 243 rows of 0.27 um and 6,377 sites
+# of 0.054 um. A change of the netlist moves the regions below, never the
+# outline.
 set margin 2.16
-set core_width 332.694
-set core_height 63.18
-set die_width 337.014
-set die_height 67.5
+set core_width 344.358
+set core_height 65.61
+set die_width 348.678
+set die_height 69.93
 puts [format "outline %.3f x %.3f um, cells %.0f um2, macros %.0f um2, starting utilization %.1f%%" \
   $die_width $die_height $cell_area $macro_area \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -1,18 +1,26 @@
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/timing.tcl
 
-# A routed database is timed with its extraction, a placed one with the
-# placement estimate.
+# A routed database is timed with its tree and extraction, a database with
+# its tree built and not yet routed with the tree and the placement estimate,
+# and a placed one as the placement stage times it, with ideal clocks.
 if {$::env(LOOP_PARASITICS) eq "routed"} {
+  source [file dirname [info script]]/timing.tcl
   extract_routed [file rootname $::env(LOOP_REPORT)].spef
-} else {
+  set ::slow {-scenes SS}
+} elseif {$::env(LOOP_PARASITICS) eq "tree"} {
+  source [file dirname [info script]]/timing.tcl
   estimate_parasitics -placement
+  set ::slow {-scenes SS}
+} else {
+  read_sdc $::env(SDC_FUNC)
+  estimate_parasitics -placement
+  set ::slow {-corner SS}
 }
 
 proc worst_slack {pins} {
   set worst ""
   set worst_path ""
-  foreach path_end [find_timing_paths -path_delay max -scenes SS -to $pins -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay max {*}$::slow -to $pins -group_path_count 100000 -endpoint_path_count 1] {
     set slack [get_property $path_end slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -66,7 +74,7 @@ foreach bank $banks {
 }
 set worst ""
 foreach pin $read_pins {
-  set path_end [lindex [find_timing_paths -path_delay max -scenes SS -through $pin -group_path_count 1 -endpoint_path_count 1] 0]
+  set path_end [lindex [find_timing_paths -path_delay max {*}$::slow -through $pin -group_path_count 1 -endpoint_path_count 1] 0]
   if {$path_end eq ""} {
     continue
   }
@@ -81,5 +89,31 @@ if {$worst eq ""} {
 }
 puts $out [format "read_data,%d,%.1f,%s" [llength $read_pins] $worst $end]
 puts [format "%-18s %5d pins  %7.1f ps  to %s" read_data [llength $read_pins] $worst $end]
+
+# every register file input by class, where the memory test's multiplexers
+# stand on the functional paths
+set macros [get_cells -hierarchical {*u_macro}]
+foreach {class pattern} {stager {gen_lane*} probe {gen_probe*}} {
+  foreach {pins_name pins_pattern} {write_enable wen_in read_enable ren_in write_address waddr_in* read_address raddr_in* write_data wdata_in*} {
+    set pins {}
+    foreach macro $macros {
+      if {[string match $pattern [get_full_name $macro]]} {
+        lappend pins {*}[get_pins [get_full_name $macro]/$pins_pattern]
+      }
+    }
+    if {$class eq "probe" && $pins_name eq "write_data"} {
+      set key_pins {}
+      foreach pin $pins {
+        if {![regexp {wdata_in\[6[0-3]\]$} [get_full_name $pin]]} {
+          lappend key_pins $pin
+        }
+      }
+      set pins $key_pins
+    }
+    lassign [worst_slack $pins] slack start
+    puts $out [format "%s_%s,%d,%.1f,%s" $class $pins_name [llength $pins] $slack $start]
+    puts [format "%-18s %5d pins  %7.1f ps  from %s" ${class}_$pins_name [llength $pins] $slack $start]
+  }
+}
 close $out
 puts "LOOP SLACK DONE"

@@ -52,8 +52,8 @@ def main():
     parser.add_argument("--lef", required=True, help="the register file's LEF")
     parser.add_argument("--region", action="append", required=True,
                         help="NAME:WEST_UM:EAST_UM:PITCH_UM:ROWS:UNIT[:CLOCKS], west to east; CLOCKS is "
-                             "clk_core (the default) or clk_core+hclk, which puts every second island's "
-                             "flip-flops on hclk")
+                             "clk_core (the default) or clk_core+hclk, which puts the flip-flops of the "
+                             "islands of odd column plus row on hclk, a checkerboard")
     parser.add_argument("--clearance", type=float, default=6.0, help="from a register file's box, um")
     parser.add_argument("--edge", type=float, default=5.0, help="from the core's edge, um")
     parser.add_argument("--source", required=True)
@@ -94,7 +94,6 @@ def main():
             sys.exit(f"unread region {spec}")
         if clocks not in ("clk_core", "clk_core+hclk"):
             sys.exit(f"region {name}: unknown clocks {clocks}")
-        placed = 0
         columns = max(1, round((east - west) / pitch))
         for column in range(columns):
             for row in range(rows):
@@ -112,8 +111,7 @@ def main():
                 if place is None:
                     notes.append(f"{name} column {column} row {row} at ({x:.1f}, {y:.1f}) has no free point within {pitch:.0f} um")
                     continue
-                clock = "hclk" if clocks == "clk_core+hclk" and placed % 2 == 1 else "clk_core"
-                placed += 1
+                clock = "hclk" if clocks == "clk_core+hclk" and (column + row) % 2 == 1 else "clk_core"
                 islands.append((len(islands), place[0], place[1], name, unit, pitch, clock))
 
     with open(args.output, "w") as out:
