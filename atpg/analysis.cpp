@@ -94,6 +94,7 @@ NetClass Analysis::source_class(int number, int node) const {
       if (name == "scan_en" || name.rfind("scan_in[", 0) == 0) return K0;
       if (name == "scan_mode" || name == "rst_core_n" || name == "hresetn") return K1;
     }
+    if (engine.input_slot[n.cell] >= 0) return FREE;
     return number >= 4 ? XX : FREE;
   }
   if (n.kind == N_FLOP) {
@@ -222,7 +223,7 @@ void Analysis::step(int number) {
   };
   auto load_observed = [&](int pin) -> bool {
     int cell = model.pin_cell[pin];
-    if (cell < 0) return number < 3;  // an output port
+    if (cell < 0) return number < 3 || engine.output_slot[-1 - cell] >= 0;  // an output port
     const CellType &type = model.type_of(cell);
     const std::string &name = type.pins[model.pin_index[pin]];
     bool seen = false;
@@ -276,8 +277,128 @@ void Analysis::run() {
   }
   for (int rep : faults.classes)
     if (!used_pin[rep / 2]) step_of[rep] = 0;
+  cell_redundant();
+  structures();
   classes.resize(STEPS + 1);
   for (int number = 1; number <= STEPS; number++) step(number);
+}
+
+// a gate input whose net also drives another input of the same gate can be
+// masked by it for every value (A2 and A3 of an AO32 on one net, stuck at 1):
+// such a fault changes no output of the cell, so it is redundant in any frame
+void Analysis::cell_redundant() {
+  for (int cell = 0; cell < (int)model.cell_names.size(); cell++) {
+    const CellType &type = model.type_of(cell);
+    if (type.kind != COMB || type.inputs < 2) continue;
+    int nets[24], net_count = 0, pin_net_index[24];
+    bool shared = false;
+    for (int input = 0; input < type.inputs; input++) {
+      int net = model.pin_net[model.pin_of(cell, input)];
+      int at = 0;
+      while (at < net_count && nets[at] != net) at++;
+      if (at == net_count) nets[net_count++] = net;
+      else shared = true;
+      pin_net_index[input] = at;
+    }
+    if (!shared || net_count > 12) continue;
+    int words = net_count > 6 ? 1 << (net_count - 6) : 1;
+    Word valid = net_count >= 6 ? ALL : ((Word(1) << (1 << net_count)) - 1);
+    for (int input = 0; input < type.inputs; input++)
+      for (int stuck = 0; stuck < 2; stuck++) {
+        int fault = model.pin_of(cell, input) * 2 + stuck;
+        int rep = faults.representative[fault];
+        if (step_of[rep] != 255) continue;
+        bool differs = false;
+        for (int word = 0; word < words && !differs; word++) {
+          Val values[24];
+          for (int other = 0; other < type.inputs; other++) {
+            Word pattern = lane_pattern(pin_net_index[other], word);
+            values[other] = Val{pattern, ~pattern};
+          }
+          Val faulty[24];
+          std::copy(values, values + type.inputs, faulty);
+          faulty[input] = v_const(stuck == 1);
+          for (int output = 0; output < type.outputs && !differs; output++)
+            if (v_differ(run_program(type.programs[output], values), run_program(type.programs[output], faulty)) & valid)
+              differs = true;
+        }
+        if (differs) continue;
+        step_of[rep] = 1;
+        cause_of[rep] = 3;
+      }
+  }
+}
+
+// pins of the register file structures: the macros' own pins, the inputs of
+// the first gate that takes a macro's read data (the test multiplexer, whose
+// select terms scan_mode holds) and the repeaters before it, and the cone
+// that only the memory test's comparators read
+void Analysis::structures() {
+  structure.assign(model.pin_count(), 0);
+  int cells = (int)model.cell_names.size();
+  auto identity = [&](int cell) {
+    const CellType &type = model.type_of(cell);
+    return type.kind == COMB && type.inputs == 1 && type.outputs == 1;
+  };
+  std::vector<int> stack;
+  for (int cell = 0; cell < cells; cell++) {
+    const CellType &type = model.type_of(cell);
+    if (type.kind != MACRO) continue;
+    for (int pin = 0; pin < type.inputs + type.outputs; pin++) structure[model.pin_of(cell, pin)] = 1;
+    for (int output = 0; output < type.outputs; output++) stack.push_back(model.pin_net[model.pin_of(cell, type.inputs + output)]);
+  }
+  while (!stack.empty()) {
+    int net = stack.back();
+    stack.pop_back();
+    if (net < 0) continue;
+    for (int load : model.net_loads[net]) {
+      int cell = model.pin_cell[load];
+      if (cell < 0 || structure[load]) continue;
+      structure[load] = 2;
+      if (!identity(cell)) {
+        const CellType &type = model.type_of(cell);
+        for (int input = 0; input < type.inputs; input++)
+          if (!structure[model.pin_of(cell, input)]) structure[model.pin_of(cell, input)] = 2;
+        continue;
+      }
+      int out = model.pin_of(cell, 1);
+      structure[out] = 2;
+      stack.push_back(model.pin_net[out]);
+    }
+  }
+
+  std::vector<char> compare(cells, 0);
+  for (int cell : model.compare_cells) compare[cell] = 1;
+  for (int at = (int)model.order.size() - 1; at >= 0; at--) {
+    const Node &n = model.nodes[model.order[at]];
+    if (n.kind != N_COMB || n.output != 0 || compare[n.cell]) continue;
+    const CellType &type = model.type_of(n.cell);
+    bool inside = true, any = false;
+    for (int output = 0; output < type.outputs && inside; output++) {
+      int net = model.pin_net[model.pin_of(n.cell, type.inputs + output)];
+      if (net < 0) continue;
+      for (int load : model.net_loads[net]) {
+        int other = model.pin_cell[load];
+        any = true;
+        if (other < 0 || !compare[other]) inside = false;
+      }
+    }
+    if (inside && any) compare[n.cell] = 1;
+  }
+  for (int cell = 0; cell < cells; cell++)
+    if (compare[cell]) {
+      const CellType &type = model.type_of(cell);
+      for (int pin = 0; pin < type.inputs + type.outputs; pin++)
+        if (!structure[model.pin_of(cell, pin)]) structure[model.pin_of(cell, pin)] = 3;
+    }
+
+  // an equivalence class takes the first structure of its members
+  class_structure.assign(faults.count, 0);
+  for (int fault = 0; fault < faults.count; fault++) {
+    uint8_t here = structure[fault / 2];
+    uint8_t &kept = class_structure[faults.representative[fault]];
+    if (here && (!kept || here < kept)) kept = here;
+  }
 }
 
 std::string Analysis::reason(int fault) const {
@@ -286,7 +407,9 @@ std::string Analysis::reason(int fault) const {
   if (step == 255) return "";
   std::string name = step_name(step);
   if (step == 0) return name;
-  if (step == 1) return cause_of[rep] == 0 ? "tied" : "tie-blocked";
+  if (step == 1) return cause_of[rep] == 3 ? "redundant" : cause_of[rep] == 0 ? "tied" : "tie-blocked";
+  static const char *structure_names[] = {"", "regfile-pin", "test-mux", "bist-compare"};
+  if (class_structure[rep]) return structure_names[class_structure[rep]];
   return name + (cause_of[rep] == 0 ? "-value" : "-blocked");
 }
 
@@ -357,6 +480,7 @@ void Analysis::write(const std::string &path) const {
       continue;
     }
     if (cause.empty()) cause = "free";
+    if (cause == "redundant") cause = "cell-redundant";
     counts[cause].first += is_rep;
     counts[cause].second++;
     total++;

@@ -16,8 +16,10 @@ struct Analysis {
   FaultList &faults;
   std::vector<char> used_pin, used_net;
   std::vector<uint8_t> step_of;     // per fault: first step that makes it untestable, 0 unused, 255 none
-  std::vector<uint8_t> cause_of;    // per fault: 0 value, 1 blocked, 2 unobserved
+  std::vector<uint8_t> cause_of;    // per fault: 0 value, 1 blocked, 2 unobserved, 3 redundant in its cell
   std::vector<char> clock_fault;    // per pin: on the clock network
+  std::vector<uint8_t> structure;   // per pin: 1 register file pin, 2 test multiplexer, 3 memory test comparator
+  std::vector<uint8_t> class_structure;  // per representative
   std::vector<std::vector<NetClass>> classes;  // per step, per net
   std::vector<char> final_observed;             // per net, with every cause in place
 
@@ -31,6 +33,8 @@ struct Analysis {
 
  private:
   void connectivity();
+  void cell_redundant();
+  void structures();
   void step(int number);
   NetClass source_class(int number, int node) const;
 };

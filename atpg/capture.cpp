@@ -21,12 +21,43 @@ void Engine::setup_capture() {
   }
 }
 
-void Engine::capture_ports(Sim &sim, Word core_lanes, Word hclk_lanes) const {
+bool Engine::functional_port(const std::string &name) {
+  static const char *test_ports[] = {"clk_core", "hclk", "scan_en", "scan_mode", "rst_core_n", "hresetn"};
+  for (const char *test_port : test_ports)
+    if (name == test_port) return false;
+  return name.rfind("scan_in[", 0) != 0 && name.rfind("scan_out[", 0) != 0;
+}
+
+void Engine::setup_ports() {
+  ports_controlled = model.ports_mode == "controlled";
+  input_slot.assign(model.ports.size(), -1);
+  output_slot.assign(model.ports.size(), -1);
+  if (!ports_controlled) return;
+  for (int index = 0; index < (int)model.ports.size(); index++) {
+    const Port &port = model.ports[index];
+    if (!functional_port(port.name)) continue;
+    if (port.input) {
+      input_slot[index] = (int)pattern_inputs.size();
+      pattern_inputs.push_back(index);
+    } else {
+      output_slot[index] = (int)strobed_outputs.size();
+      strobed_outputs.push_back(index);
+    }
+  }
+}
+
+void Engine::capture_ports(Sim &sim, Word core_lanes, Word hclk_lanes, const std::vector<const Pattern *> *block) const {
   for (int index = 0; index < (int)model.ports.size(); index++) {
     const Port &port = model.ports[index];
     if (!port.input) continue;
     Val value = v_x();
-    if (port.name == "clk_core") value = Val{core_lanes, ~core_lanes};
+    if (input_slot[index] >= 0 && block) {
+      Word ones = 0;
+      size_t slot = chain_flops.size() + input_slot[index];
+      for (size_t lane = 0; lane < block->size(); lane++)
+        if ((*block)[lane]->load[slot]) ones |= Word(1) << lane;
+      value = Val{ones, ~ones};
+    } else if (port.name == "clk_core") value = Val{core_lanes, ~core_lanes};
     else if (port.name == "hclk") value = Val{hclk_lanes, ~hclk_lanes};
     else if (port.name == "scan_en") value = v_const(false);
     else if (port.name == "scan_mode" || port.name == "rst_core_n" || port.name == "hresetn") value = v_const(true);
@@ -39,7 +70,7 @@ void Engine::capture_ports(Sim &sim, Word core_lanes, Word hclk_lanes) const {
 void Engine::capture_good(Sim &sim, const std::vector<const Pattern *> &block, std::vector<Val> &next) const {
   Word core = 0, hclk = 0;
   for (size_t lane = 0; lane < block.size(); lane++) (block[lane]->clock ? hclk : core) |= Word(1) << lane;
-  capture_ports(sim, core, hclk);
+  capture_ports(sim, core, hclk, &block);
   sim.state = capture_start;
   for (size_t slot = 0; slot < chain_flops.size(); slot++) {
     Word ones = 0;
@@ -70,9 +101,14 @@ Word Engine::fault_simulate(Overlay &overlay, const std::vector<Val> &good_next,
     heap.push_back(node);
     std::push_heap(heap.begin(), heap.end(), later);
   };
+  std::vector<int> &outputs = overlay.outputs;
+  outputs.clear();
   auto reach = [&](int load) {
     int cell = model.pin_cell[load];
-    if (cell < 0) return;
+    if (cell < 0) {
+      if (output_slot[-1 - cell] >= 0) outputs.push_back(load);
+      return;
+    }
     const CellType &type = model.type_of(cell);
     int node0 = model.cell_node0[cell];
     switch (type.kind) {
@@ -126,6 +162,16 @@ Word Engine::fault_simulate(Overlay &overlay, const std::vector<Val> &good_next,
     detected |= hit;
     if (first_cell)
       for (Word rest = hit; rest; rest &= rest - 1) first_cell[__builtin_ctzll(rest)] = cell;
+  }
+  // an output strobed before the pulse shows the frame that the flops capture
+  for (int load : outputs) {
+    int net = model.pin_net[load];
+    Val faulty = overlay.read(load);
+    Word hit = v_differ(faulty, good.faults.apply(load, good.data[net])) & ~detected;
+    if (!hit) continue;
+    detected |= hit;
+    if (first_cell)
+      for (Word rest = hit; rest; rest &= rest - 1) first_cell[__builtin_ctzll(rest)] = model.pin_cell[load];
   }
   return detected;
 }

@@ -131,6 +131,8 @@ void Engine::shift_ports(Sim &sim, int call, int shift) const {
       value = v_const(true);
     else if (port.name.rfind("scan_in[", 0) == 0)
       value = call < 2 ? v_const(flush_bit(shift)) : v_x();
+    else if (input_slot[index] >= 0)
+      value = v_const(false);
     sim.port_value[index] = value;
   }
 }
@@ -420,5 +422,111 @@ void Engine::enable_cone(int pin, std::vector<int> &sinks) const {
       else if (type.kind == ICG && name == "SE") sinks.push_back(model.pin_of(cell, 1));
       else if (type.kind == COMB && enable_tree[model.cell_node0[cell]]) stack.push_back(model.nodes[model.cell_node0[cell]].net);
     }
+  }
+}
+
+// Faults that the flush leaves possibly detected are simulated again through
+// the shifting of the capture patterns: from an unknown start, the load of a
+// pattern, its capture and its unload while the next pattern loads, with the
+// fault in place. Lane 0 holds the good machine, whose strobes must agree with
+// the pattern's expected unload wherever both are known.
+void Engine::capture_load(const std::vector<int> &targets, std::vector<std::pair<int, std::pair<int, int>>> &found) const {
+  int chains = (int)model.chains.size();
+  std::vector<std::vector<int>> slots(chains);
+  for (int chain = 0; chain < chains; chain++)
+    for (int cell : model.chains[chain])
+      if (model.type_of(cell).kind == SDFF) slots[chain].push_back(flop_slot[cell]);
+
+  // scan_in bit of each shift that leaves every flop at its load; every stage inverts
+  auto load_bit = [&](const Pattern *pattern, int chain, int shift) {
+    int length = (int)slots[chain].size();
+    int flop = shifts - shift;
+    if (!pattern || flop > length) return false;
+    return (bool)(pattern->load[slots[chain][flop - 1]] ^ ((flop - 1) & 1));
+  };
+  auto unload_value = [&](const Pattern &pattern, int chain, int shift) {
+    int length = (int)slots[chain].size();
+    if (shift >= length) return v_x();
+    Val state = pattern.expected[slots[chain][length - 1 - shift]];
+    return (shift & 1) ? state : v_not(state);
+  };
+
+  std::vector<int> scan_in_port(chains);
+  for (int chain = 0; chain < chains; chain++) scan_in_port[chain] = model.port_index("scan_in[" + std::to_string(chain) + "]");
+  found.assign(targets.size(), {-1, {-1, -1}});
+  // a capture of the other clock leaves a flop's corrupted load in place for
+  // the unload, so the first patterns of each clock are taken
+  std::vector<int> candidates;
+  int taken[2] = {0, 0};
+  for (int number = 1; number <= (int)patterns.size(); number++)
+    if (taken[patterns[number - 1].clock]++ < 4) candidates.push_back(number);
+  int seq_count = (int)model.seq_cells.size();
+  std::vector<int> seq(seq_count);
+  for (int index = 0; index < seq_count; index++) seq[index] = index;
+  for (int number : candidates) {
+    std::vector<int> open;
+    for (size_t index = 0; index < targets.size(); index++)
+      if (found[index].first < 0) open.push_back((int)index);
+    if (open.empty()) break;
+    const Pattern &pattern = patterns[number - 1];
+    const Pattern *following = number < (int)patterns.size() ? &patterns[number] : nullptr;
+    std::atomic<size_t> next_group(0);
+    std::atomic<int> disagree(0);
+    auto work = [&]() {
+      Sim sim(model);
+      std::vector<Val> next(seq_count), strobe(scan_out_pin.size());
+      for (;;) {
+        size_t first = next_group.fetch_add(63);
+        if (first >= open.size()) break;
+        size_t count = std::min(open.size() - first, (size_t)63);
+        sim.faults.clear();
+        for (size_t lane = 0; lane < count; lane++) {
+          int fault = targets[open[first + lane]];
+          sim.faults.add(fault / 2, fault % 2, Word(1) << (lane + 1));
+        }
+        for (Val &value : sim.state) value = v_x();
+        auto shift_with = [&](const Pattern *loading, std::vector<Val> *strobes, int shift) {
+          shift_ports(sim, 0, 0);
+          for (int chain = 0; chain < chains; chain++)
+            sim.port_value[scan_in_port[chain]] = v_const(load_bit(loading, chain, shift));
+          shift_cycle(sim, model.order, seq, next, strobes, nullptr);
+        };
+        for (int shift = 0; shift < shifts; shift++) shift_with(&pattern, nullptr, shift);
+        for (size_t slot = 0; slot < chain_flops.size(); slot++) {
+          Val state = sim.state[model.seq_index[chain_flops[slot]]];
+          if (!(pattern.load[slot] ? state.one & 1 : state.zero & 1)) disagree++;
+        }
+
+        std::vector<const Pattern *> block(64, &pattern);
+        Word pulse = ALL;
+        capture_ports(sim, pattern.clock ? 0 : pulse, pattern.clock ? pulse : 0, &block);
+        for (int node : model.order) sim.store(node, compute(model, sim, node));
+        for (int index = 0; index < seq_count; index++) next[index] = next_state(model, sim, model.seq_cells[index]);
+        sim.state = next;
+
+        Word detected = 0;
+        std::vector<std::pair<int, int>> first_bit(64, {-1, -1});
+        for (int shift = 0; shift < shifts; shift++) {
+          shift_with(following, &strobe, shift);
+          for (int chain = 0; chain < chains; chain++) {
+            Val want = unload_value(pattern, chain, shift);
+            Val good{(strobe[chain].one & 1) ? ALL : 0, (strobe[chain].zero & 1) ? ALL : 0};
+            if (v_differ(want, good) & 1) disagree++;
+            Word hit = v_differ(want, strobe[chain]) & ~detected & ~Word(1);
+            for (Word rest = hit; rest; rest &= rest - 1) first_bit[__builtin_ctzll(rest)] = {chain, shift};
+            detected |= hit;
+          }
+        }
+        for (size_t lane = 0; lane < count; lane++)
+          if ((detected >> (lane + 1)) & 1) found[open[first + lane]] = {number, first_bit[lane + 1]};
+      }
+    };
+    std::vector<std::thread> pool;
+    for (int thread = 0; thread < threads; thread++) pool.emplace_back(work);
+    for (std::thread &thread : pool) thread.join();
+    if (disagree) throw std::runtime_error("pattern " + std::to_string(number) + ": the serial good machine differs from its expected bits");
+    int credited = 0;
+    for (int index : open) credited += found[index].first == number;
+    std::printf("pattern shifting: pattern %d, %zu faults, %d detected\n", number, open.size(), credited);
   }
 }

@@ -14,6 +14,7 @@ struct Pattern {
   int clock = 0;                 // 0 clk_core, 1 hclk
   std::vector<uint8_t> load;     // per chain flop, in chain order of flops
   std::vector<Val> expected;     // per chain flop, lane 0
+  std::vector<Val> outputs;      // per strobed output, lane 0
 };
 
 // faulty values over the good ones, for the nets that a fault changes
@@ -24,7 +25,7 @@ struct Overlay {
   std::vector<int> stamp, node_stamp, cell_stamp;
   int current = 0;
   PinFaults faults;
-  std::vector<int> heap, cells;
+  std::vector<int> heap, cells, outputs;
 
   explicit Overlay(const Model &m)
       : model(m), data(m.net_names.size()), pulse(m.net_names.size()), level(m.net_names.size()),
@@ -78,6 +79,14 @@ struct Engine {
   std::vector<Pattern> patterns;     // capture patterns, numbered from 1
   std::vector<Val> capture_start;    // state at capture for non-chain cells
 
+  // with the ports controlled, the functional inputs follow the load in
+  // every pattern and the functional outputs are strobed before the pulse
+  bool ports_controlled = false;
+  std::vector<int> pattern_inputs, strobed_outputs;  // port indices
+  std::vector<int> input_slot, output_slot;          // per port: index in those, or -1
+  size_t load_width() const { return chain_flops.size() + pattern_inputs.size(); }
+  static bool functional_port(const std::string &name);
+
   explicit Engine(const Model &m) : model(m) {}
 
   static bool flush_bit(int shift) { return (shift >> 1) & 1; }
@@ -95,8 +104,10 @@ struct Engine {
   void enable_cone(int pin, std::vector<int> &sinks) const;
 
   void setup_capture();
-  void capture_ports(Sim &sim, Word core_lanes, Word hclk_lanes) const;
+  void setup_ports();
+  void capture_ports(Sim &sim, Word core_lanes, Word hclk_lanes, const std::vector<const Pattern *> *block = nullptr) const;
   void capture_good(Sim &sim, const std::vector<const Pattern *> &block, std::vector<Val> &next) const;
   Word fault_simulate(Overlay &overlay, const std::vector<Val> &good_next, int fault, int *first_cell) const;
+  void capture_load(const std::vector<int> &targets, std::vector<std::pair<int, std::pair<int, int>>> &found) const;
 };
 

@@ -7,7 +7,7 @@ enum FaultClass : uint8_t { C_NONE, C_DT, C_PD, C_UD, C_AU, C_ND };
 struct FaultRecord {
   FaultClass cls = C_NONE;
   std::string reason;
-  int pattern = -1, chain = -1, shift = -1;
+  int pattern = -1, chain = -1, shift = -1, port = -1;
 };
 
 struct FaultList {

@@ -64,6 +64,14 @@ void Generator::simulate_block(std::vector<Pattern> &block, std::vector<int> &ta
       Val &expected = block[lane].expected[slot];
       expected = Val{(good_next[slot].one & bit) ? ALL : 0, (good_next[slot].zero & bit) ? ALL : 0};
     }
+  for (size_t lane = 0; lane < block.size(); lane++) {
+    Word bit = Word(1) << lane;
+    block[lane].outputs.clear();
+    for (int port : engine.strobed_outputs) {
+      Val value = good.data[model.ports[port].net];
+      block[lane].outputs.push_back(Val{(value.one & bit) ? ALL : 0, (value.zero & bit) ? ALL : 0});
+    }
+  }
 
   std::vector<int> lane_of(targets.size(), -1), cell_of(targets.size(), -1);
   std::atomic<size_t> next(0);
@@ -109,6 +117,11 @@ void Generator::simulate_block(std::vector<Pattern> &block, std::vector<int> &ta
     record.cls = C_DT;
     record.reason = "capture";
     record.pattern = number[lane_of[index]];
+    if (cell_of[index] < 0) {
+      record.reason = "output";
+      record.port = -1 - cell_of[index];
+      continue;
+    }
     auto [chain, shift] = bit_of(record.pattern, cell_of[index]);
     record.chain = chain;
     record.shift = shift;
@@ -176,8 +189,8 @@ void Generator::run() {
     std::vector<Pattern> block(64);
     for (int lane = 0; lane < 64; lane++) {
       block[lane].clock = lane >= 56 ? 1 : 0;
-      block[lane].load.resize(engine.chain_flops.size());
-      for (size_t slot = 0; slot < engine.chain_flops.size(); slot++) block[lane].load[slot] = mix(random) >> 63;
+      block[lane].load.resize(engine.load_width());
+      for (size_t slot = 0; slot < block[lane].load.size(); slot++) block[lane].load[slot] = mix(random) >> 63;
     }
     size_t before = targets.size();
     simulate_block(block, targets, kept);
@@ -325,7 +338,7 @@ void Generator::run() {
     for (size_t index = 0; index < merged.size(); index++) {
       Pattern pattern;
       pattern.clock = merged_clock[index];
-      pattern.load.resize(engine.chain_flops.size());
+      pattern.load.resize(engine.load_width());
       for (size_t slot = 0; slot < pattern.load.size(); slot++)
         pattern.load[slot] = merged[index][slot] >= 0 ? merged[index][slot] : (mix(random) >> 63);
       block.push_back(pattern);
@@ -356,6 +369,34 @@ void Generator::run() {
   std::printf("search: %ld found, %d untestable, %d aborted, %d patterns, %.1f s\n", found_total, untestable_protocol,
               aborted_protocol, kept, since(start));
   timings.push_back(since(start));
+
+  // Most aborted faults sit in wide priority encoders: the memory test
+  // comparators' lowest failing bit, the stagers' free maps and address
+  // lists. Their activation needs long runs of equal bits, which the
+  // backtrace breaks by setting one flop at a time by level, so loads with a
+  // strong bias are tried on them. A comparator sees the XOR of two loaded
+  // words, so its difference is sparse enough only at a few bits in 256.
+  std::vector<int> aborted;
+  for (int fault : search_targets)
+    if (faults.records[fault].cls == C_ND) aborted.push_back(fault);
+  static const uint64_t weights[] = {1, 4, 16, 64, 192, 240, 252, 255};  // in 256ths
+  size_t weighted_from = aborted.size();
+  int weighted_kept = kept, idle = 0;
+  for (int block_number = 0; block_number < 400 && !aborted.empty() && idle < 25; block_number++) {
+    std::vector<Pattern> block(64);
+    for (int lane = 0; lane < 64; lane++) {
+      block[lane].clock = lane >= 56 ? 1 : 0;
+      uint64_t weight = weights[(block_number + lane) % 8];
+      block[lane].load.resize(engine.load_width());
+      for (size_t slot = 0; slot < block[lane].load.size(); slot++) block[lane].load[slot] = (mix(random) >> 56) < weight;
+    }
+    size_t before = aborted.size();
+    simulate_block(block, aborted, kept);
+    idle = aborted.size() == before ? idle + 1 : 0;
+  }
+  aborted_protocol = (int)aborted.size();
+  std::printf("weighted loads: %zu of %zu aborted faults detected, %d patterns, %.1f s\n", weighted_from - aborted.size(),
+              weighted_from, kept - weighted_kept, since(start));
 
   // untestable in the protocol's frame: with every input of the frame free
   // and every next state observed, a fault with no test is redundant
@@ -391,6 +432,21 @@ void Generator::run() {
       faults.records[fault].cls = C_AU;
       faults.records[fault].reason = "clock-unobserved";
     }
+  // the flush's possibly detected faults, through the capture patterns' shifting
+  std::vector<int> shifted;
+  for (int rep : faults.classes)
+    if (faults.records[rep].cls == C_PD && faults.records[rep].reason == "chain-unknown") shifted.push_back(rep);
+  std::vector<std::pair<int, std::pair<int, int>>> shift_found;
+  engine.capture_load(shifted, shift_found);
+  for (size_t index = 0; index < shifted.size(); index++) {
+    if (shift_found[index].first < 0) continue;
+    FaultRecord &record = faults.records[shifted[index]];
+    record.cls = C_DT;
+    record.reason = "pattern-shift";
+    record.pattern = shift_found[index].first;
+    record.chain = shift_found[index].second.first;
+    record.shift = shift_found[index].second.second;
+  }
   std::printf("classified in %.1f s\n", since(start));
   timings.push_back(since(start));
   missed_patterns = missed;
@@ -399,7 +455,8 @@ void Generator::run() {
 void Generator::write(const std::string &out) const {
   // every fault with its class, the representative's
   std::ofstream list(out + "/faults.csv");
-  list << "fault,instance,pin,stuck,equivalent,class,reason,unit,pattern,chain,shift\n";
+  list << "fault,instance,pin,stuck,equivalent,class,reason,unit,pattern,chain,shift" << (engine.ports_controlled ? ",output" : "")
+       << "\n";
   for (int fault = 0; fault < faults.count; fault++) {
     int rep = faults.representative[fault];
     const FaultRecord &record = faults.records[rep];
@@ -408,8 +465,10 @@ void Generator::write(const std::string &out) const {
     std::string unit = cell < 0 ? "ports" : model.units[model.cell_unit[cell]];
     list << fault << "," << model.pin_instance(pin) << "," << model.pin_name(pin) << "," << fault % 2 << "," << rep << ","
          << class_name(record.cls) << "," << record.reason << "," << unit << ",";
-    if (record.cls == C_DT) list << record.pattern << "," << record.chain << "," << record.shift;
+    if (record.cls == C_DT && record.port >= 0) list << record.pattern << ",,";
+    else if (record.cls == C_DT) list << record.pattern << "," << record.chain << "," << record.shift;
     else list << ",,";
+    if (engine.ports_controlled) list << "," << (record.port >= 0 ? model.ports[record.port].name : "");
     list << "\n";
   }
 
@@ -434,13 +493,28 @@ void Generator::write(const std::string &out) const {
     }
     patterns << "\n";
   }
+  auto level = [](const Val &value) { return (value.one & 1) ? 'H' : (value.zero & 1) ? 'L' : 'X'; };
+  if (engine.ports_controlled) {
+    patterns << "inputs " << engine.pattern_inputs.size();
+    for (int port : engine.pattern_inputs) patterns << " " << model.ports[port].name;
+    patterns << "\noutputs " << engine.strobed_outputs.size();
+    for (int port : engine.strobed_outputs) patterns << " " << model.ports[port].name;
+    patterns << "\n";
+  }
   patterns << "patterns " << engine.patterns.size() << "\n";
+  size_t flops = engine.chain_flops.size();
   for (size_t index = 0; index < engine.patterns.size(); index++) {
     const Pattern &pattern = engine.patterns[index];
     patterns << "pattern " << index + 1 << " " << (pattern.clock ? "hclk" : "clk_core") << " ";
-    for (uint8_t bit : pattern.load) patterns << (bit ? '1' : '0');
+    for (size_t slot = 0; slot < flops; slot++) patterns << (pattern.load[slot] ? '1' : '0');
     patterns << " ";
-    for (const Val &value : pattern.expected) patterns << ((value.one & 1) ? 'H' : (value.zero & 1) ? 'L' : 'X');
+    for (const Val &value : pattern.expected) patterns << level(value);
+    if (engine.ports_controlled) {
+      patterns << " ";
+      for (size_t slot = flops; slot < pattern.load.size(); slot++) patterns << (pattern.load[slot] ? '1' : '0');
+      patterns << " ";
+      for (const Val &value : pattern.outputs) patterns << level(value);
+    }
     patterns << "\n";
   }
 
@@ -448,6 +522,7 @@ void Generator::write(const std::string &out) const {
   std::ofstream summary(out + "/summary.txt");
   summary << "faults " << faults.count << " collapsed " << faults.classes.size() << "\n";
   summary << "patterns " << engine.patterns.size() << "\n";
+  summary << "ports " << model.ports_mode << "\n";
   summary << "shifts " << engine.shifts << "\n";
   summary << "searched_untestable " << untestable_protocol << " aborted " << aborted_protocol << "\n";
   summary << "missed_patterns " << missed_patterns << "\n";

@@ -24,6 +24,7 @@ struct Options {
   int free_limit = 200;
   bool analysis_only = false;
   int debug_fault = -1;
+  std::string ports;
 };
 
 static Options parse(int argc, char **argv) {
@@ -43,6 +44,7 @@ static Options parse(int argc, char **argv) {
     else if (arg == "--proof-backtracks") options.free_limit = std::stoi(value());
     else if (arg == "--analysis") options.analysis_only = true;
     else if (arg == "--debug-fault") options.debug_fault = std::stoi(value());
+    else if (arg == "--ports") options.ports = value();
     else throw std::runtime_error("unknown option " + arg);
   }
   if (options.model.empty() || options.out.empty()) throw std::runtime_error("--model and --out are required");
@@ -56,6 +58,8 @@ int main(int argc, char **argv) {
     auto start = std::chrono::steady_clock::now();
     Model model;
     load_model(model, options.model);
+    if (!options.ports.empty() && options.ports != model.ports_mode)
+      throw std::runtime_error("--ports " + options.ports + " on a model written with the ports " + model.ports_mode);
     build_graph(model);
     FaultList faults;
     collapse(model, faults);
@@ -72,10 +76,14 @@ int main(int argc, char **argv) {
     }
     for (int chain = 0; chain < (int)model.chains.size(); chain++)
       engine.scan_out_pin.push_back(model.ports[model.port_index("scan_out[" + std::to_string(chain) + "]")].pin);
+    engine.setup_ports();
     engine.setup_shift();
     engine.good_shift();
     engine.setup_capture();
     std::printf("shift: %d shifts a load, settled in %.1f s\n", engine.shifts, seconds_since(start));
+    if (engine.ports_controlled)
+      std::printf("ports controlled: %zu pattern inputs, %zu strobed outputs\n", engine.pattern_inputs.size(),
+                  engine.strobed_outputs.size());
 
     if (options.debug_fault >= 0) {
       for (int free = 0; free < 2; free++)

@@ -22,6 +22,11 @@ void load_model(Model &model, const std::string &path) {
   int version = 0, count = 0;
   expect(in, "sie-test-model");
   in >> version;
+  if (version >= 2) {
+    expect(in, "ports");
+    in >> model.ports_mode;
+    if (model.ports_mode != "unknown" && model.ports_mode != "controlled") fail("model: ports " + model.ports_mode);
+  }
 
   expect(in, "units");
   in >> count;
@@ -131,6 +136,12 @@ void load_model(Model &model, const std::string &path) {
     for (int &cell : cells) in >> cell;
     model.chains.push_back(cells);
     model.chain_clock.push_back(clock);
+  }
+  if (version >= 2) {
+    expect(in, "compare");
+    in >> count;
+    model.compare_cells.resize(count);
+    for (int &cell : model.compare_cells) in >> cell;
   }
   if (!in) fail("model: truncated " + path);
 }

@@ -71,6 +71,8 @@ struct Model {
   std::vector<int> pin_net, pin_cell, pin_index;  // pin_cell is -1-port for port pins
   std::vector<std::vector<int>> chains;            // cells from scan_in
   std::vector<std::string> chain_clock;
+  std::string ports_mode = "unknown";  // or "controlled"
+  std::vector<int> compare_cells;      // named cells of the memory test's comparators
 
   // derived
   std::vector<Node> nodes;

@@ -82,8 +82,9 @@ Search::Search(const Engine &e, bool free, int backtrack_limit)
     sim.macro_value.assign(model.nodes.size(), v_x());
   } else {
     for (int cell : engine.chain_flops) sources.push_back({0, cell});
+    for (int port : engine.pattern_inputs) sources.push_back({1, port});
   }
-  std::vector<int> port_node(model.ports.size(), -1);
+  port_node.assign(model.ports.size(), -1);
   for (int node = 0; node < (int)model.nodes.size(); node++)
     if (model.nodes[node].kind == N_PORT) port_node[model.nodes[node].cell] = node;
   for (int index = 0; index < (int)sources.size(); index++) {
@@ -129,9 +130,8 @@ Search::Search(const Engine &e, bool free, int backtrack_limit)
       if (net >= 0) distance[net] = 0;
     }
   }
-  if (free)
-    for (const Port &port : model.ports)
-      if (!port.input) distance[port.net] = 0;
+  for (int index = 0; index < (int)model.ports.size(); index++)
+    if (!model.ports[index].input && (free || e.output_slot[index] >= 0)) distance[model.ports[index].net] = 0;
   for (int at = (int)model.order.size() - 1; at >= 0; at--) {
     int node = model.order[at];
     const Node &n = model.nodes[node];
@@ -185,8 +185,7 @@ void Search::set_source(int source, int to) {
     seeds.push_back(model.cell_node0[s.index]);
   } else if (s.kind == 1) {
     sim.port_value[s.index] = word;
-    for (int node = 0; node < (int)model.nodes.size(); node++)
-      if (model.nodes[node].kind == N_PORT && model.nodes[node].cell == s.index) seeds.push_back(node);
+    seeds.push_back(port_node[s.index]);
   } else {
     sim.macro_value[s.index] = word;
     seeds.push_back(s.index);
@@ -232,6 +231,11 @@ void Search::propagate(std::vector<int> &heap) {
       }
     }
   }
+}
+
+bool Search::observed_port(int pin) const {
+  int index = -1 - model.pin_cell[pin];
+  return free_sources ? !model.ports[index].input : engine.output_slot[index] >= 0;
 }
 
 bool Search::observed_cell(int cell) const {
@@ -302,8 +306,8 @@ int Search::status(std::vector<std::pair<int, int>> &objectives) {
     queue.push_back(site_net);
   } else if (model.pin_cell[fault_pin] >= 0) {
     visit_cell(model.pin_cell[fault_pin]);
-  } else if (free_sources) {
-    found = is_d(sim.faults.apply(fault_pin, sim.data[site_net]));  // an output port
+  } else if (observed_port(fault_pin)) {
+    found = is_d(sim.faults.apply(fault_pin, sim.data[site_net]));
   }
   while (!queue.empty() && !found) {
     int net = queue.back();
@@ -311,7 +315,7 @@ int Search::status(std::vector<std::pair<int, int>> &objectives) {
     for (int load : model.net_loads[net]) {
       int cell = model.pin_cell[load];
       if (cell < 0) {
-        if (free_sources && is_d(sim.faults.apply(load, sim.data[net]))) found = true;
+        if (observed_port(load) && is_d(sim.faults.apply(load, sim.data[net]))) found = true;
         continue;
       }
       const CellType &type = model.type_of(cell);
@@ -526,9 +530,14 @@ Search::Result Search::run(int fault, int capture_clock) {
 }
 
 void Search::cube(std::vector<int8_t> &load) const {
-  load.assign(engine.chain_flops.size(), -1);
+  load.assign(engine.load_width(), -1);
   for (size_t index = 0; index < sources.size(); index++) {
     const Source &source = sources[index];
+    if (source.kind == 1) {
+      int input = engine.input_slot[source.index];
+      if (input >= 0) load[engine.chain_flops.size() + input] = value[index];
+      continue;
+    }
     if (source.kind != 0) continue;
     int slot = engine.flop_slot[source.index];
     if (slot >= 0) load[slot] = value[index];

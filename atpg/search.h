@@ -20,6 +20,7 @@ struct Search {
   Sim sim;
   std::vector<Source> sources;
   std::vector<int> node_source;     // per node: source driving it, or -1
+  std::vector<int> port_node;       // per port: its node, or -1
   std::vector<int> cell_source;     // per cell: source of its state, or -1
   std::vector<int8_t> value;        // per source: -1 unassigned, 0, 1
   std::vector<int> cost;            // per net: levels to a source, large where none
@@ -50,6 +51,7 @@ struct Search {
   void set_source(int source, int to);
   void propagate(std::vector<int> &seeds);
   bool observed_cell(int cell) const;
+  bool observed_port(int pin) const;
   int status(std::vector<std::pair<int, int>> &objectives);
   bool controllable(int net);
   bool backtrace(int net, int want, int &source, int &source_value);

@@ -14,6 +14,7 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", re.S)
 ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 KEYWORDS = {"module", "input", "output", "wire", "assign", "endmodule"}
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 SEQUENTIAL = {
     "SDFH": ("sdff", ["D", "SI", "SE", "CLK"], ["QN"]),
@@ -133,6 +134,10 @@ def main():
     parser.add_argument("--liberty", required=True, help="folder of the kit's Liberty files")
     parser.add_argument("--chains", required=True, help="scan_chains.csv of the layout")
     parser.add_argument("--hclk-chain", type=int, default=15, help="the chain of the hclk flops")
+    parser.add_argument("--ports", choices=("unknown", "controlled"), default="unknown",
+                        help="functional inputs unknown and outputs unobserved, or driven and strobed by the patterns")
+    parser.add_argument("--compare-instance", default="u_compare",
+                        help="instance name of the memory test's comparators, whose cells the generator counts apart")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -159,7 +164,7 @@ def main():
     cells = []
     for match in INSTANCE.finditer(module):
         master, name, body = match.groups()
-        if master in KEYWORDS:
+        if master in KEYWORDS or master.startswith(PHYSICAL):
             continue
         name = name.lstrip("\\")
         connections = {pin: bits(net) for pin, net in PIN.findall(body)}
@@ -170,7 +175,8 @@ def main():
         for pin in inputs + outputs:
             base, _, index = pin.partition("[")
             nets = connections.get(base, [])
-            net = nets[int(index[:-1])] if index else (nets[0] if nets else None)
+            bit = int(index[:-1]) if index else 0
+            net = nets[bit] if bit < len(nets) else None
             pins.append(net)
         cells.append((name, master, pins))
 
@@ -245,7 +251,8 @@ def main():
     index_of = {name: index for index, (name, _, _) in enumerate(rows)}
 
     with open(args.output, "w") as out:
-        out.write("sie-test-model 1\n")
+        out.write("sie-test-model 2\n")
+        out.write(f"ports {args.ports}\n")
         unit_names = sorted(set(units))
         out.write(f"units {len(unit_names)}\n")
         for unit in unit_names:
@@ -272,6 +279,8 @@ def main():
             entries = [index_of[instance] for _, instance in sorted(chains[chain])]
             clock = "hclk" if chain == args.hclk_chain else "clk_core"
             out.write(f"chain {chain} {clock} {len(entries)} {' '.join(map(str, entries))}\n")
+        compare = [index for index, (name, _, _) in enumerate(rows) if f".{args.compare_instance}." in f".{name}"]
+        out.write(f"compare {len(compare)} {' '.join(map(str, compare))}\n")
     print(f"{len(rows)} cells, {len(nets)} nets, {len(ports)} ports, {len(types)} cell types, "
           f"{sum(len(c) for c in chains.values())} chain entries")
 
