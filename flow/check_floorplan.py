@@ -273,14 +273,23 @@ def read_spares(path):
         return {row["instance"]: row["island"] for row in reader}
 
 
-def in_channel(location, boxes):
-    # between two register files that face each other less than 16 um apart
+def in_channel(location, boxes, core):
+    # Between two register files that face each other less than 16 um apart.
+    # Where both stand within a sliver of the core's edge, the channel's mouth
+    # up to the edge counts too, since it lies within an island's clearance of
+    # the files and of the edge, so no island can stand nearer to it.
     x, y = location
     for left in boxes:
         for right in boxes:
             gap = right[0] - left[2]
-            if 0 < gap < 16.0 and left[2] <= x <= right[0] and \
-                    max(left[1], right[1]) <= y <= min(left[3], right[3]):
+            bottom, top = max(left[1], right[1]), min(left[3], right[3])
+            if top - bottom <= 0:
+                continue
+            if core[3] - top < NARROW_UM:
+                top = core[3]
+            if bottom - core[1] < NARROW_UM:
+                bottom = core[1]
+            if 0 < gap < 16.0 and left[2] <= x <= right[0] and bottom <= y <= top:
                 return True
     return False
 
@@ -301,6 +310,12 @@ def check_reach(placed, spares, sizes):
                for cells in places.values()]
     if not centres:
         return ["no placed islands"], ""
+    rows = placed["rows"]
+    if not rows:
+        return ["no rows"], ""
+    units = placed["units"]
+    core = (min(x for x, _, _ in rows) / units, min(y for _, y, _ in rows) / units,
+            max(x + length for x, _, length in rows) / units, max(y for _, y, _ in rows) / units + ROW_HEIGHT)
     problems = []
     reached = []
     for unit, pattern, limit in SPARE_REACH_UM:
@@ -311,8 +326,8 @@ def check_reach(placed, spares, sizes):
             continue
         # No island may stand in a register file's pin channel, so the flops
         # placed there are reported apart and not held to the reach.
-        channel = [f for f in flops if in_channel(f, boxes)]
-        flops = [f for f in flops if not in_channel(f, boxes)]
+        channel = [f for f in flops if in_channel(f, boxes, core)]
+        flops = [f for f in flops if not in_channel(f, boxes, core)]
         distance = lambda place: min(abs(place[0] - cx) + abs(place[1] - cy) for cx, cy in centres)
         farthest = max(map(distance, flops)) if flops else 0.0
         reached.append("%s %.1f um%s" % (unit, farthest, " (%d in channels, up to %.1f um)" % (

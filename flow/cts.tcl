@@ -61,13 +61,13 @@ while {[gets $spare_file line] >= 0} {
 close $spare_file
 
 # register file clocks
-# The register files of each group (the stager lanes, and the banks of each
-# probe pipeline) get a small branch of their own, fed from the ungated tree
-# net whose arrival puts their clock pins 45 ps or more ahead of the flops at
-# FF and no more than 105 ps at SS. That covers their 50 ps input hold at FF
-# with the tree, where hold buffers would be needed on some 950 data pins.
-# One load for each group keeps the trunk, and so the flops, nearly as the
-# tree builder left them.
+# The register files of each group (each pair of stager lanes, and the
+# banks of each probe pipeline) get a small branch of their own, fed from the
+# ungated tree net whose arrival puts their clock pins 45 ps or more ahead of
+# the flops at FF and no more than 105 ps at SS. That covers their 50 ps
+# input hold at FF with the tree, where hold buffers would be needed on some
+# 950 data pins. One load for each group keeps the trunk, and so the flops,
+# nearly as the tree builder left them.
 set tree_nets {}
 set pending [list [[$block findBTerm clk_core] getNet]]
 while {[llength $pending]} {
@@ -170,8 +170,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [plain_name $inst]
-  if {[regexp {gen_lane\[\d+\][./]u_stager_lane[./]} $name]} {
-    dict lappend groups stager $inst
+  if {[regexp {gen_lane\[(\d+)\][./]u_stager_lane[./]} $name -> lane]} {
+    dict lappend groups stager_[expr {$lane / 2}] $inst
   } elseif {[regexp {gen_probe\[(\d+)\][./]u_probe_pipeline[./]} $name -> pipeline]} {
     dict lappend groups probe_$pipeline $inst
   } else {
@@ -179,6 +179,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The stager lanes' register files span most of the front end, some 150 um,
+# so lanes 0 and 1 and lanes 2 and 3 are groups of their own: as one group
+# their branch left 60.5 ps of slew at TT at its far end and a lead of 38.9 ps
+# at FF.
+#
 # Each clock pin gets a buffer of its own, and the group one buffer that
 # drives them. With both pins of a register file on one net the router joins
 # them, 0.14 um apart, with M4 inside the macro's pin column. A probe group's
