@@ -10,17 +10,8 @@ SHELL := /bin/bash
 
 # build is a link to a cache folder; a fresh checkout gets a plain folder
 BUILD := $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; elif [ ! -e build ]; then mkdir build; fi; echo build)
-# ECO=done judges release 3.2, the metal-only change on release 3.1's layout
-# (plan, Release 3.2); without it make builds and judges release 3.1.
-ECO ?=
-BASE_OUT := $(BUILD)/sie
-DONE_OUT := $(BUILD)/done
-OUT := $(if $(filter done,$(ECO)),$(DONE_OUT),$(BASE_OUT))
-BASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BASE_BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-DONE_SOURCE := $(DONE_OUT)/src
-DONE_DESIGN := $(DONE_SOURCE)/design.json
-RTL := $(if $(filter done,$(ECO)),$(addprefix $(DONE_SOURCE)/,$(BASE_RTL)),$(BASE_RTL))
+OUT := $(BUILD)/sie
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FINAL := $(OUT)/layout/8_final
 CLOCK_STAGES := $(OUT)/layout/6_cts $(FINAL)
 FLOORPLAN_DEF := $(OUT)/layout/2_floorplan.def
@@ -56,34 +47,12 @@ CLOCK_ESTIMATE := $(LAYOUT)/6_cts_clock.csv
 XCHECK_BENCH := tests/xcheck/xcheck_tb.sv
 BRIDGE_LIST := tests/bridge/bridge.f
 
-# Release 3.2 keeps release 3.1's floorplan, chains, bumps and spares; its
-# layout is the ECO stage's, on release 3.1's finished database. The checks
-# read these names, and the layout stages name their own files, so that no
-# stage of release 3.1 can run under ECO=done.
-BASE_LAYOUT := $(BASE_OUT)/layout
-DONE_FINAL := $(DONE_OUT)/layout/9_done
-SPARE_USED := $(DONE_OUT)/layout/spares_used.csv
-ifeq ($(ECO),done)
-FINAL := $(DONE_FINAL)
-CLOCK_STAGES := $(FINAL)
-FLOORPLAN_DEF := $(BASE_LAYOUT)/2_floorplan.def
-PLACED_DEF := $(FINAL).def
-SCAN_CHAINS := $(BASE_LAYOUT)/scan_chains.csv
-BUMP_MAP := $(BASE_LAYOUT)/bumps.csv
-SPARE_LIST := $(BASE_LAYOUT)/spares.csv
-SIGNOFF_CONFIG := signoff/sie_done.toml
-OTHER_WINDOW := $(BUILD)/signoff/sie_done_set/report.json
-USED_SPARES := $(SPARE_USED)
-CLOCK_ESTIMATE := $(BASE_LAYOUT)/6_cts_clock.csv
-XCHECK_BENCH := $(DONE_SOURCE)/tests/xcheck/xcheck_tb.sv
-BRIDGE_LIST := $(DONE_OUT)/bridge.f
-endif
 USED_OPTION = $(if $(USED_SPARES),--used $(USED_SPARES))
 
 STAGE_ENV = DESIGN_NETLIST=$(NETLIST) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) STAGE_OUT=$(LAYOUT) THREADS=$(THREADS) \
 	CLOCK_ROUTING=$(CLOCK_ROUTING) SPARE_ISLANDS=$(SPARE_ISLANDS) SPARE_LIST=$(LAYOUT)/spares.csv
 
-.PHONY: done done-source done-signoff check-masks check-spares-cases spare-trial check-spares spare-mix unit-slack clock-paths release-2.0 period-probe check-gate-timing release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
+.PHONY: check-spares-cases spare-trial check-spares spare-mix unit-slack clock-paths release-2.0 period-probe check-gate-timing release-1.1 power-split load-share start-clear-sim result-idle-sim set-power check-ir all check-tools views macro-lib check-views check-cells synth floorplan pdn scan place cts route final eco check-place check-clock check-floorplan equiv early bumps check-bumps scan-sim scan-sim-final xcheck bridge-sim mutant-proof ci signoff signoff-run model clean FORCE
 
 all: place
 
@@ -93,31 +62,10 @@ check-tools:
 	done
 	@test -d $(FLOW_HOME)/platforms/asap7 || { echo "missing: $(FLOW_HOME)/platforms/asap7"; exit 1; }
 
-# Release 3.2's sources: the RTL, the bench, the model and the own benches
-# with the change's patches, in a copy under the build folder
-DONE_PATCHES := $(sort $(wildcard eco/done/*.patch))
-DONE_COPIED := rtl tb model tests sim
-
-# The patched bench's own run takes the slot of the second partition seed,
-# which the change's configuration still runs at 0.943 ns.
-DONE_RUN := '+test=partition +seed=2' '+test=done +seed=1'
-
-done-source: $(DONE_DESIGN)
-
-$(DONE_OUT)/signatures/source: FORCE
-	$(call sign,$@,design.json $(shell git ls-files $(DONE_COPIED) 2>/dev/null || find $(DONE_COPIED) -type f) $(DONE_PATCHES) scripts/eco_design.py Makefile)
-
-$(DONE_DESIGN) $(addprefix $(DONE_SOURCE)/,$(BASE_RTL)) &: $(DONE_OUT)/signatures/source
-	rm -rf $(DONE_SOURCE)
-	mkdir -p $(DONE_SOURCE)
-	cp -r $(DONE_COPIED) $(DONE_SOURCE)/
-	for patch in $(DONE_PATCHES); do patch -s -p1 -d $(DONE_SOURCE) < $$patch; done
-	python3 scripts/eco_design.py design.json $(DONE_SOURCE) $(DONE_DESIGN) --run $(DONE_RUN)
-
 # synthesis
 synth: $(NETLIST)
 
-$(SIGNATURES)/synth: $(if $(filter done,$(ECO)),$(DONE_DESIGN)) FORCE
+$(SIGNATURES)/synth: FORCE
 	$(call sign,$@,design.json $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
 
 $(NETLIST): $(SIGNATURES)/synth
@@ -190,61 +138,6 @@ $(LAYOUT)/8_final.odb $(LAYOUT)/8_final.def $(LAYOUT)/8_final.v &: $(SIGNATURES)
 $(LAYOUT)/9_eco.odb $(LAYOUT)/9_eco.def $(LAYOUT)/9_eco.v &: $(SIGNATURES)/eco
 	$(STAGE_ENV) STAGE_IN=$(LAYOUT)/8_final.odb ECO_SPEF=$(ECO_SPEF) $(call stage_command,flow/eco.tcl) > $(LOGS)/9_eco.log 2>&1
 
-# Release 3.2's ECO stage on release 3.1's finished database: the patch
-# derived from both synthesized netlists, the spares mapped and wired, the
-# touched nets routed alone and spliced into the DEF, and the database,
-# netlist and timing report of the result (plan, Release 3.2)
-BASE_NETLIST := $(BASE_OUT)/synth/sie.v
-DONE_PATCH := $(DONE_OUT)/layout/patch.csv
-LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-DONE_ENV = STAGE_OUT=$(DONE_OUT)/layout THREADS=$(THREADS) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
-
-done: $(DONE_FINAL).gds $(DONE_FINAL).rpt
-
-$(DONE_OUT)/signatures/patch: $(BASE_NETLIST) $(DONE_OUT)/synth/sie.v FORCE
-	$(call sign,$@,$(BASE_NETLIST) $(DONE_OUT)/synth/sie.v $(BASE_LAYOUT)/8_final.v eco/done/patch.toml scripts/eco_patch.py)
-
-$(DONE_PATCH): $(DONE_OUT)/signatures/patch
-	@mkdir -p $(dir $@) $(DONE_OUT)/logs
-	python3 scripts/eco_patch.py --base-synth $(BASE_NETLIST) --change-synth $(DONE_OUT)/synth/sie.v \
-		--base $(BASE_LAYOUT)/8_final.v --patch eco/done/patch.toml --liberty $(LIBERTY) \
-		--table $@ --report $(DONE_OUT)/layout/patch.rpt > $(DONE_OUT)/logs/9_done_patch.log 2>&1 || { tail -n 5 $(DONE_OUT)/logs/9_done_patch.log; exit 1; }
-
-$(DONE_OUT)/signatures/eco_done: $(BASE_LAYOUT)/8_final.odb $(DONE_PATCH) FORCE
-	$(call sign,$@,$(BASE_LAYOUT)/8_final.odb $(BASE_LAYOUT)/spares.csv $(DONE_PATCH) flow/setup.tcl flow/eco_done.tcl flow/eco_done_route.tcl \
-		flow/eco_done_final.tcl flow/pin_columns.tcl scripts/eco_splice.py tools/tools.mk)
-
-$(DONE_FINAL).odb $(DONE_FINAL).def $(DONE_FINAL).v $(SPARE_USED) $(DONE_FINAL)_map.csv &: $(DONE_OUT)/signatures/eco_done
-	$(DONE_ENV) STAGE_IN=$(BASE_LAYOUT)/8_final.odb SPARE_LIST=$(BASE_LAYOUT)/spares.csv ECO_PATCH=$(DONE_PATCH) \
-		$(call stage_command,flow/eco_done.tcl) > $(DONE_OUT)/logs/9_done_edit.log 2>&1 || { tail -n 5 $(DONE_OUT)/logs/9_done_edit.log; exit 1; }
-	$(DONE_ENV) ECO_EDIT_DEF=$(DONE_FINAL)_edit.def ECO_NETS=$(DONE_FINAL)_nets.txt \
-		$(call stage_command,flow/eco_done_route.tcl) > $(DONE_OUT)/logs/9_done_route.log 2>&1 || { tail -n 5 $(DONE_OUT)/logs/9_done_route.log; exit 1; }
-	python3 scripts/eco_splice.py --edited $(DONE_FINAL)_edit.def --routed $(DONE_FINAL)_routed.def \
-		--nets $(DONE_FINAL)_nets.txt --output $(DONE_FINAL).def
-	$(DONE_ENV) $(call stage_command,flow/eco_done_final.tcl) > $(DONE_OUT)/logs/9_done_final.log 2>&1 || { tail -n 5 $(DONE_OUT)/logs/9_done_final.log; exit 1; }
-
-# the same report on release 3.1's layout, for the change's endpoints and nets
-$(DONE_FINAL).rpt: $(DONE_FINAL).odb flow/eco_done_report.tcl $(TIMING_SCRIPTS)
-	$(DONE_ENV) STAGE_IN=$(DONE_FINAL).odb SPARE_USED=$(SPARE_USED) ECO_NETS=$(DONE_FINAL)_nets.txt ECO_REPORT=$@ ECO_TITLE="release 3.2" \
-		$(call stage_command,flow/eco_done_report.tcl) > $(DONE_OUT)/logs/9_done_report.log 2>&1 || { tail -n 5 $(DONE_OUT)/logs/9_done_report.log; exit 1; }
-	$(DONE_ENV) STAGE_IN=$(BASE_LAYOUT)/8_final.odb SPARE_USED=$(SPARE_USED) ECO_NETS=$(DONE_FINAL)_nets.txt ECO_REPORT=$(DONE_FINAL)_base.rpt \
-		ECO_TITLE="release 3.1" $(call stage_command,flow/eco_done_report.tcl) > $(DONE_OUT)/logs/9_done_base_report.log 2>&1 \
-		|| { tail -n 5 $(DONE_OUT)/logs/9_done_base_report.log; exit 1; }
-	@paste -d '|' $(DONE_FINAL)_base.rpt $@ | sed 's/|/  |/'
-
-$(DONE_OUT)/layout/%.gds: $(DONE_OUT)/layout/%.def flow/gds_merge.py
-	@mkdir -p $(DONE_OUT)/logs
-	klayout -zz -rd layout_def=$< -rd layout_gds=$@ -r flow/gds_merge.py > $(DONE_OUT)/logs/$*_gds.log 2>&1
-
-# release 3.2's masks against release 3.1's, each layer merged: only V1 to
-# V6 and M2 to M7 may differ (plan, Release 3.2, Masks)
-RECUT_MASKS := $(DONE_OUT)/layout/recut_masks.csv
-
-check-masks: $(BASE_LAYOUT)/8_final.gds $(DONE_FINAL).gds
-	@mkdir -p $(DONE_OUT)/logs
-	python3 scripts/check_masks.py --base $(BASE_LAYOUT)/8_final.gds --change $(DONE_FINAL).gds --csv $(RECUT_MASKS) \
-		| tee $(DONE_OUT)/logs/check_masks.log
-
 # GDS from the DEF and the cell libraries' layouts
 $(LAYOUT)/%.gds: $(LAYOUT)/%.def flow/gds_merge.py
 	klayout -zz -rd layout_def=$< -rd layout_gds=$@ -r flow/gds_merge.py > $(LOGS)/$*_gds.log 2>&1
@@ -272,7 +165,7 @@ VIEW_ENV = STAGE_IN=$(FINAL).odb VIEW_OUT=$(HANDOFF) VIEW_WORK=$(VIEW_WORK) THRE
 views: check-views
 
 check-views: $(HANDOFF_VIEWS)
-	python3 scripts/check_views.py --def $(FINAL).def --lef $(HANDOFF)/sie.lef $(if $(filter done,$(ECO)),--same-lef $(BASE_OUT)/handoff/sie.lef) \
+	python3 scripts/check_views.py --def $(FINAL).def --lef $(HANDOFF)/sie.lef \
 		--netlist $(HANDOFF)/sie.v --spef $(HANDOFF)/sie.spef \
 		$(foreach model,$(MODELS),--lib $(subst _,:,$(model))=$(HANDOFF)/sie_$(model).lib) \
 		--sdc $(SDC_FUNC)=$(HANDOFF)/sie_func.sdc --sdc $(SDC_SHIFT)=$(HANDOFF)/sie_shift.sdc
@@ -458,7 +351,7 @@ scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SPARE_LIST)
 scan-sim-final: $(FINAL_NETLIST) $(SCAN_CHAINS) $(SPARE_LIST)
 	$(call scan_simulation,$(FINAL_NETLIST),$(SCAN_CHAINS))
 
-xcheck: $(NETLIST) $(if $(filter done,$(ECO)),$(DONE_DESIGN))
+xcheck: $(NETLIST)
 	@mkdir -p $(SIM_OUT)/xcheck $(LOGS)
 	printf '%s\n' $(RTL) sim/ICGx1_ASAP7_75t_L.sv sim/fakeregfile_128x64.sv $(XCHECK_BENCH) > $(SIM_OUT)/xcheck/rtl.f
 	$(call simulate,$(LOGS)/xcheck_rtl.log,$(SIM_OUT)/xcheck/rtl.f,xcheck_tb,$(XCHECK_SEED),XCHECK)
@@ -469,9 +362,6 @@ xcheck: $(NETLIST) $(if $(filter done,$(ECO)),$(DONE_DESIGN))
 # the AHB bridge alone at four clk_core periods, with resets across its accesses
 bridge-sim: $(BRIDGE_LIST)
 	$(call bridge_simulation,$(OUT)/bridge,$(BRIDGE_LIST),0.833 0.943 2.9 10,$(BRIDGE_SEED))
-
-$(DONE_OUT)/bridge.f: $(DONE_DESIGN)
-	sed 's#^#$(DONE_SOURCE)/#' $(DONE_SOURCE)/tests/bridge/bridge.f > $@
 
 # CTRL.START with CTRL.CLEAR at the earliest edges after a job list ends: from
 # the bus alone, with a status read two edges after the last counted event,
@@ -509,19 +399,68 @@ result-idle-sim:
 		echo "seed $$seed, clk_core $$period ns: pass"; \
 	done
 
+# The memory test bench on its own register file model, each run ending with its
+# pass line; the self-check expects a wrong bit and must end with MBIST FAIL. The
+# coupling run holds neighbour coupling and decoder faults.
+MBIST_OUT := $(BUILD)/mbist
+MBIST_RUNS := clean:1:0.943 clean:2:0.833 meetings:1:0.943 meetings:2:0.833 faults:1:0.943 faults:2:0.833 \
+	faults:3:0.943 fault:4:0.833:+fault=transition,+file=10,+word=77,+bit=40,+value=1 coupling:1:0.943
+
+.PHONY: bist-sim
+bist-sim:
+	@mkdir -p $(MBIST_OUT)
+	@log=$(MBIST_OUT)/selfcheck.log; \
+	$(call sim_command,tests/mbist/mbist.f,mbist_tb,1,$(SIM_THREADS)) +test=selfcheck +seed=1 > $$log 2>&1 || true; \
+	grep -q '^MBIST FAIL' $$log || { tail -n 20 $$log; echo "$$log: the self-check did not fail"; exit 1; }; \
+	echo "selfcheck: fails as it must"
+	@for run in $(MBIST_RUNS); do \
+		IFS=: read test seed period extra <<< "$$run"; \
+		log=$(MBIST_OUT)/$${test}_$$seed.log; \
+		$(call sim_command,tests/mbist/mbist.f,mbist_tb,$$seed,$(SIM_THREADS)) +test=$$test +seed=$$seed +period_ns=$$period $${extra//,/ } > $$log 2>&1 \
+			|| { tail -n 20 $$log; exit 1; }; \
+		grep -q '^MBIST PASS$$' $$log || { tail -n 20 $$log; echo "$$log has no MBIST PASS line"; exit 1; }; \
+		echo "$$test, seed $$seed, clk_core $$period ns: pass"; \
+	done
+
+# The memory test bench on a gate-level netlist, once clean and once with a stuck
+# cell in probe pipeline 1, way 1. The bench's own register file model takes the
+# place of the one in sim/ and finds its file number in its flattened instance name.
+MBIST_NETLIST ?= $(FINAL_NETLIST)
+MBIST_NETLIST_OUT := $(MBIST_OUT)/netlist
+MBIST_NETLIST_RUNS := clean:1:0.943 fault:5:0.833:+fault=stuck,+file=9,+word=83,+bit=17,+value=0
+
+.PHONY: bist-netlist-sim
+bist-netlist-sim: $(MBIST_NETLIST)
+	@rm -rf $(MBIST_NETLIST_OUT)/models
+	@mkdir -p $(MBIST_NETLIST_OUT)/models
+	cp $(filter-out sim/fakeregfile_128x64.sv,$(wildcard sim/*.sv)) tests/mbist/fakeregfile_128x64.sv $(MBIST_NETLIST_OUT)/models
+	python3 scripts/cell_models.py --kit $(CELL_MODELS) --own $(MBIST_NETLIST_OUT)/models --output $(MBIST_NETLIST_OUT)/cells.v $(MBIST_NETLIST)
+	printf '%s\n' tests/mbist/mbist_fault_pkg.sv $(MBIST_NETLIST_OUT)/cells.v $(MBIST_NETLIST) tb/sie_tb_pkg.sv tests/mbist/mbist_tb.sv > $(MBIST_NETLIST_OUT)/files.f
+	@for run in $(MBIST_NETLIST_RUNS); do \
+		IFS=: read test seed period extra <<< "$$run"; \
+		log=$(MBIST_NETLIST_OUT)/$${test}_$$seed.log; \
+		$(call sim_command,$(MBIST_NETLIST_OUT)/files.f,mbist_tb,$$seed,$(SIM_THREADS)) +test=$$test +seed=$$seed +period_ns=$$period $${extra//,/ } > $$log 2>&1 \
+			|| { tail -n 20 $$log; exit 1; }; \
+		grep -q '^MBIST PASS$$' $$log || { tail -n 20 $$log; echo "$$log has no MBIST PASS line"; exit 1; }; \
+		echo "netlist, $$test, seed $$seed, clk_core $$period ns: pass"; \
+	done
+
 # the equivalent survivors of both mutant draws, proved (outside CI, about 20 minutes)
 mutant-proof:
 	bash tests/mutants/proof.sh $(BUILD)/mutproof $(RTL)
 
-# Stuck-at test of release 3.2's final netlist (plan, Test). The generator
+# Stuck-at test of the final netlist (plan, Test, and Release 4.0, Test targets). The generator
 # is the project's own, compiled here; its thread count is fixed so that a
 # run repeats exactly.
-TEST_OUT := $(DONE_OUT)/test
+TEST_OUT := $(OUT)/test
+LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TEST_THREADS := 8
 ATPG := $(BUILD)/atpg/engine
 ATPG_SOURCES := $(wildcard atpg/*.cpp atpg/*.h)
 TEST_TARGETS := atpg/targets.toml
 TEST_FILES := $(addprefix $(TEST_OUT)/,faults.csv patterns.txt summary.txt analysis.txt)
+TEST_PORTS_OUT := $(OUT)/test_ports
+TEST_PORTS_FILES := $(addprefix $(TEST_PORTS_OUT)/,faults.csv patterns.txt summary.txt analysis.txt)
 
 .PHONY: test-patterns check-coverage test-cases
 
@@ -531,43 +470,54 @@ $(BUILD)/atpg/signature: FORCE
 $(ATPG): $(BUILD)/atpg/signature
 	g++ -O2 -std=c++17 -pthread -o $@ $(filter %.cpp,$(ATPG_SOURCES))
 
-$(DONE_OUT)/signatures/test: $(DONE_FINAL).v FORCE
-	$(call sign,$@,$(DONE_FINAL).v $(BASE_LAYOUT)/scan_chains.csv scripts/atpg_model.py $(ATPG_SOURCES))
+$(SIGNATURES)/test: $(FINAL).v FORCE
+	$(call sign,$@,$(FINAL).v $(SCAN_CHAINS) scripts/atpg_model.py $(ATPG_SOURCES))
 
-$(TEST_OUT)/model.txt: $(DONE_OUT)/signatures/test
+$(TEST_OUT)/model.txt: $(SIGNATURES)/test
 	@mkdir -p $(TEST_OUT)
-	python3 scripts/atpg_model.py $(DONE_FINAL).v --liberty $(LIBERTY) --chains $(BASE_LAYOUT)/scan_chains.csv --output $@
+	python3 scripts/atpg_model.py $(FINAL).v --liberty $(LIBERTY) --chains $(SCAN_CHAINS) --output $@
 
 $(TEST_FILES) &: $(TEST_OUT)/model.txt $(ATPG)
 	$(ATPG) --model $(TEST_OUT)/model.txt --out $(TEST_OUT) --threads $(TEST_THREADS) --seed 1 \
 		--random-blocks 1000 --backtracks 100 --proof-backtracks 200 > $(TEST_OUT)/atpg.log 2>&1 || { tail -n 20 $(TEST_OUT)/atpg.log; exit 1; }
 	@grep '^done in' $(TEST_OUT)/atpg.log
 
+# the second run, with the functional inputs driven and the functional
+# outputs strobed, as the chip's test sees the block among its neighbours'
+# scan cells; its patterns are not a hand-off view
+$(TEST_PORTS_OUT)/model.txt: $(SIGNATURES)/test
+	@mkdir -p $(TEST_PORTS_OUT)
+	python3 scripts/atpg_model.py $(FINAL).v --liberty $(LIBERTY) --chains $(SCAN_CHAINS) --ports controlled --output $@
+
+$(TEST_PORTS_FILES) &: $(TEST_PORTS_OUT)/model.txt $(ATPG)
+	$(ATPG) --model $(TEST_PORTS_OUT)/model.txt --out $(TEST_PORTS_OUT) --ports controlled --threads $(TEST_THREADS) --seed 1 \
+		--random-blocks 1000 --backtracks 100 --proof-backtracks 200 > $(TEST_PORTS_OUT)/atpg.log 2>&1 || { tail -n 20 $(TEST_PORTS_OUT)/atpg.log; exit 1; }
+	@grep '^done in' $(TEST_PORTS_OUT)/atpg.log
+
 $(TEST_OUT)/sie.stil: $(TEST_OUT)/patterns.txt scripts/write_stil.py
-	python3 scripts/write_stil.py $(TEST_OUT)/patterns.txt --netlist $(DONE_FINAL).v --output $@
+	python3 scripts/write_stil.py $(TEST_OUT)/patterns.txt --netlist $(FINAL).v --output $@
 
 test-patterns: $(TEST_OUT)/sie.stil
 
 # the coverage report, which fails on a fault list that does not add up,
 # and its check, which also fails below the plan's targets
-TEST_REPORT = python3 scripts/test_report.py $(TEST_OUT)/faults.csv --summary $(TEST_OUT)/summary.txt --targets $(TEST_TARGETS)
+TEST_REPORT = python3 scripts/test_report.py --targets $(TEST_TARGETS) --run unknown $(TEST_OUT)/faults.csv $(TEST_OUT)/summary.txt
+TEST_BOTH = $(TEST_REPORT) --run controlled $(TEST_PORTS_OUT)/faults.csv $(TEST_PORTS_OUT)/summary.txt
 
-$(TEST_OUT)/coverage.rpt: $(TEST_FILES) $(TEST_TARGETS) scripts/test_report.py
-	$(TEST_REPORT) --output $@ --report-only > /dev/null
+$(TEST_OUT)/coverage.rpt: $(TEST_FILES) $(TEST_PORTS_FILES) $(TEST_TARGETS) scripts/test_report.py
+	$(TEST_BOTH) --output $@ --report-only > /dev/null
 
-check-coverage: $(TEST_FILES) $(TEST_TARGETS)
-	$(TEST_REPORT) --output $(TEST_OUT)/coverage.rpt
+check-coverage: $(TEST_FILES) $(TEST_PORTS_FILES) $(TEST_TARGETS)
+	$(TEST_BOTH) --output $(TEST_OUT)/coverage.rpt
 
 # the fault list's own counts, run every time
 .PHONY: check-fault-list
 check-fault-list: $(TEST_FILES) $(TEST_TARGETS)
-	$(TEST_REPORT) --output $(TEST_OUT)/coverage.rpt --report-only > /dev/null
+	$(TEST_REPORT) --output $(TEST_OUT)/fault_list.rpt --report-only > /dev/null
 
-# release 3.2's stuck-at patterns, fault list, coverage report and chains
-ifeq ($(ECO),done)
+# the stuck-at patterns, fault list, coverage report and chains
 TEST_VIEWS := $(addprefix $(HANDOFF)/,sie_stuck_at.stil sie_faults.csv sie_coverage.rpt sie_scan_chains.csv)
 views: $(TEST_VIEWS)
-endif
 
 $(HANDOFF)/sie_stuck_at.stil: $(TEST_OUT)/sie.stil
 	@mkdir -p $(HANDOFF)
@@ -581,7 +531,7 @@ $(HANDOFF)/sie_coverage.rpt: $(TEST_OUT)/coverage.rpt
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/sie_scan_chains.csv: $(BASE_LAYOUT)/scan_chains.csv
+$(HANDOFF)/sie_scan_chains.csv: $(SCAN_CHAINS)
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -595,17 +545,28 @@ test-cases: $(ATPG)
 	python3 scripts/check_classes.py $(TEST_CASES)/expected.csv $(BUILD)/atpg/cases/faults.csv
 	@if python3 scripts/check_classes.py $(TEST_CASES)/wrong.csv $(BUILD)/atpg/cases/faults.csv > /dev/null; then \
 		echo "the class check passed a wrong answer"; exit 1; else echo "the class check fails on a wrong answer, as it must"; fi
+	@mkdir -p $(BUILD)/atpg/cases/ports $(BUILD)/atpg/cases/macro
+	python3 scripts/atpg_model.py $(TEST_CASES)/small.v --liberty $(LIBERTY) --chains $(TEST_CASES)/chains.csv \
+		--hclk-chain 1 --ports controlled --output $(BUILD)/atpg/cases/ports/model.txt
+	$(ATPG) --model $(BUILD)/atpg/cases/ports/model.txt --out $(BUILD)/atpg/cases/ports --ports controlled --threads 1 > $(BUILD)/atpg/cases/ports/atpg.log
+	python3 scripts/check_classes.py $(TEST_CASES)/ports_expected.csv $(BUILD)/atpg/cases/ports/faults.csv
+	@if python3 scripts/check_classes.py $(TEST_CASES)/ports_wrong.csv $(BUILD)/atpg/cases/ports/faults.csv > /dev/null; then \
+		echo "the class check passed a wrong answer"; exit 1; else echo "the class check fails on a wrong answer, as it must"; fi
+	python3 scripts/atpg_model.py $(TEST_CASES)/macro.v --liberty $(LIBERTY) --chains $(TEST_CASES)/macro_chains.csv \
+		--hclk-chain 1 --output $(BUILD)/atpg/cases/macro/model.txt
+	$(ATPG) --model $(BUILD)/atpg/cases/macro/model.txt --out $(BUILD)/atpg/cases/macro --threads 1 > $(BUILD)/atpg/cases/macro/atpg.log
+	python3 scripts/check_classes.py $(TEST_CASES)/macro_expected.csv $(BUILD)/atpg/cases/macro/faults.csv
 
-# Release 3.2's stuck-at patterns in the simulator, apart from the engine
+# The stuck-at patterns in the simulator, apart from the engine
 # that wrote them. The first and last patterns and a sample run in series,
 # every other pattern is loaded straight into the scan cells, and the serial
 # ones are run that way too, which must give the same bits. The sampled
 # faults of the fault list are then planted one at a time.
-PATTERNS_OUT ?= $(DONE_OUT)/patterns
-PATTERNS_STIL ?= $(DONE_OUT)/test/sie.stil
-PATTERNS_FAULTS ?= $(DONE_OUT)/test/faults.csv
-PATTERNS_NETLIST ?= $(DONE_FINAL).v
-PATTERNS_CHAINS ?= $(BASE_LAYOUT)/scan_chains.csv
+PATTERNS_OUT ?= $(OUT)/patterns
+PATTERNS_STIL ?= $(OUT)/test/sie.stil
+PATTERNS_FAULTS ?= $(OUT)/test/faults.csv
+PATTERNS_NETLIST ?= $(FINAL).v
+PATTERNS_CHAINS ?= $(SCAN_CHAINS)
 PATTERNS_BENCH := $(PATTERNS_OUT)/bench
 PATTERNS_SEED ?= 1
 PATTERNS_SERIAL ?= 8
@@ -684,15 +645,15 @@ patterns-selftest: $(PATTERNS_BENCH)/files.f $(PATTERNS_STIL) pin-force-sim
 	bash tests/patterns/selftest.sh $(PATTERNS_OUT)/selftest $(PATTERNS_STIL) $(PATTERNS_CHAINS) $(PATTERNS_OUT)/planted.csv "$(PATTERNS_SIM)"
 
 # Sampled faults that test generation calls undetectable, each proved on the
-# single-frame capture model of release 3.2's netlist against a copy holding
+# single-frame capture model of the final netlist against a copy holding
 # the fault, within the budget (about 5 minutes on 4 threads)
-UNDETECTABLE_FAULTS := $(DONE_OUT)/test/faults.csv
+UNDETECTABLE_FAULTS := $(OUT)/test/faults.csv
 UNDETECTABLE_SEED ?= 1
 UNDETECTABLE_SAMPLE ?= 1000
 UNDETECTABLE_BUDGET_S ?= 300
 UNDETECTABLE_THREADS := 4
-PROOF_OUT ?= $(DONE_OUT)/proof
-UNDETECTABLE_OPTIONS = --netlist $(DONE_FINAL).v --liberty $(LIBERTY) --seed $(UNDETECTABLE_SEED) \
+PROOF_OUT ?= $(OUT)/proof
+UNDETECTABLE_OPTIONS = --netlist $(FINAL).v --liberty $(LIBERTY) --seed $(UNDETECTABLE_SEED) \
 	--budget $(UNDETECTABLE_BUDGET_S) --threads $(UNDETECTABLE_THREADS)
 
 .PHONY: prove-undetectable prove-undetectable-cases
@@ -826,16 +787,8 @@ ci:
 # -k signoff runs all of them where one fails. The sign-off run comes after the
 # views, since one of its planted faults damages a view, and the drop check
 # reads the report of the sign-off run.
-ifeq ($(ECO),done)
-signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells check-gate-timing check-spares check-masks views \
-	test-cases patterns-sim planted-sim untestable-sim prove-undetectable check-coverage
-else
-signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells check-gate-timing check-spares views done-signoff
-endif
-
-# release 3.2, after release 3.1
-done-signoff:
-	$(MAKE) ECO=done signoff
+signoff: set-power signoff-run scan-sim-final xcheck bridge-sim check-ir check-floorplan check-cells check-gate-timing check-spares views \
+	loop-slack bist-sim bist-netlist-sim test-cases patterns-sim planted-sim untestable-sim prove-undetectable check-coverage
 
 # static drop at 1.25 times the measured peak-workload power
 IR_REPORT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json
@@ -854,7 +807,7 @@ set-power: $(NETLIST) $(FINAL).gds macro-lib
 	signoff run $(SIGNOFF_CONFIG) --only power -D power_from=set_window_start_ns -D power_to=set_window_end_ns \
 		--out $(dir $(OTHER_WINDOW))
 
-signoff-run: $(NETLIST) $(FINAL).gds check-clock macro-lib views $(if $(filter done,$(ECO)),,$(RELEASE_2_0_DEF))
+signoff-run: $(NETLIST) $(FINAL).gds check-clock macro-lib views $(RELEASE_2_0_DEF)
 	signoff run $(SIGNOFF_CONFIG)
 
 model:
