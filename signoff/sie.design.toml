@@ -44,9 +44,12 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
+# The benches take the register file model that returns an unknown word for a
+# read of a word written at the same edge, as a replacement macro may, and
+# that holds a memory fault where the memory test bench plants one.
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
+model = ["tests/mbist/mbist_fault_pkg.sv", "tests/mbist/fakeregfile_128x64.sv"]
 # the kit's Liberty without its power tables, since each register file is
 # counted at the fixed power of the limits
 lib = { slow = "$out/views/fakeregfile_128x64.lib", typical = "$out/views/fakeregfile_128x64.lib", fast = "$out/views/fakeregfile_128x64.lib" }

@@ -18,15 +18,15 @@ gds = "$out/layout/8_final.gds"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
-# Release 3.1 keeps release 2.0's ports, pin shapes and places, pin order and
-# outline. Release 2.0's final layout is built at its commit.
+# Release 4.0 keeps release 2.0's ports and pin order on a new outline.
+# Release 2.0's final layout is built at its commit.
 [frozen]
 start = "build/release_2_0/build/sie/layout/8_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 3.1 takes release 2.0's slot on the chip, with every pin and route to it unchanged"
+keep = ["ports", "pin_order"]
+reason = "release 4.0 keeps release 2.0's interface, so the chip wires its ports in the same order along each edge"
 
-# goals of the 1.2 GHz speed grade, derived in the plan from release 2.0's
-# measured power split and counts, which release 3.1 keeps
+# the 1.2 GHz speed grade's goals, and the cell and area goals derived again
+# from release 4.0's netlist and outline (plan, Release 4.0, Power and goals)
 [[goal]]
 figure = "period_clk_core_ns"
 max = 0.833
@@ -41,23 +41,22 @@ max = 7.0
 
 [[goal]]
 figure = "synth_cells"
-max = 44000
+max = 51000
 
-# release 3.0's 56,500 and the spares with their ties (plan, Release 3.1)
 [[goal]]
 figure = "placed_cells"
-max = 57689
+max = 64500
 
 [[goal]]
 figure = "die_area_um2"
-max = 22749
+max = 24384
 
-# the locked bench at release 2.0's period, which a 1.2 GHz part also serves;
-# the workload run stays at the signed-off period, which the power check reads
+# the bench at release 2.0's period, which a 1.2 GHz part also serves; the
+# workload run stays at the signed-off period, which the power check reads
 [[extra_bench]]
 top = "sie_tb"
 files = ["tb/sie_tb_pkg.sv", "tb/sie_tb.sv"]
-plusargs = ["+test=partition +seed=1 +period_ns=0.943", "+test=recursion +seed=1 +period_ns=0.943", "+test=duplicates +seed=1 +period_ns=0.943", "+test=malformed +seed=1 +period_ns=0.943", "+test=registers +seed=1 +period_ns=0.943", "+test=corereset +seed=1 +period_ns=0.943", "+test=ahbreset +seed=1 +period_ns=0.943", "+test=resets +seed=1 +period_ns=0.943", "+test=scan +seed=1 +period_ns=0.943", "+test=partition +seed=2 +period_ns=0.943", "+test=resets +seed=2 +period_ns=0.943"]
+plusargs = ["+test=partition +seed=1 +period_ns=0.943", "+test=recursion +seed=1 +period_ns=0.943", "+test=duplicates +seed=1 +period_ns=0.943", "+test=malformed +seed=1 +period_ns=0.943", "+test=registers +seed=1 +period_ns=0.943", "+test=corereset +seed=1 +period_ns=0.943", "+test=ahbreset +seed=1 +period_ns=0.943", "+test=resets +seed=1 +period_ns=0.943", "+test=scan +seed=1 +period_ns=0.943", "+test=done +seed=2 +period_ns=0.943", "+test=resets +seed=2 +period_ns=0.943"]
 
 # CTRL.START with CTRL.CLEAR at the earliest edges after a job list ends
 [[extra_bench]]
@@ -65,6 +64,19 @@ top = "start_clear_tb"
 files = ["tb/sie_tb_pkg.sv", "tests/start_clear/start_clear_tb.sv"]
 plusargs = ["+timing=bus +seed=1", "+timing=read +seed=2 +period_ns=1.25", "+timing=bus +seed=3 +period_ns=0.7", "+timing=read +seed=4", "+timing=read +seed=5 +hclk_ns=3.1"]
 
+# res_tlast low outside result beats from the first core reset on
+[[extra_bench]]
+top = "result_idle_tb"
+files = ["tb/sie_tb_pkg.sv", "tests/result_idle/result_idle_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +period_ns=2.9", "+seed=3 +period_ns=0.7", "+seed=4 +period_ns=10", "+seed=5 +period_ns=0.943"]
+
+# The memory test on the register file model that holds a planted fault: a
+# clean test, the meetings with job lists and resets, every fault kind on
+# files of each group, and neighbour coupling and decoder faults
+[[extra_bench]]
+top = "mbist_tb"
+files = ["tb/sie_tb_pkg.sv", "tests/mbist/mbist_tb.sv"]
+plusargs = ["+test=clean +seed=1 +period_ns=0.943", "+test=meetings +seed=1 +period_ns=0.943", "+test=faults +seed=1 +period_ns=0.943", "+test=faults +seed=2", "+test=coupling +seed=1 +period_ns=0.943", "+test=fault +seed=4 +fault=transition +file=10 +word=77 +bit=40 +value=1"]
 
 # Faults of the project's own checks. Each command checks the built files as
 # they stand and keeps make from remaking them, since a copy holds only the
@@ -139,3 +151,48 @@ needs = ["$out/layout/8_final.def", "$out/handoff/sie.v", "$out/handoff/sie.spef
 patch = "tests/faults/bridge_raise_early.patch"
 command = "make bridge-sim"
 says = "BRIDGE FAIL"
+
+# A comparator bit stuck at pass: the memory test bench's fault runs must
+# miss the planted faults on that bit and fail.
+[[fault]]
+patch = "tests/faults/compare_bit_stuck.patch"
+command = "make bist-sim"
+says = "MBIST FAIL"
+
+# Faults of the stuck-at test checks (plan, Test). The built patterns, fault
+# list and netlist are held, so each command judges the planted copy.
+[[fault]]
+name = "stil_expected_bit"
+build = "python3 tests/faults/test_inputs.py flip-bit $out/test/sie.stil"
+command = "make OUT=$out patterns-sim PATTERNS_SERIAL=0 PATTERNS_OUT=$out/patterns_fault -o $out/test/sie.stil -o $out/test/faults.csv -o $out/layout/8_final.v -o $out/layout/scan_chains.csv"
+says = "PATTERNS FAIL"
+needs = ["$out/test/sie.stil", "$out/test/faults.csv", "$out/layout/8_final.v", "$out/layout/scan_chains.csv"]
+
+[[fault]]
+name = "netlist_stuck_gate"
+build = "python3 tests/faults/test_inputs.py plant-netlist $out/layout/8_final.v $out/test/faults.csv"
+command = "make OUT=$out patterns-sim PATTERNS_SERIAL=0 PATTERNS_OUT=$out/patterns_fault -o $out/test/sie.stil -o $out/test/faults.csv -o $out/layout/8_final.v -o $out/layout/scan_chains.csv"
+says = "PATTERNS FAIL"
+needs = ["$out/test/sie.stil", "$out/test/faults.csv", "$out/layout/8_final.v", "$out/layout/scan_chains.csv"]
+
+[[fault]]
+name = "undetectable_claim"
+build = "python3 tests/faults/test_inputs.py claim-undetectable $out/test/faults.csv"
+command = "make OUT=$out prove-undetectable UNDETECTABLE_SAMPLE=20"
+says = "NOT PROVED"
+needs = ["$out/test/faults.csv", "$out/layout/8_final.v"]
+
+[[fault]]
+name = "fault_list_short"
+build = "python3 tests/faults/test_inputs.py drop-row $out/test/faults.csv"
+command = "make OUT=$out check-fault-list -o $out/test/faults.csv -o $out/test/patterns.txt -o $out/test/summary.txt -o $out/test/analysis.txt"
+says = "faults listed, expected ids"
+needs = ["$out/test/faults.csv", "$out/test/patterns.txt", "$out/test/summary.txt", "$out/test/analysis.txt"]
+
+[[fault]]
+name = "planted_bit_moved"
+build = "python3 tests/faults/test_inputs.py move-bits $out/test/faults.csv"
+command = "make OUT=$out planted-sim PATTERNS_OUT=$out/patterns_fault -o $out/test/sie.stil -o $out/test/faults.csv -o $out/layout/8_final.v -o $out/layout/scan_chains.csv"
+says = "PLANTED FAIL"
+needs = ["$out/test/sie.stil", "$out/test/faults.csv", "$out/layout/8_final.v", "$out/layout/scan_chains.csv"]
+release = true

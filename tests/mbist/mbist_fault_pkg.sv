@@ -201,9 +201,15 @@ package mbist_fault_pkg;
 
   function automatic string fault_text(fault_t fault);
     if (fault.second_file >= 0 && fault.kind != FAULT_NONE) begin
-      return $sformatf("%s, and in file %0d at word %0d bit %0d", fault_text(fault_of_file(fault, fault.file)),
+      return $sformatf("%s, and in file %0d at word %0d bit %0d", single_fault_text(fault_of_file(fault, fault.file)),
                        fault.second_file, fault.second_word, fault.second_bit);
     end
+    return single_fault_text(fault);
+  endfunction
+
+  // one file's fault, apart from the second file, since the bench's other
+  // simulator takes no recursive function
+  function automatic string single_fault_text(fault_t fault);
     case (fault.kind)
       FAULT_NONE: return "no fault";
       FAULT_STUCK: return $sformatf("file %0d word %0d bit %0d stuck at %0d", fault.file, fault.word, fault.bit_index,
