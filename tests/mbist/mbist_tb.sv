@@ -1091,8 +1091,10 @@ module mbist_tb;
       default: stop($sformatf("no test named %s", test_name));
     endcase
 
+    // the sign-off bench check takes BENCH PASS alone as the last line
     if (error_count == 0) begin
       $display("MBIST PASS");
+      $display("BENCH PASS");
     end else begin
       $display("MBIST FAIL %0d errors in test %s", error_count, test_name);
     end
