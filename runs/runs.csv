@@ -35,3 +35,6 @@ r26_done,eco,0.0,0.0,0.0,,0,10217,54632,release 3.2 ECO on release 3.1's routed 
 r27_release,eco,0.0,0.0,0.0,,0,10217,54632,release 3.2 at e95a401: signoff --release SIGNOFF PASS for sie_done (31 passed; faults 12 of 12; goals 15 of 15) and for sie (31 passed); make signoff on a clean clone SIGNOFF PASS for both (30 passed each) with release 3.1's final DEF and the change's in 94 minutes; CI 21 of 21
 r28_test,test,,,,,,10217,54632,stuck-at patterns of release 3.2 at 798e81b and 554fd3f: 482576 faults (380160 collapsed); chain test and 8877 captures; test coverage 91.74% (target 93.2% missed) and not detected 0.565% (target 0.5% missed); 8878 patterns in the simulator with no mismatch; 418 of 418 planted faults; 1000 of 1000 undetectable faults proved; 548 s on 8 threads
 r29_release,test,,,,,,10217,54632,release 3.3 at d19c78f: signoff --release SIGNOFF PASS sie_done at 554fd3f (31 passed; faults 17 of 17); clean clone of 554fd3f make -k signoff in 130 min: SIGNOFF PASS sie (30 passed) and the same DEF and test outputs; sie_done planted-fault commands fixed twice; SIGNOFF PASS sie_done (30 passed) on the clone at d19c78f; check-coverage fails (91.74% against 93.2%); CI 22 of 22
+r30_loop,cts,15.8,0.0,10.0,,,14789,,release 3.1's loop slack by endpoint (+49.0 ps worst) and release 4.0's trial: -72.7 ps at placement from a weak test multiplexer; +40.7 ps worst loop endpoint with the tree built and repaired against +25.5 ps for release 3.1
+r31_layout,final,0.0,0.0,0.0,52,0,11441,63379,release 4.0 layout on 348.678 x 69.93 um at 833 ps: 42 spare islands (10 on hclk); stager register files in two clock branches; sign-off setup +32.8 ps and hold +8.5 ps; skew 22.6 and 20.1 ps; 75.47 mW partition (goal 75.0 missed) and 64.99 mW set pass; clock network 7.05 mW (goal 7.0 missed); drop 1.95% at the measured power
+r33_bist,bench,,,,,,,,memory test: 26902 cycles of BUSY; 75 planted memory faults found at their file address and bit on the RTL; clean and stuck-cell runs on the final netlist; the first schedule missed neighbour coupling
