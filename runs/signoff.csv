@@ -6,19 +6,19 @@ sie,bench_result_latency_max_cycles,9
 sie,bench_set_keys_per_kcycle,1984
 sie,bench_set_window_end_ns,3396
 sie,bench_set_window_start_ns,3278
-sie,cell_area_um2,10217.2
-sie,core_area_um2,21019.6
-sie,die_area_um2,22748.4
+sie,cell_area_um2,11440.5
+sie,core_area_um2,22593.3
+sie,die_area_um2,24383.1
 sie,excepted_endpoints,382
 sie,exceptions,18
-sie,hold_slack_ns,0.008504
+sie,hold_slack_ns,0.008518
 sie,max_delays_ns,13.333
 sie,period_ns,0.833
-sie,power_mw,73.7501
-sie,setup_slack_ns,0.02037
-sie,synth_cells,42597
-sie,timed_endpoints,68804
-sie,wire_length_um,457784
+sie,power_mw,75.4725
+sie,setup_slack_ns,0.032809
+sie,synth_cells,50038
+sie,timed_endpoints,71738
+sie,wire_length_um,589030
 sie_clear,bench_partition_beats_per_kcycle,1000
 sie_clear,bench_partition_window_end_ns,1202
 sie_clear,bench_partition_window_start_ns,237
