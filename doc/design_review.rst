@@ -839,6 +839,121 @@ The documents of commit cf43b6a were read with no flow run. Each row is one of t
      - It is an extra bench of ``signoff/sie_done.toml``; with the sign-off's second mutant draw, which picks that mutant, control logic scores 19 of 20 with it and 18 of 20 without. Release runs count the design's bench alone, so their scores stay.
      - ``signoff run signoff/sie_done.toml --only mutants --seed 2``
 
+Release 4.0 change
+------------------
+
+The plan's *Release 4.0* section and the interface's memory test were read once, before the layout, by a reviewer with no part in them, who had only the requirements, the plan and the interface. Each row is one of the reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The first schedule read word *k* + 1 at the edge that wrote word *k*. A write of word 0 from 0 to 1 that forces word 1 to 1 is missed: the read of word 1 at that edge sees the old word, and the element then writes word 1 itself. The same holds in both address orders, for both idempotent faults.
+     - medium
+     - An element that reads and writes now takes two edges a word, and a word is read only after the previous word's write: 256 edges an element, 26,901 in all. The memory test bench had found the same miss with a planted fault.
+     - ``make bist-sim``, run ``coupling``; ``BIST_STATUS`` length in the ``registers`` run
+   * - B2
+     - An OR of the test's data into the loop's data bits is exact only while the unit holds those bits low, which the plan asserted without proof, and the OR's other input relied on the controller's last data word being zero.
+     - medium
+     - Every bit and the write enable take the test's signals through the group's registered select in one AND-OR gate, exact by construction at about 2 ps more than an OR; the simulation check in the wrapper still flags a functional write during a test.
+     - run ``r30_loop``; the wrapper's check in every bench run
+   * - B3
+     - The power comparison took the tested files at the tables' figure and the idle ones at the specification's 4 mW. By the tables a clocked file takes 6.5 mW whatever it does, so testing all twelve at once would cost only 2.4 mW more than one group.
+     - medium
+     - The plan compares both in the tables' model: one group under test keeps the register files within 0.4 mW of the partition pass's draw by the same tables, and the group under test draws 5% more than a clocked file. The drop check keeps the specification's 4 mW for every file, and no drop case of its own is run for the test, as the plan says.
+     - plan, Release 4.0, Memory test
+   * - B4
+     - The row *Job list after a memory test* said that every register is as after a core reset, which would clear ``CAPACITY``, ``DONE`` and the sticky errors.
+     - medium
+     - The row now says that the test changes no register but its own and ``ERROR.BIST``, and that a job list after it gives the outputs of one after a reset.
+     - ``registers`` and ``meetings`` runs
+   * - B5
+     - The multiplexers on the address and key data paths and the test bus to twelve files 300 um apart had no timing budget; release 2.0's register file write paths had 18.8 ps at 833 ps.
+     - medium
+     - Every register file input class was measured on release 3.1's final database and on release 4.0's trial with the tree built; the least was +31.4 ps (stager write address), so no register was added on the test bus.
+     - run ``r30_loop``; sign-off ``slack``
+   * - B6
+     - The interface claimed coupling between any two bits of a word; a word write changes both bits at one edge.
+     - low
+     - Both documents now claim state coupling within a word.
+     - interface, Memory test
+   * - B7
+     - With two files failing at one compare, ``BIST_FAIL`` could name one file and the other's bit.
+     - low
+     - The lowest file number and the lowest failing bit of that file.
+     - ``faults`` runs with two files failing in one group
+   * - B8
+     - ``ERROR.START`` named only ``STATUS.BUSY``, and a start at the edge where a ``BUSY`` clears had no outcome.
+     - low
+     - ``ERROR.START`` names both ``BUSY`` bits, and a start is judged by the ``BUSY`` bits as a read at the same edge returns them.
+     - ``meetings`` runs, starts aimed at both edges
+   * - B9
+     - A read enable stuck active passes March C-, since an extra read changes no word, yet it would break the stager's read hold.
+     - low
+     - The claim is dropped: the interface lists it as not detected. No hold check was added.
+     - interface, Memory test
+   * - B10
+     - The write enable at the macro pin is constant in scan test, so observing it there observes a constant; 12,914 + 2,689 - 3,340 is 12,263.
+     - low
+     - The test register observes the functional and the test write enable apart, ahead of the gate; the count is corrected.
+     - run ``r32_test`` (write side by reason)
+   * - B11
+     - The ceiling dropped the scan enables stuck low as measured, though the part fed by the functional ports remains.
+     - low
+     - The ceiling carries run ``r28_test``'s generation-only classes as measured (2,673 faults). The scan enables stuck low behind functional inputs stay in the structural count (269, ``shift-unknown-data``), and the rest are measured: the chain test and the capture patterns' loads detect most, and 1,732 faults of every kind remain possibly detected in the first run.
+     - run ``r32_test``
+   * - B12
+     - With every second island of a column on ``hclk``, the farthest point from a ``clk_core`` island grows to 20.7 um, over the pass controller's 18.2 um reach, and the spare clock gate's clock was not stated.
+     - low
+     - The ``hclk`` islands form a checkerboard, and a spare clock gate takes its island's own clock.
+     - ``make check-floorplan`` (spare reach); ``flow/spare_islands.csv``
+   * - B13
+     - The comparators' exclusive-OR trees, the test multiplexers and the test registers' inputs switch with functional data, against about 1.2 mW of headroom in each power goal.
+     - low
+     - Each comparator masks its read data with the group's select, so its trees stay still in functional operation; the multiplexers are on the functional path and are counted in the measured power.
+     - sign-off ``power`` and ``make set-power``
+
+Reading of commit 6e83a48
+-------------------------
+
+The documents of commit 6e83a48 were read with no flow run. Each row is one of the reading's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Both coverage targets of release 3.3 were missed (91.74% against 93.2%, 0.565% against 0.5%), with causes in the structure.
+     - medium
+     - Every register file wrapper holds a 64-bit test register that replaces the read data in scan test and captures the write side, ``list_started`` is on a chain, and a second generator run takes the ports as the chip's own test does: test coverage 95.99% and 97.51% with 0.167% and 0.164% not detected, against 95.5%, 97.0% and 0.5%.
+     - runs ``r32_test`` and ``r33_release``
+   * - M2
+     - The register files had no memory test, and the chip could not make one, since their pins are reached only through the engine's functional logic.
+     - medium
+     - Release 4.0 tests every word of the twelve files with March C- and seven backgrounds at ``clk_core``, from the AHB-Lite slave, and reports each file and the first failing address and bit.
+     - ``make bist-sim``, ``make bist-netlist-sim``, the ``registers`` run
+   * - M3
+     - 3,115 scan enables stuck low at flip-flops whose functional input is unknown while the flush shifts were left possibly detected; no other shift data or credit from the capture loads was tried.
+     - low
+     - Each fault that the flush leaves possibly detected is simulated over the load, capture and unload of the first four capture patterns of each clock, from an unknown start, and is detected where a known bit differs (``pattern-shift``, 2,204 faults in the first run); 1,732 remain possibly detected. Other shift data was not tried, since the unknowns that remain come from the flip-flops' data cones, which it would not change.
+     - run ``r32_test``
+   * - M4
+     - The release run of release 3.3 was made at 554fd3f, before two commits that changed planted faults' commands, and the release-only faults were not run again.
+     - low
+     - Release 4.0's ``signoff run signoff/sie.toml --release`` is made at the release commit, after the last change to the configuration.
+     - run ``r33_release``
+
 Not reached by the review
 -------------------------
 

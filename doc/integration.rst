@@ -3,8 +3,18 @@ Integration notes
 
 ``sie`` is one flat block with twelve ``fakeregfile_128x64`` macros inside. It sits between the column decoder (north) and the spill DMA (south), with results leaving east to the next operator and AHB-Lite, clocks, resets and scan on the west edge. Its ports and registers are specified in *Interface*.
 
-Release 3.3
+Release 4.0
 -----------
+
+Release 4.0 is an all-layer revision: release 3.2's function with a memory test of the twelve register files and scan access to their read and write sides (*Set-intersection engine*, Release 4.0). Software reads ``ID`` as 0x53494503 and finds the memory test registers ``BIST_CTRL``, ``BIST_STATUS`` and ``BIST_FAIL`` at 0x040 to 0x048 (*Interface*, Registers and Memory test); every other register, port and cycle behaviour is release 3.2's. The ports keep their names, edges and order along each edge, but the outline is larger, so the pins, the bumps and the block's place on the chip move (Outline and pins, Bumps). The LEF, GDS, netlist, parasitics, timing models, chain record, test patterns and every other view are new, and none of release 3.x's serves release 4.0.
+
+The chip sees these changes:
+
+- the outline grows from 337.014 x 67.5 um to 348.678 x 69.93 um, and the pins move with it, in the same order;
+- the bumps stay at 50 um pitch in two rows of seven, at new places;
+- every flip-flop is on a chain again, the chains are new and longer, and the stuck-at patterns and their test time are release 4.0's own (Test);
+- the memory test, which the chip starts from software or from its own test controller through the AHB-Lite slave (Test).
+
 
 Release 3.3 is release 3.2 with its stuck-at test patterns, fault list and coverage report (*Test*, below). The layout, netlist, parasitics, timing models, LEF and GDS are release 3.2's, exactly.
 
@@ -59,9 +69,9 @@ Release 1.1 adds ``CTRL.CLEAR`` (bit 1 of ``CTRL``), which sets ``KEYS_IN``, ``S
 Outline and pins
 ----------------
 
-The outline is fixed at 337.014 x 67.5 um (22,748.4 um2), with the origin at its south-west corner. The core is 332.694 x 63.18 um, 2.16 um inside every edge. The block is placed unrotated (R0). Releases 1.0 and 1.1 had 357.966 x 71.28 um.
+The outline is fixed at 348.678 x 69.93 um (24,383.1 um2), with the origin at its south-west corner. The core is 344.358 x 65.61 um, 2.16 um inside every edge. The block is placed unrotated (R0). Releases 2.0 to 3.3 had 337.014 x 67.5 um, and releases 1.0 and 1.1 357.966 x 71.28 um.
 
-Every signal pin lies on the outline, on M5 on the north and south edges and on M4 on the east and west edges. The spans below run between the outermost pin centres of each group, along the edge, as release 3.1's floorplan places them, at release 2.0's exact places. The LEF gives the exact shapes.
+Every signal pin lies on the outline, on M5 on the north and south edges and on M4 on the east and west edges. The spans below run between the outermost pin centres of each group, along the edge, as release 4.0's floorplan places them, in release 2.0's order. The LEF gives the exact shapes.
 
 .. list-table::
    :header-rows: 1
@@ -75,62 +85,62 @@ Every signal pin lies on the outline, on M5 on the north and south edges and on 
      - M5
      - ``in_tuser``
      - 18
-     - x 35.4 to 46.5
+     - x 39.5 to 51.0
    * - North
      - M5
      - ``in_tkeep``, ``in_tdata``
      - 288
-     - x 79.6 to 189.9
+     - x 85.7 to 201.6
    * - North
      - M5
      - ``in_tlast``, ``in_tready``, ``in_tvalid``
      - 3
-     - x 158.3 to 160.3
+     - x 168.3 to 170.4
    * - South
      - M5
      - ``spill_tuser``, ``spill_tlast``
      - 19
-     - x 39.3 to 43.5
+     - x 43.5 to 47.8
    * - South
      - M5
      - ``spill_tkeep``, ``spill_tvalid``, ``spill_tready``
      - 34
-     - x 73.4 to 78.0
+     - x 79.3 to 84.1
    * - South
      - M5
      - ``spill_tdata``
      - 256
-     - x 78.2 to 189.9
+     - x 84.3 to 201.6
    * - East
      - M4
      - ``res_tdata``, ``res_tkeep``, ``res_tvalid``, ``res_tlast``
      - 290
-     - y 11.4 to 57.3
+     - y 11.8 to 58.6
    * - West
      - M4
      - ``scan_in``, ``scan_en``
      - 17
-     - y 1.2 to 2.7
+     - y 1.3 to 2.8
    * - West
      - M4
      - ``scan_out``, ``scan_mode``
      - 17
-     - y 5.5 to 50.7
+     - y 5.7 to 52.6
    * - West
      - M4
      - ``rst_core_n``, ``hresetn``, ``clk_core``
      - 3
-     - y 34.6 to 51.0
+     - y 35.9 to 52.9
    * - West
      - M4
      - ``hclk`` and the AHB-Lite ports but the bits below
      - 65
-     - y 50.8 to 62.1
+     - y 52.7 to 64.4
    * - West
      - M4
      - ``ahb_hwdata[31:11]`` and ``ahb_htrans[0]``, which the block does not read
      - 22
-     - y 2.8 to 3.5 and 65.1 to 66.3
+     - y 2.9 to 3.6 and 67.5 to 68.7
 
 ``VDD`` and ``VSS`` are pins on the block's M9 straps. The abstract blocks M1 to M9 and the cells' threshold-voltage layers (``LVTN``, ``LVTP``, ``SLVTN``, ``SLVTP``) over the whole outline, so the top routes nothing across the block. The supplies reach the grid only through the bumps over the outline, and the grid takes no current across the block's edges.
 
@@ -147,39 +157,41 @@ Fourteen package bumps lie over the outline, in two rows. Positions are bump cen
      - x (um)
      - Supplies, from the west
    * - ``B0_0`` to ``B0_6``
-     - 8.75
-     - 18.507 + 50 k, k = 0 to 6
+     - 9.965
+     - 24.339 + 50 k, k = 0 to 6
      - ``VDD``, ``VSS``, alternating
    * - ``B1_0`` to ``B1_6``
-     - 58.75
-     - 18.507 + 50 k, k = 0 to 6
+     - 59.965
+     - 24.339 + 50 k, k = 0 to 6
      - ``VSS``, ``VDD``, alternating
 
-The package's bumps lie on a 50 um grid with ``VDD`` and ``VSS`` in a checkerboard. The block's bumps land on it when the origin sits 18.507 um west and 8.75 um south of a ``VDD`` grid point, which ``B0_0`` then meets. A mirrored placement would put ``VSS`` bumps where the grid has ``VDD``. Every pad lies inside the outline.
+The package's bumps lie on a 50 um grid with ``VDD`` and ``VSS`` in a checkerboard. The block's bumps land on it when the origin sits 24.339 um west and 9.965 um south of a ``VDD`` grid point, which ``B0_0`` then meets. A mirrored placement would put ``VSS`` bumps where the grid has ``VDD``. Every pad lies inside the outline.
 
 Supply
 ------
 
-The figures below are those of the whole sign-off of the release 3.0 layout, at TT and 0.7 V, with ``clk_core`` at 833 ps. Release 2.0 drew 70.5 mW in the partition pass and 61.9 mW in the set pass at 943 ps, with 2.30% of drop at 1.25 times (run ``r20_release``).
+The figures below are those of the whole sign-off of the release 4.0 layout, at TT and 0.7 V, with ``clk_core`` at 833 ps. Release 3.1 drew 73.75 mW in the partition pass and 63.8 mW in the set pass, with 2.39% of drop at 1.25 times (run ``r25_release``).
 
-.. list-table:: Run ``r23_release``
+.. list-table:: Run ``r31_layout``, sign-off with ``--record``
    :header-rows: 1
 
    * - Figure
      - Measured
      - At 1.25 times
    * - Peak power, partition pass from 224 to 1077 ns of the workload run
-     - 73.9 mW
-     - 92.4 mW
+     - 75.47 mW
+     - 94.34 mW
    * - Power of the set pass from 3278 to 3396 ns of the same run
-     - 63.7 mW
-     - 79.6 mW
+     - 64.99 mW
+     - 81.24 mW
    * - Supply current
-     - 106 mA
-     - 132 mA
-   * - Worst static drop inside the block (``VSS``)
-     - 2.04% (14.3 mV)
-     - 2.55% (17.8 mV)
+     - 108 mA
+     - 135 mA
+   * - Worst static drop inside the block (``VDD``)
+     - 1.95% (13.7 mV)
+     - 2.44% (17.1 mV)
+
+The partition pass draws more than the plan's goal of 75.0 mW (*Set-intersection engine*, Release 4.0, Power and goals). A memory test draws less than the partition pass by the kit's register file tables, and is not a case of the drop check of its own.
 
 The peak workload is the higher of a partition pass and a set pass of the testbench's workload run, which is the partition pass. The drop report gives both windows and fails if the set pass ever draws more than the window at which the drop is judged. The twelve register files are counted at 4 mW each and glitches are not counted, so the power is an estimate. The drop assumes ideal supplies at the bumps, so the drop in the package and the bumps comes on top of it.
 
@@ -188,7 +200,7 @@ Clocks
 
 ``clk_core`` (833 ps) clocks the engine and both ports of every SRAM. ``hclk`` (2 ns) clocks only the AHB slave. The two are asynchronous, and the AHB bridge works at any ratio of their periods, provided that ``hresetn`` meets its minimum length in cycles of both clocks (see Resets).
 
-The ``clk_core`` tree reaches the flip-flops 338.9 to 364.1 ps after the pin at SS and 221.0 to 240.4 ps at FF, and the register files 248.8 to 259.6 ps and 162.2 to 173.5 ps (the flow's extraction of run ``r22_layout``). The ``hclk`` tree takes about 90 ps at SS, by the tree builder's estimate. The timing models fold these latencies into their arcs, so the chip's clock tree is balanced against the models, not against a separate latency figure.
+The ``clk_core`` tree reaches the flip-flops 332.2 to 354.7 ps after the pin at SS and 213.1 to 233.2 ps at FF, and the register files 248.9 to 260.2 ps and 163.6 to 174.1 ps (the flow's extraction of run ``r31_layout``). The ``hclk`` tree takes about 60 to 125 ps at SS, by the tree stage's estimate. The test registers' flip-flops are clocked only in scan test and have no ``clk_core`` arrival in ``func``. The timing models fold these latencies into their arcs, so the chip's clock tree is balanced against the models, not against a separate latency figure.
 
 Port budgets
 ------------
@@ -256,20 +268,20 @@ Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the `
      - Clock
      - Flip-flops
      - ``scan_out``
-   * - 0, 1, 3 to 6, 8 to 11, 13, 14
+   * - 0 to 2, 4 to 10, 12 to 14
      - ``clk_core``
-     - 1,057
-     - inverted
-   * - 2, 7, 12
-     - ``clk_core``
-     - 1,058
+     - 1,130
      - not inverted
+   * - 3, 11
+     - ``clk_core``
+     - 1,129
+     - inverted
    * - 15
      - ``hclk``
      - 81
      - inverted
 
-The lengths are those of runs ``r14_closure``, ``r19_layout`` and ``r22_layout``, which have the same flip-flops. Every scan flip-flop passes its data inverted, so a chain of odd length shows ``scan_in`` inverted at ``scan_out``. Where a chain passes from one clock-gate branch to another, a lockup latch on the launching branch holds the data for half a cycle and adds no stage. Release 3.0 has 562 of them (release 2.0 561, release 1.1 77), because each of its 555 clock gates makes a branch of its own. The layout records every chain, stage by stage, in ``scan_chains.csv`` beside its databases (chain, position, instance and output pin).
+The lengths are those of release 4.0's layout (run ``r31_layout``): 17,029 flip-flops, every one of the block's but the four asynchronous stages of the reset synchronizers and the 126 spare flip-flops, which are on no chain. Among them are the memory test's controller and comparators and the twelve 64-bit test registers. Every scan flip-flop passes its data inverted, so a chain of odd length shows ``scan_in`` inverted at ``scan_out``. Where a chain passes from one clock-gate branch to another, a lockup latch on the launching branch holds the data for half a cycle and adds no stage. Release 4.0 has 590 of them (release 3.0 562, release 1.1 77), because each clock gate makes a branch of its own. The hand-off's ``sie_scan_chains.csv`` records every chain, stage by stage (chain, position, instance and output pin), and is release 4.0's own: releases 3.1 to 3.3 had chains of 1,057 and 1,058 flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -291,12 +303,22 @@ The lengths are those of runs ``r14_closure``, ``r19_layout`` and ``r22_layout``
      - 0
      - both 10 ns
 
-With ``scan_en`` high the clock gates are open through their test pins. With ``scan_mode`` high both resets are held inactive and the register files are not written. In capture each clock gate follows its enable. Capture has no constraints of its own, and its paths are the functional ones at the shift rate. The register files have no memory test, and scan covers neither their contents nor the paths to and from their pins.
+With ``scan_en`` high the clock gates are open through their test pins. With ``scan_mode`` high both resets are held inactive, the register files are not written, and the logic takes its register file read data from the test registers, which capture the write side in each capture. In capture each clock gate follows its enable. Capture has no constraints of its own, and its paths are the functional ones at the shift rate. Scan covers neither the register files' contents nor their own pins, which the memory test covers (Test).
 
 Test
 ----
 
-Release 3.3 hands off stuck-at patterns for release 3.2's layout, ``sie_stuck_at.stil`` (STIL, IEEE 1450), with the fault list ``sie_faults.csv`` and the coverage report ``sie_coverage.rpt`` (``make ECO=done views`` writes them to ``build/done/handoff/``). The patterns follow the protocol of the *Scan* table and of *Set-intersection engine*, Test:
+Memory test
+~~~~~~~~~~~
+
+The block tests its register files itself, in functional mode at ``clk_core`` (*Interface*, Memory test). Software or the chip's test controller, through the AHB-Lite slave, waits until no job list runs, writes 1 to ``BIST_CTRL`` (0x040), polls ``BIST_STATUS`` (0x044) until ``BUSY`` clears, and reads ``FAIL``, the failing files in ``FAILED`` and the first failing compare in ``BIST_FAIL`` (0x048). The test takes 26,902 ``clk_core`` cycles from the start to ``BUSY`` clear, 22.4 us at 833 ps, and tests the stager lanes' four files, then each probe pipeline's four banks. A test started while a job list runs is ignored and sets ``ERROR.BIST``, and a job list started while a test runs is ignored and sets ``ERROR.START``. A core reset stops a test and clears its result. After a test the register files hold test data, which no pass reads, so a job list can start at once.
+
+The memory test detects cells stuck at 0 or 1, transition faults, address decoder faults, coupling between words and state coupling between the bits of a word, and stuck data bits of both ports, in every word of the twelve files. It does not detect a read enable stuck active. It runs at one clock rate, so it is no test of the files' timing at speed beyond ``clk_core``'s period.
+
+Stuck-at patterns
+~~~~~~~~~~~~~~~~~
+
+Release 4.0 hands off stuck-at patterns for its own layout, ``sie_stuck_at.stil`` (STIL, IEEE 1450), with the fault list ``sie_faults.csv`` and the coverage report ``sie_coverage.rpt`` (``make views`` writes them to ``build/sie/handoff/``). The patterns follow the protocol of the *Scan* table and of *Set-intersection engine*, Test:
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +330,7 @@ Release 3.3 hands off stuck-at patterns for release 3.2's layout, ``sie_stuck_at
    * - ``scan_en``
      - 1 in load and unload, 0 in capture
    * - ``clk_core``, ``hclk``
-     - 10 ns vectors, rising at 5 ns and falling at 8 ns: both in every shift vector, exactly one in each capture
+     - 10 ns vectors, rising at 5 ns and falling at the end of the vector: both in every shift vector, exactly one in each capture
    * - ``scan_in[15:0]``
      - Applied at 0 ns, 0 in capture
    * - ``scan_out[15:0]``
@@ -318,17 +340,18 @@ Release 3.3 hands off stuck-at patterns for release 3.2's layout, ``sie_stuck_at
    * - Every other output
      - Not observed
 
-A pattern names its capture clock, and the chip's test controller must pulse that clock alone, since the patterns were not generated for both clocks in one capture. The first pattern is the chain test, the flush pattern loaded twice. The test starts with the setup vector of the file, and the chain test's loads let the reset synchronizers settle. The block needs nothing else from the chip in test.
+A pattern names its capture clock, and the chip's test controller must pulse that clock alone. The first pattern is the chain test, the flush pattern loaded twice. The block needs nothing else from the chip in test, and the memory test needs no test pin.
 
-The patterns take as unknown the register files' read data, ``list_started``, which release 3.2 holds in a flip-flop on no chain (the one departure from full scan), and every functional input. With them, the patterns detect 84.61% of the 380,160 collapsed faults, a test coverage of 91.74% (89.62% of the 482,576 uncollapsed faults), in the chain test and 8,877 capture patterns, 94.1 ms at 10 ns (run ``r28_test``). The plan's target of 93.2% is not met: the causes are in the coverage report by reason and unit, and in the run record. Release 3.1 has no patterns of its own.
+The patterns take as unknown the register files' own read data, which the logic does not see in scan test, the unused spare flip-flops and every functional input. With them the patterns detect 87.09% of the 434,711 collapsed faults, a test coverage of 95.99% (93.57% of the 555,572 uncollapsed faults), in the chain test and 13,694 capture patterns, 155.1 ms at 10 ns (run ``r32_test``). A second run of the generator with the functional inputs set by the patterns and the functional outputs strobed reaches 97.51% (97.16% uncollapsed), which is what the chip's own ATPG can reach with the block's netlist among its neighbours' scan cells. Both meet the plan's targets (95.5% and 97.0%, with at most 0.5% not detected: 0.167% and 0.164%). Release 3.3's patterns, for release 3.2's layout, reached 91.74%.
+
+The faults that scan cannot reach are the register files' own pins (4,224 collapsed), the test multiplexers' macro-side inputs (2,526), the faults that only a functional port controls or observes (about 5,300, in the first run), and the clock pins that neither shifting nor capture shows (657). The memory test covers the register files' pins that the function uses.
 
 The chip's own test must add:
 
-- a test of the block's boundary, since the faults that only a functional input controls or only a functional output observes are ATPG untestable here (the ``inputs`` and ``outputs`` reasons of the report). Part of them lie inside the block, behind the input buffers and ahead of the output buffers, where an interconnect test alone cannot reach, so the chip's own ATPG must take the block's netlist (``sie.v``) with this protocol for them, or an all-layer release must add wrapper cells;
-- a memory test of the twelve register files, whose array, read path and write path the patterns do not cover, and which the block has no test logic for;
+- a test of the block's boundary, since the faults that only a functional input controls or only a functional output observes are ATPG untestable here (the ``inputs`` and ``outputs`` reasons of the report). The second figure above is what the chip's own ATPG reaches with the block's netlist (``sie.v``) and this protocol, with the neighbours' scan cells driving and observing the ports;
 - at-speed test, which these patterns are not.
 
-The hand-off's ``sie_scan_chains.csv`` is the chain record, stage by stage, lockup latches included, and the STIL file's scan structures give each chain's length, inversion and clock. Shift power with the patterns' random fill was not measured.
+Shift power with the patterns' random fill was not measured.
 
 At-speed test of transition faults would need launch-on-capture pulse pairs from the chip's clock controller at each clock's own period (``clk_core`` at 833 ps, ``hclk`` at 2 ns), one clock per pattern as here, with ``scan_en`` settled low before the launch edge. The capture paths would then be the functional paths within each clock, timed in ``func``, while the crossings between the clocks, the paths from the reset synchronizers and the register files' paths would be masked or held out. The block's timing models and constraints would need a capture mode for that.
 
@@ -353,7 +376,7 @@ The kit's ``fakeregfile_128x64`` comes with no simulation model and states no re
      - A read and a write of the same word at one edge complete the write. The read word may be the old word, the new word or unknown.
      - Probe pipelines, whenever two consecutive keys fall in one set, and they then take the set from their bypass register. The stager lanes never read a word at the edge that writes it.
 
-The project's model meets all three, and returns the old word on a read during a write. The replacement's clock to read data and write setup must fit the one-cycle loop of the probe pipelines that the specification budgets (*Set-intersection engine*, Set pass). Its contents need no reset, because the probe pipelines' fresh bits and the stager lanes' free maps decide which words are read. The wrapper holds the write enable low in test mode.
+The project's model in ``sim/`` meets all three and returns the old word on a read during a write. The model that the sign-off's benches take returns an unknown word there, as a replacement may, and the memory test never reads a word at the edge that writes it. The replacement's clock to read data and write setup must fit the one-cycle loop of the probe pipelines that the specification budgets (*Set-intersection engine*, Set pass, and Release 4.0, Set update loop), with the wrapper's one AND-OR gate on each input pin and its test multiplexer on the read data. Its contents need no reset, because the probe pipelines' fresh bits and the stager lanes' free maps decide which words are read. In test mode the wrapper holds the write enable low and gives the logic its test register in place of the read data.
 
 Hand-off views
 --------------
@@ -381,6 +404,14 @@ Hand-off views
      - Bump map: name, supply and centre of every bump over the outline
    * - ``sie_spares.csv``
      - Spare map: instance, cell, function, island, origin (um), orientation and tie cell of every spare and tie cell
+   * - ``sie_stuck_at.stil``
+     - Stuck-at patterns of run A (functional ports unknown), with the chain test first (Test)
+   * - ``sie_faults.csv``
+     - Every fault of the final netlist with its class, reason, unit and, where detected, its pattern and named bit
+   * - ``sie_coverage.rpt``
+     - Coverage of both generator runs by class, reason and unit, collapsed and uncollapsed, against the plan's targets
+   * - ``sie_scan_chains.csv``
+     - The chain record of the final layout, stage by stage, lockup latches included
    * - ``sie_ir.rpt``
      - Static drop: the workload run and window, the power, and each rail's worst drop with its place and instance, at the measured power and at 1.25 times, against the limits
 

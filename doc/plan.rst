@@ -1240,6 +1240,227 @@ The test generator is the project's own (``atpg/``), with small cases of its own
 
 The patterns are validated in the simulator, independently of the generator, on the final netlist with the cell models of the scan shift simulation, from an unknown start (every flip-flop, latch, register file word and ``list_started`` unknown). Each unmasked ``scan_out`` bit is compared, and an unknown or wrong one fails. The first and last patterns and 8 patterns drawn with a fixed seed run with full serial loads and unloads, and every pattern runs with the chains' contents loaded directly into the flip-flops after four shift edges in ``scan_mode`` and unloaded directly. Faults planted in the same build of the netlist, selected at run time, show that each of 240 detected faults drawn with a fixed seed, every pin of every cell type among them, fails its first detecting pattern at the named bit, and each chain test fault the flush run serially. Each of 200 undetectable faults drawn with a fixed seed is proved undetectable by ABC's ``cec`` on the single-frame capture model against a copy holding the fault, with every flip-flop cut and the unknown sources and the protocol's constants free. 200 ATPG-untestable faults are simulated over the patterns, and the record says how many were detected after all. The sample sizes keep the checks within about 20 minutes of ``make signoff`` (measured in the test run's record).
 
+Release 4.0: memory test and scan access
+----------------------------------------
+
+Release 4.0 is an all-layer revision of release 3.2. It keeps release 3.2's function (``STATUS.DONE`` is part of the RTL), every port's cycle-by-cycle behaviour, the workload figures, the two fixed latencies, ``PROBE_PIPELINES = 2`` and the twelve register files, and adds a memory test of the register files (BIST) on the AHB-Lite slave and scan access to their read and write sides, so that the stuck-at test reaches the logic around them. ``ID`` reads 0x53494503. The ports, their names, edges and order are release 2.0's, and the clocks, modes, port budgets, uncertainty, OCV and corners are those of release 3.0 (``clk_core`` at 833 ps at SS as the goal). No test pin is added, since the AHB-Lite slave serves the memory test. The layout is built again from synthesis on a new outline. Release 3.2's patches, its ECO stage and its sign-off configuration leave main, which builds release 4.0 alone, and releases 1.0 to 3.3 are built at their commits.
+
+Memory test
+~~~~~~~~~~~
+
+One controller (``sie_mbist``) tests the register files in three groups of four, one group after another: the stager lanes' files, then probe pipeline 0's banks, then probe pipeline 1's. It drives one address, data and enable bus that every wrapper (``sie_sram_2p``) takes in place of its unit's ports while its group is selected, and each wrapper's read data goes to a comparator of its own (``sie_mbist_compare``), which records a failing word and its lowest failing bit one edge after the read. The order, the backgrounds, the run time and the registers are given in the interface document (Memory test).
+
+March C- reads every word with both values after each write, in rising and in falling address order. On each file it detects cells stuck at 0 or 1, transition faults, address decoder faults (no word, several words or the wrong word reached), and coupling faults between any two words, neighbours included. The seven backgrounds are the solid one and the six stripes of 1, 2, 4, 8, 16 and 32 bits, so every pair of bits of a word is written both equal and unequal, and state coupling between two bits of one word is detected too. Coupling by a transition within a word is not assured, since a word write changes both bits at one edge. A read or write data bit of the ports stuck at 0 or 1 fails the first read of the other value, so the macros' data and address pins, which scan cannot test (Scan access), are covered in this way. A read enable stuck active is not detected, since an extra read changes no word.
+
+A word is never read at the edge that writes it, since a replacement macro may return the new word or an unknown one there (integration notes, Register file). In an element that reads and writes, a word is read at one edge and written at the next, and the next word is read only at the edge after that write, so that a coupling fault that the write of one word causes in its neighbour is seen when the neighbour is read. Pairing each read with the previous word's write at one edge would halve the time but miss the idempotent coupling of a word onto the next one in the address order, which the memory test bench showed with a planted fault. With 128 words an element that reads and writes takes 256 edges, a background 1,281, a group 8,967 and the whole test 26,901 edges, 22.4 us at 833 ps.
+
+The test may run only while no job list runs, and a job list may not start while the test runs (interface document, Where requests meet). The stager lanes and probe pipelines are then idle. The wrapper selects the test's enable, addresses and data by the group's registered select, so a functional write during a test would be ignored rather than merged, and a simulation check in the wrapper fails if a unit drives its write enable while its group is under test. After a test the register files hold test data. No pass reads it: the stager's word counts and the probe pipelines' fresh bits, which hide a reset's or a scan shift's contents, are cleared at the start of every pass in the same way. The controller's flip-flops sit behind their own clock gate, open only while a test runs, while a start is taken and in reset, and each comparator's behind one open only at its compare edge. A comparator masks its read data with the group's select, so its exclusive-OR and priority trees stay still while the unit reads in functional operation. The test registers' gates are open only in scan test.
+
+The kit's register file tables charge 1.345 pJ at each edge of each clock pin, with or without an access, and 0.013 pJ a transition of each other input pin. At one read and one write a cycle, with about 20 input pins changing, a file takes 2 x 2 x 1.345 + 20 x 0.013 = 5.6 pJ a cycle, 6.8 mW at 833 ps (estimate, from the typical table alone). That is more than the 4 mW that the specification counts for a file in the workloads, so the test runs one group of four at a time. By the same tables a file that is only clocked takes 5.4 pJ, 6.5 mW, in the test and in the workloads alike: the twelve files then take 78.9 mW with one group under test, about the 78.5 mW that the tables give them in the partition pass (four stager files writing), and 81.2 mW with all twelve under test. Testing by group keeps the register files' draw within 0.4 mW of the peak workload's by the tables, and the group under test draws 5% more than a clocked file. The drop check counts every file at the specification's 4 mW in the workload, and no drop case of its own is run for the test.
+
+Scan access
+~~~~~~~~~~~
+
+Run ``r28_test`` left 12,914 collapsed faults ATPG untestable in the read data of the register files and the logic that it alone decides, and 2,689 on their write side (address, data and enables observed only at the macro pins). Three structures were weighed against these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Structure
+     - Reaches
+     - Cost
+   * - Test register per file: read data from a 64-bit scan-loaded register in test, which captures the write side
+     - the read-data shadow and the write-side logic, all but the macro pins and the multiplexers' macro-side inputs
+     - 768 flip-flops, 768 multiplexers and 192 XOR gates; one multiplexer level on read data
+   * - The probe pipelines' bypass register forced in test
+     - the loop logic after the bypass multiplexer only, which scan already reaches by loading ``read_bypass``; not the bank compare or the stager lanes
+     - a gate on the select; almost nothing gained
+   * - Register file writes allowed in capture, the generator modelling the macro over two frames
+     - the same logic as the test register, from patterns that write and then read a word
+     - a sequential generator with a memory model, and macro writes in test, which the protocol forbids
+
+The test register is taken. Each wrapper holds a 64-bit register (``test_word``) behind a clock gate whose enable is ``scan_mode``, so that it is clocked only in scan test. With ``scan_mode`` high the unit and the comparator take their read data from it, and at each capture it takes the write data as driven to the macro, bits 15 to 0 exclusive-ORed with the write enable, the read enable and both addresses. The comparator stands after the multiplexer, so scan reaches it too. The macros' own pins stay untestable by scan under this protocol: scan writes nothing, and the test register sees the net that drives a macro pin but not the pin's own branch. That is about 3,340 collapsed faults on the pins that the function uses, which the memory test covers. The faults that the test register makes testable are therefore about 12,914 + 2,689 - 3,340 = 12,263 (estimate from run ``r28_test``'s reasons). The test register observes the functional and the test write enable apart, ahead of the gate that blocks writes in test mode, since the enable at the pin is constant in scan test.
+
+Set update loop
+~~~~~~~~~~~~~~~
+
+The loop runs from the bank read data and the registered key through the four-way compare to the banks' write enables, to the write data bits that it computes (valid, side A and side B) and to the bypass registers. Its margin was measured on release 3.1's final database at SS with the flow's extraction, endpoint by endpoint (``flow/loop_slack.tcl``, run ``r30_loop``):
+
+.. list-table:: Release 3.1's loop at SS (833 ps)
+   :header-rows: 1
+
+   * - Endpoint
+     - Worst slack
+     - Worst path starts at
+   * - Bank write enable (``wen_in``)
+     - +54.3 ps
+     - the key register
+   * - Valid and side A data bits (``wdata_in[60]``, ``[61]``)
+     - +49.0 ps
+     - the key register
+   * - Side B data bit (``wdata_in[62]``)
+     - +53.5 ps
+     - the key register
+   * - Any endpoint through the bank read data
+     - +99.2 ps (at ``wdata_in[60]``)
+     - the register file
+   * - Bypass registers
+     - +130.2 ps
+     - the key register
+
+An added logic level costs 31 to 36 ps at SS, so a multiplexer on the write enable or on the computed data bits would leave 13 to 23 ps. The structures are placed so that the loop keeps most of its margin:
+
+.. list-table:: Loop budget, SS Liberty delays at 30 ps slew and 3 fF
+   :header-rows: 1
+
+   * - Endpoint
+     - Change
+     - Delay added
+     - Expected slack
+   * - Write enable
+     - The wrapper's existing test-mode gate becomes ``(write_enable & functional) | test_write``, one AND-OR gate (AO21), with both side terms from registered or static signals
+     - about 0 ps (OA21x2 28.7 ps, AO21x2 24.7 to 31.6 ps)
+     - +54 ps
+   * - Valid and side data bits
+     - A select of the test's data by the group's registered select, ``(data & ~select) | (test_data & select)`` (AO22)
+     - 30 ps (AO22x2)
+     - +19 ps
+   * - Key data bits, addresses
+     - The same select, on registered signals (the key register, the set address)
+     - off the loop
+     - unchanged
+   * - Read data
+     - The test register's multiplexer on the bank read data, and the select above where the path ends at a data bit
+     - 30 ps and 30 ps
+     - +39 ps
+   * - Bypass registers
+     - none
+     - none
+     - +130 ps
+
+An OR of the test's data into the loop's bits would save about 2 ps over the AO22 but would hold only while the unit keeps those bits low, so the select is used. The structures were tried at placement and with the tree built, before the layout (run ``r30_loop``). At placement, with ideal clocks and no timing repair, the test multiplexer came out of synthesis as a weak AO32 driving four loads and the loop lost 122 ps against release 3.1's placed database. With the tree built and the design repaired, the loop's worst endpoint was +40.7 ps against +25.5 ps for release 3.1 at the same stage, the register file inputs kept within a few picoseconds of release 3.1's margins (stager write address +31.4 ps, the least), and the worst path through the read data ended at a comparator (+19.1 ps), so no register was added on the test bus.
+
+Ports and other sources
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``list_started`` is an ordinary flip-flop of the registers and sits on a chain, so every flip-flop of the block is on a chain but the four asynchronous stages of the reset synchronizers and the unused spares. Run ``r28_test`` counted 4,181 collapsed faults controlled only by the functional inputs and 1,134 observed only at the functional outputs. Wrapper cells would take a flip-flop and a multiplexer for each of the 994 functional port bits (361 inputs and 633 outputs), about 2,000 cells, and put a multiplexer on every port path, among them the worst setup path of release 3.3 (``in_tlast`` to the ``in_tready`` flip-flop) and the north and east budgets that release 3.0 closed with little to spare. They would add about 5,300 faults, 1.4 points, to the coverage with the ports unknown, which the targets below do not need. The boundary therefore stays the chip's, as the integration notes say, and the second generator run gives the figure with the ports controlled and observed, as the chip's own test generator sees the block among its neighbours' scan cells.
+
+Of the 3,763 possibly detected faults of run ``r28_test``, 3,115 were scan enables stuck low at flip-flops whose functional input is unknown while the flush shifts, so that the faulty flip-flop takes an unknown at every shift edge. Most of those inputs came from the register files' read data and the functional inputs. In release 4.0 the read data comes from the test registers, which shift known values, so most of these faults are detected by the chain test. The rest take a functional input, or an unknown that circles through the damaged chain, at their flip-flop. Each fault that the chain test leaves possibly detected is simulated with the fault in place over the first four capture patterns of each clock, from an unknown start, through their load, capture and unload, and is detected (``pattern-shift``) where a known bit of an unload differs from the expected one. Starting from unknown is conservative for any history before the pattern, and the credit costs no tester time. Other shift data in the chain test would not remove the unknown sources that remain, so no chain test pattern was added.
+
+Test targets
+~~~~~~~~~~~~
+
+The protocol is release 3.3's (Test, Protocol). The targets are on the collapsed faults of the final netlist, from the project's generator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Functional ports
+     - Test coverage
+     - Not detected
+   * - Hand-off patterns
+     - inputs unknown, outputs unobserved
+     - at least 95.5%
+     - at most 0.5%
+   * - Ports controlled
+     - inputs set by the patterns, outputs strobed
+     - at least 97.0%
+     - at most 0.5%
+
+The uncollapsed figures, the pattern count and the test time at 10 ns are reported with no target. The ceiling is counted on release 4.0's synthesized netlist by the generator's structural pass, with the macro pins, the test multiplexers' macro-side inputs and the comparators as causes of their own, and with the classes that run ``r28_test`` found only in generation added as measured there (1,397 untestable found by the search, 628 clock faults, and the 648 possibly detected faults other than the scan enables, 2,673 in all). The structural pass needs the chains, so it was counted on the final netlist, whose logic is the synthesized netlist's with the scan cells, repair buffers and spares (run ``r32_test``):
+
+.. list-table:: Ceiling on the collapsed faults of the final netlist
+   :header-rows: 1
+
+   * - Cause
+     - Ports unknown
+     - Ports controlled
+   * - Register file pins (``regfile-pin``)
+     - 4,224
+     - 4,224
+   * - Test multiplexers' macro-side inputs (``test-mux``)
+     - 2,526
+     - 2,526
+   * - Comparators (``bist-compare``)
+     - 12
+     - 12
+   * - Register files' write and read sides and clocks, beyond the above
+     - 199
+     - 199
+   * - Functional inputs, value and blocked
+     - 3,588
+     - \-
+   * - Functional outputs
+     - 1,133
+     - \-
+   * - Protocol constants, flip-flops off the chains
+     - 132
+     - 132
+   * - Possibly detected: clock gates with their clock stuck high, and scan enables stuck low behind functional inputs
+     - 889
+     - 620
+   * - Blocked before generation
+     - 12,703
+     - 7,713
+   * - Of the faults that are not undetectable (398,602)
+     - ceiling 96.81%
+     - ceiling 98.06%
+   * - With run ``r28_test``'s generation-only classes (2,673)
+     - ceiling 96.14%
+     - ceiling 97.39%
+
+The comparators count only 12 faults, since their inputs come from the test multiplexers and scan reaches them. With the generation-only classes of run ``r28_test`` the ceilings stand 0.64 and 0.39 points above the targets, not the one point that the plan asks for, and no structure was added for that margin: port wrapper cells, the one structure left, would raise the first run's ceiling by the functional port rows (about 4,700 faults, 1.2 points) at the cost given above. The runs themselves met both targets (run ``r32_test``), which the coverage check judges.
+
+Chains
+~~~~~~
+
+The scan stage stitches 16 chains over the new flip-flops, balanced on the placement as in release 3.1, with lockup latches where a chain passes from one clock gate's branch to another's, one chain on ``hclk``, ``scan_en`` on the clock gates' test pins and ``scan_mode`` holding the resets inactive. The memory test's flip-flops and the test registers are on the chains. The chain record handed off is release 4.0's own.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+Release 2.0's outline holds 52.6% of the synthesized netlist of release 3.1 (53.4% with the spares), so it has no room for the test logic. The synthesized netlist of release 4.0 holds 50,038 cells and 8,603 um2 of standard cells besides the 3,371 um2 of the twelve macros, which at the starting utilization of 53% give a core of about 22,592 um2. At five to one with the 2.16 um margin, the core is 243 rows of 0.27 um (65.61 um) by 6,377 sites of 0.054 um (344.358 um), and the die is 348.678 x 69.93 um (24,383.1 um2, 4.99 times as long as tall), within the specification's 25,516 um2. The die is 11.664 um longer and 2.43 um taller than release 2.0's. The floorplan stage fixes these figures, and the floorplan targets check holds the die to them. The regions keep release 2.0's rule, their widths from the units' register area: control 35.7 um, front end 163.7 um, probe 143.4 um and result 1.5 um. The memory test controller stands in the registers unit (``u_registers.u_mbist``) and counts with the control region, and each comparator and test register with its unit.
+
+The pins keep release 2.0's edges and order, which are release 1.1's (``flow/pin_order.csv``, generated by ``scripts/pin_order.py`` from release 1.1's final DEF): each pin goes on the nearest free track at its share of the new front end's width (north and south) or of the die's height (west and east), at least two tracks from its neighbour. Sign-off's ``[frozen]`` keeps the ports and the pin order against release 2.0's final DEF. The bumps stay at 50 um pitch in two rows centred on the height, with the columns centred on the new length.
+
+Spares
+~~~~~~
+
+The spare islands follow release 3.1's plan and script (Release 3.1, Spare cells) on the new regions, with the same mix. Every second island of the west region clocks its three flip-flops from ``hclk``, so that a metal-only change of the AHB-Lite slave finds flip-flops of its own clock. The regions of the islands move with the floorplan's: west x 2 to 70 um, front end 70 to 201.6 um, dispatcher 201.6 to 239.6 um, probe 239.6 to 327.6 um and result 327.6 to 346.5 um, each with release 3.1's pitch and rows. The flip-flops of the west islands whose column and row add up to an odd number are on ``hclk``, a checkerboard, so that each clock keeps an island within one pitch of every point of the region. ``scripts/spare_islands.py`` gives 42 islands (``flow/spare_islands.csv``, generated and committed): 20 in the west region, ten of them on ``hclk``, ten in the front end, eight by the dispatcher, three in the probe region and one by the result packer, 1,218 cells. A spare clock gate takes its clock from its own island's clock tree, ``clk_core`` or ``hclk``, in the way that the integration notes give for ``clk_core``.
+
+Power and goals
+~~~~~~~~~~~~~~~
+
+Release 3.0's power goals stay, with the memory test and the test registers idle and their clocks gated in ``func``: partition pass at most 75.0 mW, set pass at most 65.0 mW and clock network at most 7.0 mW. Static IR drop stays at most 3% per rail at 1.25 times the peak, with the grid as built on the new outline. The test logic adds leakage and the switching of the test multiplexers, which the functional read data passes. The goals of cells and area are derived again from release 4.0's netlist and outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Value
+     - Derivation
+   * - ``period_clk_core_ns``
+     - at most 0.833
+     - Release 3.0's speed grade
+   * - Power over the partition pass, and over the set pass
+     - at most 75.0 and 65.0 mW
+     - Release 3.0's goals
+   * - Clock network power
+     - at most 7.0 mW
+     - Release 3.0's goal
+   * - Synthesized cells
+     - at most 51,000
+     - Release 4.0's 50,038 with room for a small change
+   * - Placed cells
+     - at most 64,500
+     - 63,014 placed in the trial layout (run ``r30_loop``'s build, spares and ties included) with room for the repair
+   * - ``die_area_um2``
+     - at most 24,384
+     - The outline above
+
+Sign-off's ``[frozen]`` keeps ``ports`` and ``pin_order`` against release 2.0's final DEF. The outline, the pin places and the bump map are new.
+
 Verification
 ------------
 
@@ -1254,7 +1475,7 @@ The top-level testbench was written from the specification by an engineer who di
      - Contents
    * - ``workload``
      - Partition pass and set passes at full rate, the three figures, the activity for power
-   * - ``partition`` (two seeds)
+   * - ``partition``
      - Back-pressure, stagers filled and held, partial groups, empty sides, side change, counts
    * - ``recursion``
      - Job lists with pairs over capacity, overflow at every level, slices down to unresolved pairs
@@ -1263,7 +1484,9 @@ The top-level testbench was written from the specification by an engineer who di
    * - ``malformed``
      - Mixed keep bits, reserved bits, TUSER against the job, START while busy
    * - ``registers``
-     - Every register, unmapped and malformed accesses, the ERROR clear race
+     - Every register, unmapped and malformed accesses, the ERROR clear race, and from release 4.0 the memory test registers as mapped, a test started while one runs and a clean memory test of every register file, with ``BIST_STATUS.BUSY`` timed to the edge
+   * - ``done``
+     - ``STATUS.DONE`` at the end of every kind of job list, against ``BUSY`` and across resets (release 3.2's run, in place of a second ``partition`` seed)
    * - ``corereset``, ``ahbreset``, ``resets`` (two seeds)
      - Each reset alone in mid-traffic, at its minimum length, both together, in every cycle of an AHB access, and an access in the first cycle after each. ``ahbreset`` then samples a read and a write at each of the first five ``hclk`` edges after ``hresetn`` rises, with ``clk_core`` switched to half the ``hclk`` period in a fixed phase, and checks the edge at which each ends. It ends by repeating its AHB reset sweep across a read and a write at ``clk_core`` periods of 2.9 and 10 ns, with ``hresetn`` held for 8 cycles of the slower clock, back-to-back accesses before and after, and ``CAPACITY`` read twice after each reset.
    * - ``scan``
@@ -1299,7 +1522,7 @@ Mutants were caught at 30 of 30 over all modules and 18 of 20 in control logic o
 
 The project's own checks cover what the sign-off does not: the scan shift simulation through every chain of the final netlist, the four-state simulation in which no control output is unknown after reset, the floorplan and scan targets of the placed design, the SLVT share, the clock report of skew and register file lead, and the static drop at 1.25 times the measured power.
 
-``make signoff`` runs them after the sign-off of release 3.1 and again on release 3.2's changed layout, and ``make -k signoff`` runs every one where another fails.
+``make signoff`` runs them after the sign-off, and ``make -k signoff`` runs every one where another fails.
 
 .. list-table::
    :header-rows: 1
@@ -1320,6 +1543,10 @@ The project's own checks cover what the sign-off does not: the scan shift simula
      - The floorplan targets, and the SLVT share of the final netlist
    * - ``check-gate-timing``
      - The clock gates' enables as a path group of their own at each corner
+   * - ``loop-slack``
+     - The set update loop's worst slack by endpoint and every register file input class on the final layout, reported beside the sign-off's timing
+   * - ``bist-sim``, ``bist-netlist-sim``
+     - The memory test bench on the RTL, every run passing and its self-check failing, and on the final netlist clean and with one planted fault
    * - ``check-spares``
      - Every spare of the placement stage's list in the final layout by database query, with its cell, place, orientation and ties and no output connected, but for the spares that release 3.2 uses, which must be driven and loaded
    * - ``views``
