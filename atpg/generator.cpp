@@ -370,12 +370,10 @@ void Generator::run() {
               aborted_protocol, kept, since(start));
   timings.push_back(since(start));
 
-  // Most aborted faults sit in wide priority encoders: the memory test
-  // comparators' lowest failing bit, the stagers' free maps and address
-  // lists. Their activation needs long runs of equal bits, which the
-  // backtrace breaks by setting one flop at a time by level, so loads with a
-  // strong bias are tried on them. A comparator sees the XOR of two loaded
-  // words, so its difference is sparse enough only at a few bits in 256.
+  // Most aborted faults left sit in wide priority encoders, the stagers'
+  // free maps and address lists. Their activation needs long runs of equal
+  // bits, which the backtrace breaks by setting one flop at a time by level,
+  // so loads with a strong bias are tried on them.
   std::vector<int> aborted;
   for (int fault : search_targets)
     if (faults.records[fault].cls == C_ND) aborted.push_back(fault);

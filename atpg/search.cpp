@@ -101,6 +101,8 @@ Search::Search(const Engine &e, bool free, int backtrack_limit)
   value.assign(sources.size(), -1);
   reach_stamp.assign(model.net_names.size(), 0);
   reach_value.assign(model.net_names.size(), 0);
+  path_stamp.assign(model.net_names.size(), 0);
+  path_value.assign(model.net_names.size(), 0);
 
   // levels to a source, and to an observed point
   cost.assign(model.net_names.size(), FAR);
@@ -119,6 +121,26 @@ Search::Search(const Engine &e, bool free, int backtrack_limit)
     }
     cost[n.net] = best;
   }
+  // stems: a buffer or inverter output stands for its input, so that a
+  // cell fed by a net and its inverted copy (the usual mapping of XOR into
+  // AO and OA cells) is tried with both pins consistent
+  stem.resize(model.net_names.size());
+  inverted.assign(model.net_names.size(), 0);
+  for (int net = 0; net < (int)stem.size(); net++) stem[net] = net;
+  for (int node : model.order) {
+    const Node &n = model.nodes[node];
+    if (n.kind != N_COMB || n.net < 0 || model.clock_net[n.net]) continue;
+    const CellType &type = model.type_of(n.cell);
+    if (type.inputs != 1 || type.outputs != 1) continue;
+    const std::vector<int16_t> &program = type.programs[0];
+    bool copy = program.size() == 1 && program[0] == OP_IN;
+    bool invert = program.size() == 2 && program[0] == OP_IN && program[1] == OP_NOT;
+    int input = model.pin_net[model.pin_of(n.cell, 0)];
+    if ((!copy && !invert) || input < 0 || model.clock_net[input]) continue;
+    stem[n.net] = stem[input];
+    inverted[n.net] = inverted[input] ^ (invert ? 1 : 0);
+  }
+
   distance.assign(model.net_names.size(), FAR);
   for (int cell = 0; cell < (int)model.cell_names.size(); cell++) {
     const CellType &type = model.type_of(cell);
@@ -267,6 +289,7 @@ int Search::status(std::vector<std::pair<int, int>> &objectives) {
   if (seen_net.size() != model.net_names.size()) seen_net.assign(model.net_names.size(), 0);
   if (seen_cell.size() != model.cell_names.size()) seen_cell.assign(model.cell_names.size(), 0);
   generation++;
+  path_generation++;
   bool found = false;
 
   auto visit_cell = [&](int cell) {
@@ -295,7 +318,7 @@ int Search::status(std::vector<std::pair<int, int>> &objectives) {
           seen_net[n.net] = generation;
           queue.push_back(n.net);
         }
-      } else if (!settled_equal(out) && (!observable || (*observable)[n.net])) {
+      } else if (!settled_equal(out) && (!observable || (*observable)[n.net]) && open_path(n.net)) {
         frontier.push_back({cell, node, distance[n.net]});
       }
     }
@@ -331,7 +354,8 @@ int Search::status(std::vector<std::pair<int, int>> &objectives) {
     int net, want, cost;
   };
   std::vector<Choice> choices;
-  std::vector<int> nets;
+  std::vector<int> nets, stems;
+  std::vector<std::vector<int>> members;
   std::vector<Val> values;
   for (const Entry &entry : frontier) {
     const CellType &type = model.type_of(entry.cell);
@@ -358,20 +382,26 @@ int Search::status(std::vector<std::pair<int, int>> &objectives) {
       int source = cell_source[entry.cell];
       if (source >= 0 && value[source] < 0) state_source = source;
     }
-    if ((nets.empty() && state_source < 0) || nets.size() > 10) continue;
+    // nets copied from one stem take one value between them
+    group_inputs(nets, stems, members);
+    if ((stems.empty() && state_source < 0) || stems.size() > 10) continue;
     // the cheapest assignment of them that passes the difference
     // or, where none passes it yet, one that leaves the output open
     int best = -1, best_cost = FAR, open = -1, open_cost = FAR;
     values.assign(nets.size(), v_x());
-    int width = (int)nets.size() + (state_source >= 0 ? 1 : 0);
+    int width = (int)stems.size() + (state_source >= 0 ? 1 : 0);
     for (int combination = 0; combination < (1 << width); combination++) {
       int total = 0;
-      for (size_t index = 0; index < nets.size(); index++) {
-        values[index] = v_const((combination >> index) & 1);
-        total += std::min(cost[nets[index]], 1000);
+      for (size_t group = 0; group < stems.size(); group++) {
+        int bit = (combination >> group) & 1;
+        for (int member : members[group]) {
+          size_t index = std::find(nets.begin(), nets.end(), member) - nets.begin();
+          values[index] = v_const((bit ^ inverted[member]) == 1);
+        }
+        total += std::min(cost[stems[group]], 1000);
       }
       total += noise();
-      Val state = state_source >= 0 ? v_const((combination >> nets.size()) & 1) : v_x();
+      Val state = state_source >= 0 ? v_const((combination >> stems.size()) & 1) : v_x();
       Trial trial{sim, -1, state_source >= 0 ? entry.cell : -1, state, &nets, &values};
       Val out = evaluate(trial);
       if (is_d(out)) {
@@ -389,14 +419,86 @@ int Search::status(std::vector<std::pair<int, int>> &objectives) {
     if (best < 0 && (pending || state_source >= 0)) best = open;
     if (best < 0) continue;
     size_t before = choices.size();
-    for (size_t index = 0; index < nets.size(); index++)
-      choices.push_back({nets[index], (best >> index) & 1, cost[nets[index]]});
-    if (state_source >= 0) choices.push_back({-1 - state_source, (best >> nets.size()) & 1, 0});
+    for (size_t group = 0; group < stems.size(); group++)
+      choices.push_back({stems[group], (best >> group) & 1, cost[stems[group]]});
+    if (state_source >= 0) choices.push_back({-1 - state_source, (best >> stems.size()) & 1, 0});
     // the hardest first, so that a conflict shows early
     std::stable_sort(choices.begin() + before, choices.end(), [](const Choice &a, const Choice &b) { return a.cost > b.cost; });
   }
   for (const Choice &choice : choices) objectives.push_back({choice.net, choice.want});
   return objectives.empty() ? -1 : 0;
+}
+
+void Search::group_inputs(const std::vector<int> &input_nets, std::vector<int> &stems,
+                          std::vector<std::vector<int>> &members) {
+  stems.clear();
+  members.clear();
+  for (int net : input_nets) {
+    int root = stem[net];
+    size_t at = std::find(stems.begin(), stems.end(), root) - stems.begin();
+    if (at == stems.size()) {
+      stems.push_back(root);
+      members.emplace_back();
+    }
+    members[at].push_back(net);
+  }
+}
+
+// an observed cell can still take a difference at this pin: a flop whose
+// clock is known not to pulse keeps its state, and a known scan enable
+// passes one data pin only
+bool Search::captures(int cell, int pin) const {
+  const CellType &type = model.type_of(cell);
+  if (type.kind != SDFF) return true;
+  int base = model.cell_pin0[cell];
+  Val pulse, level;
+  sim.read_clock(base + 3, pulse, level);
+  if ((pulse.zero & 3) == 3) return false;
+  Val enable = sim.read(base + 2);
+  if (pin == base && (enable.one & 3) == 3) return false;
+  if (pin == base + 1 && (enable.zero & 3) == 3) return false;
+
+  // D is taken only with the scan enable low, and where that same signal is
+  // the clock gate's test enable, the gate then pulses only on its ENA
+  int gate = model.flop_icg[cell];
+  if (pin != base || gate < 0) return true;
+  int gate_base = model.cell_pin0[gate];
+  int flop_enable = model.pin_net[base + 2], gate_enable = model.pin_net[gate_base + 2];
+  int site = model.pin_net[fault_pin];
+  if (flop_enable < 0 || gate_enable < 0 || stem[flop_enable] != stem[gate_enable] ||
+      inverted[flop_enable] != inverted[gate_enable] || (site >= 0 && stem[site] == stem[flop_enable]))
+    return true;
+  Val function_enable = sim.read(gate_base + 1);
+  return (function_enable.zero & 3) != 3;
+}
+
+// a path of nets still open from this one to an observed point, without
+// which a frontier cell can pass the difference nowhere
+bool Search::open_path(int net) {
+  if (path_stamp[net] == path_generation) return path_value[net];
+  path_stamp[net] = path_generation;
+  path_value[net] = 0;
+  bool result = false;
+  for (int load : model.net_loads[net]) {
+    int cell = model.pin_cell[load];
+    if (cell < 0) {
+      result = observed_port(load);
+    } else if (observed_cell(cell)) {
+      result = captures(cell, load);
+    } else {
+      const CellType &type = model.type_of(cell);
+      if (type.kind == SDFF || type.kind == MACRO) continue;
+      for (int output = 0; output < type.outputs && !result; output++) {
+        const Node &n = model.nodes[model.cell_node0[cell] + output];
+        if (n.net < 0) continue;
+        Val out = model.clock_net[n.net] ? sim.pulse[n.net] : sim.data[n.net];
+        if (!settled_equal(out) && open_path(n.net)) result = true;
+      }
+    }
+    if (result) break;
+  }
+  path_value[net] = result;
+  return result;
 }
 
 bool Search::controllable(int net) {
@@ -425,7 +527,9 @@ bool Search::controllable(int net) {
 }
 
 bool Search::backtrace(int net, int want, int &source, int &source_value) {
-  std::vector<int> pins;
+  std::vector<int> pins, input_nets, stems;
+  std::vector<std::vector<int>> members;
+  std::vector<Val> member_values;
   for (int depth = 0; depth < 100000; depth++) {
     if (net < 0) return false;
     int node = model.net_driver[net];
@@ -445,7 +549,8 @@ bool Search::backtrace(int net, int want, int &source, int &source_value) {
       Output out = compute(model, trial, node);
       int got = good_lane(model.clock_net[n.net] ? out.pulse : out.data);
       int strength = got == want ? 2 : got < 0 ? 1 : 0;
-      if (strength > best_strength || (strength == best_strength && strength > 0 && input_cost < best_cost)) {
+      bool better = strength == 2 ? input_cost < best_cost : input_cost > best_cost || best_cost == FAR;
+      if (strength > best_strength || (strength == best_strength && strength > 0 && better)) {
         best_strength = strength;
         best_cost = input_cost;
         best_net = input_net;
@@ -453,13 +558,21 @@ bool Search::backtrace(int net, int want, int &source, int &source_value) {
         best_state = state;
       }
     };
-    for (size_t at = 0; at < pins.size(); at++) {
-      int input_net = model.pin_net[pins[at]];
-      bool repeated = false;
-      for (size_t before = 0; before < at; before++) repeated = repeated || model.pin_net[pins[before]] == input_net;
-      if (repeated || !controllable(input_net)) continue;
-      for (int input_want = 0; input_want < 2; input_want++)
-        consider(Trial{sim, input_net, -1, v_const(input_want == 1)}, input_net, input_want, cost[input_net] + noise(), false);
+    input_nets.clear();
+    for (int pin : pins) {
+      int input_net = model.pin_net[pin];
+      if (input_net < 0 || std::find(input_nets.begin(), input_nets.end(), input_net) != input_nets.end()) continue;
+      if (controllable(input_net)) input_nets.push_back(input_net);
+    }
+    group_inputs(input_nets, stems, members);
+    for (size_t group = 0; group < stems.size(); group++) {
+      int root = stems[group];
+      if (!controllable(root)) continue;
+      for (int input_want = 0; input_want < 2; input_want++) {
+        member_values.clear();
+        for (int member : members[group]) member_values.push_back(v_const((input_want ^ inverted[member]) == 1));
+        consider(Trial{sim, -1, -1, v_x(), &members[group], &member_values}, root, input_want, cost[root] + noise(), false);
+      }
     }
     if (own >= 0 && value[own] < 0)
       for (int input_want = 0; input_want < 2; input_want++)

@@ -25,8 +25,13 @@ struct Search {
   std::vector<int8_t> value;        // per source: -1 unassigned, 0, 1
   std::vector<int> cost;            // per net: levels to a source, large where none
   std::vector<int> distance;        // per net: levels to an observed point
+  std::vector<int> stem;            // per net: the net it copies through buffers and inverters
+  std::vector<char> inverted;       // per net: an odd count of inverters from its stem
   std::vector<int> reach_stamp;
   std::vector<char> reach_value;
+  std::vector<int> path_stamp;
+  std::vector<char> path_value;
+  int path_generation = 0;
   int stamp = 0;
   int fault_pin = -1, stuck = 0, clock = 0;
   long backtracks = 0;
@@ -54,6 +59,9 @@ struct Search {
   bool observed_port(int pin) const;
   int status(std::vector<std::pair<int, int>> &objectives);
   bool controllable(int net);
+  bool open_path(int net);
+  bool captures(int cell, int pin) const;
   bool backtrace(int net, int want, int &source, int &source_value);
+  void group_inputs(const std::vector<int> &input_nets, std::vector<int> &stems, std::vector<std::vector<int>> &members);
   Val source_word(int to) const;
 };
