@@ -15,6 +15,10 @@ STATE = {"SDFH": ["QN"], "DFFASRHQN": ["QN"], "DLL": ["Q"]}
 MACRO = "fakeregfile_128x64"
 MACRO_WORDS = 128
 
+# The layout's repair steps also put clock inverter cells on scan paths.
+BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV", "CKINVDC")
+
 
 def read_chains(path):
     """Cells of each chain from scan_in to scan_out, lockup latches included."""
@@ -76,8 +80,8 @@ def trace_chain(netlist, models, chain, cells):
             kind = cell_type(netlist.instances[instance]["cell"])
             if instance == stop and pin == "QN":
                 return instance, latches, inversions
-            if kind.startswith(("BUF", "INV")):
-                inversions += kind.startswith("INV")
+            if kind.startswith(BUFFERS + INVERTERS):
+                inversions += kind.startswith(INVERTERS)
                 net = netlist.net(instance, "A")
             elif kind.startswith("DLL"):
                 latches.insert(0, instance)
@@ -182,6 +186,7 @@ def build(arguments):
     unchained = []
     unknown = []
     start = []
+    macros = []
     for instance in netlist.order:
         entry = netlist.instances[instance]
         kind = cell_type(entry["cell"])
@@ -191,6 +196,8 @@ def build(arguments):
         if entry["cell"] == MACRO:
             variables.append(f"dut.{name}.rdata_out")
             variables.extend(f"dut.{name}.mem[{word}]" for word in range(MACRO_WORDS))
+            macros.append(f"always @(posedge dut.{name}.wclk) if (dut.{name}.wen_in !== 1'b0) macro_writes++;")
+            macros.append(f"always @(dut.{name}.rdata_out) if (dut.{name}.rdata_out !== 64'bx) macro_reads++;")
         for variable in variables:
             fill = "fill" if entry["cell"] != MACRO else "'x"
             unknown.append(f"force {variable} = {fill};")
@@ -203,6 +210,11 @@ def build(arguments):
     write(os.path.join(arguments.output, "observe.svh"), observe)
     write(os.path.join(arguments.output, "unknown.svh"), unknown)
     write(os.path.join(arguments.output, "start.svh"), start)
+    if not macros:
+        sys.exit(f"{arguments.netlist} has no {MACRO}")
+    first = macros[0].split("dut.", 1)[1].split(".wclk", 1)[0]
+    macros.extend(["task automatic force_macro_write();", f"  force dut.{first}.wen_in = 1'b1;", "endtask"])
+    write(os.path.join(arguments.output, "macros.svh"), macros)
 
     plant, unplant, taps, edits = insert_faults(netlist, models, ports, read_faults(arguments.faults))
     write(os.path.join(arguments.output, "faults.svh"), [
@@ -243,6 +255,7 @@ def build(arguments):
     odd = sum(sum(links) for links in inversions)
     print(f"{CHAINS} chains, longest {longest}, {len(chained)} flops deposited, {odd} links with an inversion, "
           f"{len(unchained)} unchained flops set unknown ({', '.join(unchained) or 'none'}), "
+          f"{(len(macros) - 3) // 2} macros, "
           f"{len(plant)} faults, {len(taps)} input pins given their own net")
 
 
@@ -314,16 +327,18 @@ def insert_faults(netlist, models, ports, faults):
     return plant, unplant, taps, text_edits
 
 
-def record_lines(pattern, mode):
+def record_lines(pattern, mode, with_next=False):
     """One record a step: its load, its capture clock and its unload, with
-    the next load where the unload expects that load's data past the chain."""
+    the next load where the unload expects that load's data past the chain,
+    or where a serial unload of the step is to shift it in."""
     lines = []
     for index, step in enumerate(pattern["steps"]):
+        carries = step["through"] or with_next
         lines.append(f"pattern {pattern['number']} {index} {len(pattern['steps'])} {mode} {step['capture']} "
-                     f"{int(step['through'])}")
+                     f"{int(step['through'])} {int(carries)}")
         lines.extend(step["load"])
         lines.extend(step["unload"])
-        if step["through"]:
+        if carries:
             lines.extend(step["next"])
     return lines
 
@@ -370,8 +385,17 @@ def patterns(arguments):
           f"serial {len(serial)}: {', '.join(map(str, serial))}; direct {len(direct)}")
 
 
+def chain_test_unload(stil, pattern):
+    """The unload that holds a pattern's named bits: for the chain test the
+    unload of its first load, which the generator strobes while the second
+    load goes in, and for a capture pattern its own."""
+    if pattern == 0:
+        return stil.patterns[0]["steps"][0]["unload"]
+    return stil.patterns[pattern]["unload"]
+
+
 def named_bit(stil, pattern, chain, shift):
-    return stil.patterns[pattern]["unload"][chain][shift]
+    return chain_test_unload(stil, pattern)[chain][shift]
 
 
 def planted(arguments):
@@ -393,8 +417,9 @@ def planted(arguments):
                 sys.exit(f"fault {fault}: pattern {pattern} chain {chain} shift {shift} is outside the STIL")
             if named_bit(stil, pattern, chain, shift) == "X":
                 print(f"fault {fault}: the named bit (pattern {pattern}, chain {chain}, shift {shift}) is masked")
-            kind = {"capture": "capture", "chain": "chain", "chain-held": "held"}.get(row["reason"])
-            if kind is None or (kind == "capture") != (pattern != 0):
+            kind = {"capture": "capture", "chain": "chain", "chain-held": "held",
+                    "pattern-shift": "shift"}.get(row["reason"])
+            if kind is None or (kind in ("capture", "shift")) != (pattern != 0):
                 sys.exit(f"fault {fault}: reason {row['reason']} with pattern {pattern}")
             entries.append((fault, kind, pattern, chain, shift))
         else:
@@ -402,32 +427,43 @@ def planted(arguments):
 
     # The self-test takes the first chain test fault and the first capture
     # fault on a scan flop, each once with its named bit and once with a wrong
-    # one.
+    # one, and so the first pattern-shift fault on a scan flop where the
+    # sample holds one.
     if arguments.selftest:
-        flops = {flop for cells in read_chains(arguments.chains) for flop in flops_of(cells)}
-        local = {int(row["fault"]) for row in faults if row["instance"] in flops}
+        records = read_chains(arguments.chains)
+        chain_of = {flop: chain for chain, cells in enumerate(records) for flop in flops_of(cells)}
+        local = {int(row["fault"]): chain_of[row["instance"]] for row in faults if row["instance"] in chain_of}
         picked = []
-        for kind in ("chain", "capture"):
-            picked.extend([entry for entry in entries if entry[1] == kind and entry[0] in local][:1])
-        if len(picked) != 2:
+        for kind in ("chain", "capture", "shift"):
+            picked.extend([entry for entry in entries if entry[1] == kind and entry[0] in local
+                           and (kind != "shift" or still_chain(stil, entry[2], local[entry[0]]) is not None)][:1])
+        if [entry[1] for entry in picked][:2] != ["chain", "capture"]:
             sys.exit("the self-test needs a chain test fault and a capture fault")
+        if any(row["reason"] == "pattern-shift" for row in faults) and len(picked) != 3:
+            sys.exit("the sample has pattern-shift faults but none on a scan flop with a chain outside its capture")
         entries = []
         for fault, kind, pattern, chain, shift in picked:
             entries.append((fault, kind, pattern, chain, shift))
-            chain, shift = misname(stil, pattern, chain, shift)
+            if kind == "shift":
+                chain, shift = misname(stil, pattern, chain, shift, still_chain(stil, pattern, local[fault]))
+            else:
+                chain, shift = misname(stil, pattern, chain, shift)
             entries.append((fault, kind, pattern, chain, shift))
             print(f"misnamed: fault {fault} {kind} pattern {pattern} chain {chain} shift {shift}")
 
+    shifted = set()
     for fault, kind, pattern, chain, shift in entries:
         if kind == "untestable":
             needed.update(untestable)
         else:
             needed.update({0, 1} if pattern == 0 else {pattern})
+        if kind == "shift":
+            shifted.add(pattern)
         lines.append(f"fault {fault} {kind} {pattern} {chain} {shift}")
     kinds = [entry[1] for entry in entries]
     records = [f"clock_fall {stil.clock_fall}"]
     for number in sorted(needed):
-        records.extend(record_lines(stil.patterns[number], "direct"))
+        records.extend(record_lines(stil.patterns[number], "direct", number in shifted))
     records.append(f"end {sum(line.startswith('pattern ') for line in records)}")
     write(arguments.patterns_out, records)
     write(arguments.faults_out, lines + [f"end {len(lines)}"])
@@ -435,14 +471,26 @@ def planted(arguments):
           f"{len(needed)} patterns")
 
 
-def misname(stil, pattern, chain, shift):
-    """A known bit that the fault cannot reach: on a chain whose clock the
-    capture leaves still, or for the chain test on the next chain."""
+def still_chain(stil, pattern, own):
+    """A chain that the pattern's capture leaves still and that is not the
+    faulted flop's own chain, None where there is none."""
     capture = stil.patterns[pattern]["capture"]
-    other = {"clk_core": CHAINS - 1, "hclk": 0}.get(capture, (chain + 1) % CHAINS)
+    still = [CHAINS - 1] if capture == "clk_core" else list(range(CHAINS - 1))
+    still = [chain for chain in still if chain != own]
+    return still[0] if still else None
+
+
+def misname(stil, pattern, chain, shift, other=None):
+    """A known bit that the fault cannot reach: on a chain whose clock the
+    capture leaves still, or for the chain test on the next chain. A fault
+    that shifting shows also corrupts its own chain's load and unload, so
+    the caller names a still chain other than that one."""
+    capture = stil.patterns[pattern]["capture"]
+    if other is None:
+        other = {"clk_core": CHAINS - 1, "hclk": 0}.get(capture, (chain + 1) % CHAINS)
     if other == chain:
         sys.exit(f"fault on chain {chain} in pattern {pattern}: no chain outside its capture clock")
-    text = stil.patterns[pattern]["unload"][other]
+    text = chain_test_unload(stil, pattern)[other]
     known = [index for index, value in enumerate(text) if value != "X"]
     if not known:
         sys.exit(f"pattern {pattern} has no known bit on chain {other}")
@@ -503,7 +551,8 @@ def main():
     command.add_argument("--untestable-patterns", type=int, default=64,
                          help="capture patterns run on each fault without a detecting pattern")
     command.add_argument("--selftest", action="store_true",
-                         help="a chain test fault and a capture fault, each also with a wrong named bit")
+                         help="a chain test fault, a capture fault and a pattern-shift fault, each also with a "
+                              "wrong named bit")
 
     command = commands.add_parser("flip", help="STIL copy with one expected bit inverted")
     command.add_argument("--stil", required=True)

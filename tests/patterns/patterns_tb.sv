@@ -49,13 +49,14 @@ module patterns_tb;
 
   // The load in hand, pin data as in the STIL, one string a chain. The chain
   // test loads more than once, so each load is a step of its pattern. Where
-  // a step's unload expects the next load's data past a chain's flops, the
-  // record also holds that load.
+  // a step's unload expects the next load's data past a chain's flops, or a
+  // planted fault unloads the step serially, the record also holds that load.
   int number;
   int step;
   int steps;
   string capture;
   bit through;
+  bit carries;
   string load_text [CHAINS];
   string unload_text [CHAINS];
   string next_text [CHAINS];
@@ -164,6 +165,13 @@ module patterns_tb;
 
   `include "faults.svh"
 
+  // In scan mode the logic reads the test words, and the macros must be
+  // neither written nor give a known read word, so that their contents stay
+  // the unknown source that the generator assumes.
+  int macro_writes;
+  int macro_reads;
+  `include "macros.svh"
+
   // Direct load: the state that a serial load leaves, written into the scan
   // cells with the clocks low, then the capture, and the captured cells read
   // back as the unload would show them.
@@ -268,9 +276,11 @@ module patterns_tb;
       end
       return 1'b0;
     end
-    if (word != "pattern" || $fscanf(file, "%d %d %d %s %s %d", number, step, steps, mode, capture, through) != 6) begin
+    if (word != "pattern"
+        || $fscanf(file, "%d %d %d %s %s %d %d", number, step, steps, mode, capture, through, carries) != 7) begin
       $fatal(1, "pattern file: cannot read record %0d", records_read);
     end
+    if (through && !carries) $fatal(1, "pattern %0d: the unload expects the next load, which the record lacks", number);
     records_read++;
     if (!(capture inside {"none", "clk_core", "hclk"})) $fatal(1, "pattern %0d: capture %s", number, capture);
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -283,7 +293,7 @@ module patterns_tb;
         $fatal(1, "pattern %0d: unload of chain %0d is not %0d characters", number, chain, LENGTH);
       end
     end
-    for (int chain = 0; chain < CHAINS && through; chain++) begin
+    for (int chain = 0; chain < CHAINS && carries; chain++) begin
       if ($fscanf(file, "%s", next_text[chain]) != 1 || next_text[chain].len() != LENGTH) begin
         $fatal(1, "pattern %0d: next load of chain %0d is not %0d characters", number, chain, LENGTH);
       end
@@ -364,6 +374,7 @@ module patterns_tb;
   string kept_next [int][CHAINS];
   string kept_capture [int];
   bit kept_through [int];
+  bit kept_carries [int];
   int kept_steps [int];
   int kept_numbers [$];
   bit_table good_seen [int];
@@ -385,6 +396,7 @@ module patterns_tb;
       kept_next[key(number, step)] = next_text;
       kept_capture[key(number, step)] = capture;
       kept_through[key(number, step)] = through;
+      kept_carries[key(number, step)] = carries;
       kept_steps[number] = steps;
       if (step == 0) kept_numbers.push_back(number);
     end
@@ -403,6 +415,7 @@ module patterns_tb;
     next_text = kept_next[key(pattern, load_step)];
     capture = kept_capture[key(pattern, load_step)];
     through = kept_through[key(pattern, load_step)];
+    carries = kept_carries[key(pattern, load_step)];
   endtask
 
   function automatic int last(int pattern);
@@ -411,11 +424,20 @@ module patterns_tb;
 
   // The chain test runs in series as the STIL has it: its loads, then the
   // load of pattern 1, which unloads its last one. A capture pattern is
-  // loaded directly. Both start from one state in every flop and latch,
-  // unknown unless given, with the fault in place.
+  // loaded directly. A pattern-shift fault runs its pattern in series alone,
+  // as the generator simulated it: the load, the capture and the unload
+  // while the next load of the STIL goes in. Each starts from one state in
+  // every flop and latch, unknown unless given, with the fault in place.
   task automatic apply(string kind, int pattern, int shifts = LENGTH, logic start = 1'bx);
     clear_state(start);
-    if (kind != "capture") begin
+    if (kind == "shift") begin
+      take(pattern, 0);
+      if (capture == "none" || !carries) $fatal(1, "pattern %0d has no capture or no next load", pattern);
+      load_unload(1'b0);
+      capture_pulse();
+      load_text = next_text;
+      load_unload(1'b0, shifts);
+    end else if (kind != "capture") begin
       for (int load_step = 0; load_step < kept_steps[0]; load_step++) begin
         take(0, load_step);
         load_unload(1'b0);
@@ -430,18 +452,26 @@ module patterns_tb;
     end
   endtask
 
-  task automatic good_run(int pattern);
-    if (good_seen.exists(pattern)) return;
-    apply(pattern == 0 ? "chain" : "capture", pattern);
-    good_seen[pattern] = seen_bits;
+  // good runs by pattern, those of a serial capture pattern apart
+  function automatic int good_key(string kind, int pattern);
+    return kind == "shift" ? -pattern : pattern;
+  endfunction
+
+  // A serial capture pattern's good run is also held to every expected bit
+  // of its unload.
+  task automatic good_run(string kind, int pattern);
+    if (good_seen.exists(good_key(kind, pattern))) return;
+    apply(kind == "shift" ? "shift" : pattern == 0 ? "chain" : "capture", pattern);
+    good_seen[good_key(kind, pattern)] = seen_bits;
     if (pattern == 0) good_test_seen = test_seen;
+    if (kind == "shift") compare($sformatf("pattern %0d", pattern), "serial alone", kept_unload[last(pattern)]);
   endtask
 
-  function automatic bit differs(int pattern, int chain, int shift);
+  function automatic bit differs(int pattern, int good, int chain, int shift);
     logic want;
     want = level(kept_unload[last(pattern)][chain][shift]);
     return want !== 1'bx && seen_bits[chain][shift] !== 1'bx && seen_bits[chain][shift] !== want
-           && good_seen[pattern][chain][shift] === want;
+           && good_seen[good][chain][shift] === want;
   endfunction
 
   // the first known difference on one chain in the chain test's unloads, up
@@ -459,7 +489,7 @@ module patterns_tb;
       end
     end
     for (int bit_shift = 0; bit_shift <= shift; bit_shift++) begin
-      if (differs(0, chain, bit_shift)) return $sformatf("shift %0d", bit_shift);
+      if (differs(0, 0, chain, bit_shift)) return $sformatf("shift %0d", bit_shift);
     end
     return "";
   endfunction
@@ -467,7 +497,9 @@ module patterns_tb;
   function automatic string first_difference(string kind, int pattern);
     for (int chain = 0; chain < CHAINS; chain++) begin
       for (int shift = 0; shift < FLOPS[chain]; shift++) begin
-        if (differs(pattern, chain, shift)) return $sformatf("; first difference at chain %0d shift %0d", chain, shift);
+        if (differs(pattern, good_key(kind, pattern), chain, shift)) begin
+          return $sformatf("; first difference at chain %0d shift %0d", chain, shift);
+        end
       end
     end
     return kind == "capture" ? "; no difference in the pattern" : "; no difference up to the named shift";
@@ -491,6 +523,9 @@ module patterns_tb;
     string where;
     int count;
     string verdict;
+    int kind_planted [string];
+    int kind_detected [string];
+    string counts;
 
     file = $fopen(path, "r");
     if (file == 0) $fatal(1, "cannot read %s", path);
@@ -507,7 +542,7 @@ module patterns_tb;
       end
       if (kind == "untestable") begin
         foreach (kept_numbers[index]) begin
-          if (kept_numbers[index] != 0) good_run(kept_numbers[index]);
+          if (kept_numbers[index] != 0) good_run("capture", kept_numbers[index]);
         end
         plant(fault);
         found = 1'b0;
@@ -519,7 +554,7 @@ module patterns_tb;
           direct();
           for (int bit_chain = 0; bit_chain < CHAINS && !found; bit_chain++) begin
             for (int bit_shift = 0; bit_shift < FLOPS[bit_chain] && !found; bit_shift++) begin
-              if (differs(number, bit_chain, bit_shift)) begin
+              if (differs(number, number, bit_chain, bit_shift)) begin
                 found = 1'b1;
                 $display("fault %0d untestable: detected by pattern %0d chain %0d shift %0d", fault, number,
                          bit_chain, bit_shift);
@@ -534,14 +569,27 @@ module patterns_tb;
         continue;
       end
       if (untestable_only) $fatal(1, "fault %0d is %s in a run of untestable faults", fault, kind);
-      if (!(kind inside {"chain", "held", "capture"})) $fatal(1, "fault %0d: kind %s", fault, kind);
-      good_run(pattern);
+      if (!(kind inside {"chain", "held", "capture", "shift"})) $fatal(1, "fault %0d: kind %s", fault, kind);
+      good_run(kind, pattern);
       want = level(kept_unload[last(pattern)][chain][shift]);
-      if (good_seen[pattern][chain][shift] !== want) begin
+      // The chain test names its bit in the unload of its first load, which
+      // the generator strobes while the second load goes in.
+      if (kind == "chain") begin
+        want = level(kept_unload[key(0, 0)][chain][shift]);
+        if (good_test_seen[0][chain][shift] !== want) begin
+          $display("fault %0d: chain test first unload chain %0d shift %0d is %b without the fault, the STIL expects %b",
+                   fault, chain, shift, good_test_seen[0][chain][shift], want);
+        end
+      end else if (good_seen[good_key(kind, pattern)][chain][shift] !== want) begin
         $display("fault %0d: pattern %0d chain %0d shift %0d is %b without the fault, the STIL expects %b", fault,
-                 pattern, chain, shift, good_seen[pattern][chain][shift], want);
+                 pattern, chain, shift, good_seen[good_key(kind, pattern)][chain][shift], want);
       end
       planted_count++;
+      if (!kind_planted.exists(kind)) begin
+        kind_planted[kind] = 0;
+        kind_detected[kind] = 0;
+      end
+      kind_planted[kind]++;
       // A held fault stops part of a chain, whose cells then show their start
       // state, unknown from an unknown start. Such a fault counts as detected
       // when the chain test shows a known difference on the named chain, in an
@@ -560,6 +608,7 @@ module patterns_tb;
           verdict = {verdict, $sformatf("%sfrom all %0d: %s", start ? ", " : "", start, where == "" ? "none" : where)};
         end
         detected_count += found;
+        kind_detected[kind] += found;
         $display("fault %0d held pattern %0d chain %0d shift %0d: %s (first difference on the chain %s)", fault,
                  pattern, chain, shift, found ? "detected" : "NOT DETECTED", verdict);
         continue;
@@ -567,8 +616,18 @@ module patterns_tb;
       plant(fault);
       apply(kind, pattern, shift + 1);
       unplant(fault);
-      if (differs(pattern, chain, shift)) begin
+      if (kind == "chain") begin
+        found = want !== 1'bx && test_seen[0][chain][shift] !== 1'bx && test_seen[0][chain][shift] !== want
+                && good_test_seen[0][chain][shift] === want;
+        detected_count += found;
+        kind_detected[kind] += found;
+        $display("fault %0d chain pattern 0 chain %0d shift %0d: %s (in the first unload, expected %b, got %b)", fault,
+                 chain, shift, found ? "detected" : "NOT DETECTED", want, test_seen[0][chain][shift]);
+        continue;
+      end
+      if (differs(pattern, good_key(kind, pattern), chain, shift)) begin
         detected_count++;
+        kind_detected[kind]++;
         $display("fault %0d %s pattern %0d chain %0d shift %0d: detected (expected %b, got %b)", fault, kind, pattern,
                  chain, shift, want, seen_bits[chain][shift]);
       end else begin
@@ -584,8 +643,17 @@ module patterns_tb;
       $display("UNTESTABLE DONE");
     end else begin
       if (planted_count == 0) $fatal(1, "PLANTED FAIL: no faults in %s", path);
-      $display("%0d of %0d planted faults detected at their named bit, %0d of them held faults", detected_count,
-               planted_count, held_count);
+      if (bits_compared > 0) begin
+        $display("%0d expected bits of the good serial runs compared, %0d wrong or unknown", bits_compared, errors);
+      end
+      if (errors != 0) $fatal(1, "PLANTED FAIL: %0d wrong or unknown bits in the good serial runs", errors);
+      counts = "";
+      foreach (kind_planted[name]) begin
+        counts = {counts, $sformatf("%s%s %0d of %0d", counts == "" ? "" : ", ", name, kind_detected[name],
+                                    kind_planted[name])};
+      end
+      $display("%0d of %0d planted faults detected at their named bit, %0d of them held faults (%s)", detected_count,
+               planted_count, held_count, counts);
       if (detected_count != planted_count) $fatal(1, "PLANTED FAIL: %0d not detected", planted_count - detected_count);
       $display("PLANTED PASS");
     end
@@ -623,6 +691,9 @@ module patterns_tb;
     ahb_hready = 1'bx;
     cycle(1'b0, 1'b0, 1'b0, 0);
 
+    // the self-test's write into one macro
+    if ($test$plusargs("macro_write")) force_macro_write();
+
     if (!$value$plusargs("mode=%s", mode)) mode = "patterns";
     if (!$value$plusargs("patterns=%s", path)) $fatal(1, "no +patterns=FILE");
     if ($value$plusargs("observed=%s", observed)) observed_file = $fopen(observed, "w");
@@ -637,8 +708,11 @@ module patterns_tb;
         $display("%0d loads run both ways: %0d of %0d cell bits differ", mapping_patterns, mapping_errors,
                  mapping_bits);
       end
-      if (errors != 0 || mapping_errors != 0) begin
-        $fatal(1, "PATTERNS FAIL: %0d wrong or unknown bits, %0d serial/direct differences", errors, mapping_errors);
+      $display("%0d macro write edges with the write enable not low, %0d known macro read words", macro_writes,
+               macro_reads);
+      if (errors != 0 || mapping_errors != 0 || macro_writes != 0 || macro_reads != 0) begin
+        $fatal(1, "PATTERNS FAIL: %0d wrong or unknown bits, %0d serial/direct differences, %0d macro writes, %s",
+               errors, mapping_errors, macro_writes, $sformatf("%0d known macro reads", macro_reads));
       end
       $display("PATTERNS PASS");
     end else if (mode == "planted" || mode == "untestable") begin

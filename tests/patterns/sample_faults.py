@@ -20,7 +20,8 @@ def main():
     parser.add_argument("--spread", type=int, default=0, help="faults drawn over the units beyond the pin cover")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cover", action="store_true",
-                        help="at least one fault on every pin of every cell type that the class holds")
+                        help="at least one fault on every pin of every cell type that the class holds, of every "
+                             "reason, and of every pattern and pin name that credit pattern-shift faults")
     arguments = parser.parse_args()
 
     with open(arguments.faults) as listing:
@@ -45,12 +46,30 @@ def main():
         row["type"] = kind
         groups.setdefault((kind, pin), []).append(row)
 
+    # A pattern-shift fault is credited by one pattern's serial load, capture
+    # and unload, so each such pattern gets a fault of its own, and so does
+    # each pin name, since a buffer of the scan enable tree reaches many flops.
+    def reason_keys(row):
+        if row["reason"] != "pattern-shift":
+            return [(row["reason"], "", "")]
+        pin = re.sub(r"\[\d+\]$", "", row["pin"])
+        return [(row["reason"], "pattern", row["pattern"]), (row["reason"], "pin", pin)]
+
+    reasons = {}
+    for row in rows:
+        for key in reason_keys(row):
+            reasons.setdefault(key, []).append(row)
+
     generator = random.Random(arguments.seed)
     chosen = {}
     if arguments.cover:
         for key in sorted(groups):
             row = generator.choice(groups[key])
             chosen[row["fault"]] = row
+        for key in sorted(reasons):
+            if not any(key in reason_keys(row) for row in chosen.values()):
+                row = generator.choice(reasons[key])
+                chosen[row["fault"]] = row
 
     # the rest in turn from each unit
     wanted = max(arguments.count, len(chosen) + arguments.spread)
@@ -81,6 +100,10 @@ def main():
     print(f"{len(sample)} of {len(rows)} {arguments.fault_class} faults, {len(pins)} of {len(groups)} cell pins, "
           f"{len(kinds)} cell types")
     print("by unit: " + ", ".join(f"{unit} {count}" for unit, count in sorted(per_unit.items())))
+    per_reason = {}
+    for row in sample:
+        per_reason[row["reason"]] = per_reason.get(row["reason"], 0) + 1
+    print("by reason: " + ", ".join(f"{reason} {count}" for reason, count in sorted(per_reason.items())))
 
 
 if __name__ == "__main__":

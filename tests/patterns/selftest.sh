@@ -36,8 +36,19 @@ while read -r _ where; do
     echo "flipped $bit: $(grep "^MISMATCH $bit (" "$out/flipped.log")"
 done < "$out/flipped.txt"
 
-# a chain test fault and a capture fault, each with its named bit and with a
-# wrong one, of which exactly the wrong ones must go undetected
+# one macro written in scan mode, in a pattern that is otherwise right
+python3 tests/patterns/bench.py patterns --stil "$stil" --chains "$chains" --output "$out/macro_run.txt" \
+    --select 1 --serial-sample 0 || exit 1
+$simulate +patterns="$out/macro_run.txt" +macro_write > "$out/macro_write.log" 2>&1
+status=$?
+[ $status -ne 0 ] || fail "the bench passed a run that writes a macro"
+grep -q 'PATTERNS FAIL: 0 wrong or unknown bits, 0 serial/direct differences, [1-9][0-9]* macro writes' \
+    "$out/macro_write.log" || fail "the macro write is not the one failure in $out/macro_write.log"
+echo "macro written: $(grep '^[0-9]* macro write edges' "$out/macro_write.log")"
+
+# a chain test fault, a capture fault and a pattern-shift fault, each with its
+# named bit and with a wrong one, of which exactly the wrong ones must go
+# undetected
 python3 tests/patterns/bench.py planted --stil "$stil" --chains "$chains" --faults "$sample" --selftest \
     --patterns-out "$out/misnamed_patterns.txt" --faults-out "$out/misnamed_faults.txt" > "$out/misnamed.txt" || exit 1
 $simulate +mode=planted +patterns="$out/misnamed_patterns.txt" +faults="$out/misnamed_faults.txt" \
@@ -45,7 +56,9 @@ $simulate +mode=planted +patterns="$out/misnamed_patterns.txt" +faults="$out/mis
 status=$?
 [ $status -ne 0 ] || fail "the bench passed faults with wrong named bits"
 grep -q 'PLANTED FAIL' "$out/misnamed.log" || fail "no PLANTED FAIL line in $out/misnamed.log"
-grep -q '^2 of 4 planted faults detected' "$out/misnamed.log" || fail "the right named bits were not both detected"
+picked=$(grep -c '^misnamed:' "$out/misnamed.txt")
+grep -q "^$picked of $((2 * picked)) planted faults detected" "$out/misnamed.log" \
+    || fail "the right named bits were not all detected"
 while read -r label _ fault kind _ pattern _ chain _ shift; do
     [ "$label" = "misnamed:" ] || continue
     line="fault $fault $kind pattern $pattern chain $chain shift $shift: NOT DETECTED"
