@@ -573,6 +573,9 @@ PATTERNS_SERIAL ?= 8
 PATTERNS_DIRECT ?= all
 PATTERNS_THREADS ?= 4
 PLANTED_COUNT ?= 200
+# every pin of every cell type and every detected reason; a planted fault of
+# the bench's own check takes a small sample without it
+PLANTED_COVER ?= --cover
 PLANTED_SPREAD ?= 48
 UNTESTABLE_COUNT ?= 40
 UNTESTABLE_PATTERNS ?= 64
@@ -590,7 +593,7 @@ endef
 
 $(PATTERNS_OUT)/planted.csv: $(PATTERNS_FAULTS) $(PATTERNS_NETLIST) tests/patterns/sample_faults.py tests/patterns/netlist.py
 	@mkdir -p $(PATTERNS_OUT)
-	python3 tests/patterns/sample_faults.py --faults $(PATTERNS_FAULTS) --netlist $(PATTERNS_NETLIST) --class DT --cover \
+	python3 tests/patterns/sample_faults.py --faults $(PATTERNS_FAULTS) --netlist $(PATTERNS_NETLIST) --class DT $(PLANTED_COVER) \
 		--count $(PLANTED_COUNT) --spread $(PLANTED_SPREAD) --seed $(PATTERNS_SEED) --output $@
 
 $(PATTERNS_OUT)/untestable.csv: $(PATTERNS_FAULTS) $(PATTERNS_NETLIST) tests/patterns/sample_faults.py tests/patterns/netlist.py

@@ -1412,6 +1412,8 @@ The uncollapsed figures, the pattern count and the test time at 10 ns are report
 
 The comparators count only 12 faults, since their inputs come from the test multiplexers and scan reaches them. With the generation-only classes of run ``r28_test`` the ceilings stand 0.64 and 0.39 points above the targets, not the one point that the plan asks for, and no structure was added for that margin: port wrapper cells, the one structure left, would raise the first run's ceiling by the functional port rows (about 4,700 faults, 1.2 points) at the cost given above. The runs themselves met both targets (run ``r32_test``), which the coverage check judges.
 
+The validation of release 3.3 (Test, Generation and validation) runs on release 4.0's final netlist with three additions. A ``pattern-shift`` fault is run serially as the generator simulated it, from an unknown start through its pattern's load, capture and unload while the next pattern loads, and must differ at its named bit, where the good run must give the expected one. The sample of planted faults takes at least one fault of every detected reason besides every pin of every cell type. A monitor fails the pattern run if a register file is written, or returns a known word, in scan mode. A chain test fault is named, as the generator strobes it, in the unload of the chain test's first load.
+
 Chains
 ~~~~~~
 

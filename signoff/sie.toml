@@ -192,7 +192,7 @@ needs = ["$out/test/faults.csv", "$out/test/patterns.txt", "$out/test/summary.tx
 [[fault]]
 name = "planted_bit_moved"
 build = "python3 tests/faults/test_inputs.py move-bits $out/test/faults.csv"
-command = "make OUT=$out planted-sim PATTERNS_OUT=$out/patterns_fault -o $out/test/sie.stil -o $out/test/faults.csv -o $out/layout/8_final.v -o $out/layout/scan_chains.csv"
+command = "make OUT=$out planted-sim PATTERNS_OUT=$out/patterns_fault PLANTED_COVER= PLANTED_COUNT=24 -o $out/test/sie.stil -o $out/test/faults.csv -o $out/layout/8_final.v -o $out/layout/scan_chains.csv"
 says = "PLANTED FAIL"
 needs = ["$out/test/sie.stil", "$out/test/faults.csv", "$out/layout/8_final.v", "$out/layout/scan_chains.csv"]
 release = true
