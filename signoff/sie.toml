@@ -98,11 +98,13 @@ says = "res_tkeep unknown"
 needs = ["$out/synth/sie.v"]
 release = true
 
+# Lanes 0 and 1 have a branch of their own since release 4.0, so its
+# buffer sized down shows as slew at the pins' buffers, before the lead.
 [[fault]]
 name = "stager_clock_buffer"
 build = "make OUT=$out THREADS=2 --eval 'stager-clock-buffer: ; STAGE_IN=$(LAYOUT)/6_cts.odb $(call stage_command,tests/faults/stager_clock_buffer.tcl)' stager-clock-buffer"
 command = "make OUT=$out THREADS=2 check-clock -o $out/layout/6_cts.odb -o $out/layout/8_final.odb"
-says = "FAIL register file clock lead is"
+says = "FAIL clock slew is"
 needs = ["$out/layout/6_cts.odb", "$out/layout/8_final.odb"]
 release = true
 
