@@ -1414,6 +1414,8 @@ The comparators count only 12 faults, since their inputs come from the test mult
 
 The validation of release 3.3 (Test, Generation and validation) runs on release 4.0's final netlist with three additions. A ``pattern-shift`` fault is run serially as the generator simulated it, from an unknown start through its pattern's load, capture and unload while the next pattern loads, and must differ at its named bit, where the good run must give the expected one. The sample of planted faults takes at least one fault of every detected reason besides every pin of every cell type. A monitor fails the pattern run if a register file is written, or returns a known word, in scan mode. A chain test fault is named, as the generator strobes it, in the unload of the chain test's first load.
 
+The sign-off draws its mutants over the new RTL too. With the design's bench alone, which is what binds at a release, two mutants of the memory test survive, since a clean test shows no failure: the controller's match of a failing file to the group under test stuck at 1, and a bit of a comparator's lowest failing bit inverted. The memory test bench's fault runs kill both. A third, one bit of a test register's observed write side inverted, changes only what a scan capture shows, and no RTL bench captures; the stuck-at pattern simulation covers that path on the netlist.
+
 Chains
 ~~~~~~
 
