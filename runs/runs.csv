@@ -39,3 +39,4 @@ r30_loop,cts,15.8,0.0,10.0,,,14789,,release 3.1's loop slack by endpoint (+49.0 
 r31_layout,final,0.0,0.0,0.0,52,0,11441,63379,release 4.0 layout on 348.678 x 69.93 um at 833 ps: 42 spare islands (10 on hclk); stager register files in two clock branches; sign-off setup +32.8 ps and hold +8.5 ps; skew 22.6 and 20.1 ps; 75.47 mW partition (goal 75.0 missed) and 64.99 mW set pass; clock network 7.05 mW (goal 7.0 missed); drop 1.95% at the measured power
 r33_bist,bench,,,,,,,,memory test: 26902 cycles of BUSY; 75 planted memory faults found at their file address and bit on the RTL; clean and stuck-cell runs on the final netlist; the first schedule missed neighbour coupling
 r32_test,test,,,,,,11441,63379,stuck-at patterns of release 4.0 at 6de0752: 555572 faults (434711 collapsed); run A ports unknown 95.99% test coverage (target 95.5%) and 0.167% not detected; run B ports controlled 97.51% (target 97.0%) and 0.164%; chain test and 13694 captures 155.1 ms; 13695 patterns in the simulator with no mismatch; 450 of 450 planted faults; 1000 of 1000 undetectable faults proved; 1300 s on 8 threads and a second run identical
+r34_release,final,0.0,0.0,0.0,52,0,11441,63379,release 4.0 at da06d4b: signoff --release SIGNOFF FAIL (30 passed; faults 16 of 16) on the two open power goals alone (75.47 mW partition and 7.05 mW clock); the run at f4a1664 also failed a planted fault's expected message; CI 20 of 20 on a clean clone; make signoff on a clean clone not run
