@@ -937,7 +937,7 @@ The documents of commit 6e83a48 were read with no flow run. Each row is one of t
      - Both coverage targets of release 3.3 were missed (91.74% against 93.2%, 0.565% against 0.5%), with causes in the structure.
      - medium
      - Every register file wrapper holds a 64-bit test register that replaces the read data in scan test and captures the write side, ``list_started`` is on a chain, and a second generator run takes the ports as the chip's own test does: test coverage 95.99% and 97.51% with 0.167% and 0.164% not detected, against 95.5%, 97.0% and 0.5%.
-     - runs ``r32_test`` and ``r33_release``
+     - runs ``r32_test`` and ``r34_release``
    * - M2
      - The register files had no memory test, and the chip could not make one, since their pins are reached only through the engine's functional logic.
      - medium
@@ -951,8 +951,8 @@ The documents of commit 6e83a48 were read with no flow run. Each row is one of t
    * - M4
      - The release run of release 3.3 was made at 554fd3f, before two commits that changed planted faults' commands, and the release-only faults were not run again.
      - low
-     - Release 4.0's ``signoff run signoff/sie.toml --release`` is made at the release commit, after the last change to the configuration.
-     - run ``r33_release``
+     - The first release run of release 4.0, at f4a1664, found one planted fault's expected message wrong; the fix is commit da06d4b, and the release run was made again there, at the release commit, after the last change to the configuration.
+     - run ``r34_release``
 
 Not reached by the review
 -------------------------
