@@ -43,7 +43,7 @@ First round
    * - R6
      - The bridge clears its holding registers while the other side still trusts the handshake, giving OKAY with a cleared word or a write with a cleared address.
      - serious
-     - Holding registers have no reset and change only outside the handshake. The core half answers in reset with acknowledge and an error flag together. A request raised before ``hresetn`` completes once.
+     - Holding registers have no reset and change only outside the handshake. The core half answers in reset with acknowledge and an error flag together. A request raised before ``hresetn`` completes once while the ``clk_core`` period is at most three ``hclk`` periods less 0.4 ns, and may be lost with a slower ``clk_core``.
      - ``ahbreset``, ``resets`` (each reset in every cycle of a read and a write, an access right after)
    * - R7
      - Counting the front stages as full admits one beat in four; counting only registered stages lets eight keys on one pipeline reach a result 12 edges after acceptance.

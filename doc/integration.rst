@@ -252,7 +252,7 @@ The constraints give each port its delay outside the block, at most the figure b
 Resets
 ------
 
-``rst_core_n`` must be held low for at least 8 ``clk_core`` cycles. ``hresetn`` must be held low for at least 8 ``hclk`` cycles and at least 8 ``clk_core`` cycles, with both clocks running, because the engine may still answer a request that the AHB side dropped at its reset. Either reset may be asserted at any time. A core reset alone clears the engine and its registers and leaves the AHB slave running. A core reset does not restart software: after it, software writes ``CTRL.START`` again and streams the job list from its start. While the engine is in reset, ``in_tready``, ``spill_tvalid`` and ``res_tvalid`` are low, and AHB accesses end with ERROR. An AHB reset alone clears only the AHB slave and leaves the engine running. An access that had reached the engine before the AHB reset is completed there once, and its response is discarded.
+``rst_core_n`` must be held low for at least 8 ``clk_core`` cycles. ``hresetn`` must be held low for at least 8 ``hclk`` cycles and at least 8 ``clk_core`` cycles, with both clocks running, because the engine may still answer a request that the AHB side dropped at its reset. Either reset may be asserted at any time. A core reset alone clears the engine and its registers and leaves the AHB slave running. A core reset does not restart software: after it, software writes ``CTRL.START`` again and streams the job list from its start. While the engine is in reset, ``in_tready``, ``spill_tvalid`` and ``res_tvalid`` are low, and AHB accesses that meet the reset end with ERROR, at the edges that *Interface*, Clocks and resets, gives. An AHB reset alone clears only the AHB slave and leaves the engine running. An access that had reached the engine before the AHB reset is completed there once, and its response is discarded, while the ``clk_core`` period is at most three ``hclk`` periods less 0.4 ns (5.6 ns with ``hclk`` at 2 ns). With a slower ``clk_core`` such an access may be lost, as a transfer aborted by the reset.
 
 The AHB-Lite master must drive IDLE while ``hresetn`` is low. A transfer in progress when ``hresetn`` falls is aborted, and the register it targets is undefined until it is written again.
 

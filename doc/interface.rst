@@ -29,9 +29,9 @@ Each reset passes through its own synchronizer and then two more flip-flops of i
 
 ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles. ``hresetn`` must stay low for at least 8 ``hclk`` cycles and at least 8 ``clk_core`` cycles, with both clocks running, whatever the ratio of the two clock periods. The two resets may assert and release in any order and at any time.
 
-A core reset alone clears the engine: the job, the pass state, the staged keys, the set contents, the counts, the statistics and every register but the AHB holding registers. While the engine is in reset, ``in_tready``, ``spill_tvalid`` and ``res_tvalid`` are low, so no stream transfer takes place. An AHB access that reaches the engine while it is in reset ends with an ERROR response. Reset does not restart software's job list: after a core reset, software starts again with ``CTRL.START``.
+A core reset alone clears the engine: the job, the pass state, the staged keys, the set contents, the counts, the statistics and every register but the AHB holding registers. While the engine is in reset, ``in_tready``, ``spill_tvalid`` and ``res_tvalid`` are low, so no stream transfer takes place. An AHB access ends with an ERROR response and has no effect when the engine is in reset at the edge before its perform edge (Statistics counters), at that edge or at the edge after it, that is when its perform edge comes from the second ``clk_core`` edge after ``rst_core_n`` falls up to the fifth edge after the pin rises. Reset does not restart software's job list: after a core reset, software starts again with ``CTRL.START``.
 
-An AHB reset alone clears the AHB slave. It does not disturb the engine. An access whose request was passed to the engine before ``hresetn`` asserted is completed once by the engine, with the address and data it was raised with, and its response is discarded. The slave is in reset from the third ``hclk`` edge after ``hresetn`` falls, and while it is in reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. While ``hresetn`` is low the bus must show no transfer, as AHB-Lite requires. A transfer in progress when ``hresetn`` falls is aborted by the reset, and its outcome is undefined: a transfer sampled, or a write data phase that ends, in the two ``hclk`` edges before the slave is in reset may still be performed once, with the write data on ``ahb_hwdata`` at the end of its data phase, and ``ahb_hreadyout`` then stays low until it has been performed after the reset. An access whose address phase comes at one of the first four ``hclk`` edges after ``hresetn`` rises, while the slave is still leaving reset, is held with ``ahb_hreadyout`` low and then performed as if its address phase had come at the fourth edge to a slave out of reset. With the two clocks in a fixed phase to each other, such accesses therefore all end at the same edge, one ``hclk`` cycle before the same access would end with its address phase at the fifth edge.
+An AHB reset alone clears the AHB slave. It does not disturb the engine. An access whose request was passed to the engine before ``hresetn`` asserted is completed once by the engine, with the address and data it was raised with, and its response is discarded, provided that the ``clk_core`` period is at most three ``hclk`` periods less 0.4 ns (5.6 ns with ``hclk`` at 2 ns), since a request raised just before ``hresetn`` falls stays up for three ``hclk`` periods and a ``clk_core`` edge within 0.2 ns of either end may miss it (*Set-intersection engine*, Clocks and resets). With a slower ``clk_core`` such an access may be lost, as a transfer aborted by the reset. The slave is in reset from the third ``hclk`` edge after ``hresetn`` falls, and while it is in reset ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. While ``hresetn`` is low the bus must show no transfer, as AHB-Lite requires. A transfer in progress when ``hresetn`` falls is aborted by the reset, and its outcome is undefined: a transfer sampled, or a write data phase that ends, in the two ``hclk`` edges before the slave is in reset may still be performed once, with the write data on ``ahb_hwdata`` at the end of its data phase, and ``ahb_hreadyout`` then stays low until it has been performed after the reset. An access whose address phase comes at one of the first four ``hclk`` edges after ``hresetn`` rises, while the slave is still leaving reset, is held with ``ahb_hreadyout`` low and then performed as if its address phase had come at the fourth edge to a slave out of reset. With the two clocks in a fixed phase to each other, such accesses therefore all end at the same edge, one ``hclk`` cycle before the same access would end with its address phase at the fifth edge.
 
 Key input stream (north)
 ------------------------
@@ -198,7 +198,7 @@ AHB-Lite slave (west)
      - out
      - 32
 
-A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a rising edge of ``hclk``. Only word accesses (``ahb_hsize`` of 2, ``ahb_haddr[1:0]`` zero) to mapped addresses are performed. Every other transfer, and every transfer that reaches the engine while it is in reset, ends with the two-cycle ERROR response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY. A performed access holds ``ahb_hreadyout`` low for several cycles while it crosses to the engine and back, then ends with OKAY, carrying read data in its last cycle. Reads have no side effects.
+A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high at a rising edge of ``hclk``. Only word accesses (``ahb_hsize`` of 2, ``ahb_haddr[1:0]`` zero) to mapped addresses are performed. Every other transfer, and every transfer that meets a core reset as stated under Clocks and resets, ends with the two-cycle ERROR response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY. A performed access holds ``ahb_hreadyout`` low for several cycles while it crosses to the engine and back, then ends with OKAY, carrying read data in its last cycle. Reads have no side effects.
 
 Scan (west)
 -----------
@@ -256,7 +256,7 @@ Registers are 32 bits wide. Bits not listed read as zero and ignore writes. Rese
      - ``STATUS``
      - RO
      - 0
-     - Bit 0 ``BUSY``: a job list is running. Bit 1 ``WAITING``: the current job's pass runs, from the cycle that ``JOB`` shows the job until the pass's last output has left (the side B end marker of a partition pass, the end beat or the overflow of a set pass). ``PASS_COUNT`` counts the end up to about 70 cycles later. Bit 2 ``DONE`` (release 3.2; zero in earlier releases): a job list has ended and no ``START`` has been taken since, as described under Job list end.
+     - Bit 0 ``BUSY``: a job list is running. Bit 1 ``WAITING``: the current job's pass runs, from the cycle that ``JOB`` shows the job until the pass's last output has left (the side B end marker of a partition pass, the end beat of a set pass); a set pass that overflows ends where its end beat would have been sent. ``PASS_COUNT`` counts the end at most 69 + *L* ``clk_core`` edges after the edge that takes the side B end marker of a partition pass at level *L* (71 at level 2), and at most 4 edges after the edge that samples a set pass's end beat, or would have sampled it. Bit 2 ``DONE`` (release 3.2; zero in earlier releases): a job list has ended and no ``START`` has been taken since, as described under Job list end.
    * - 0x00C
      - ``JOB``
      - RO
@@ -381,6 +381,8 @@ Job format, used by ``JOB`` and ``UNRESOLVED``:
      - ``BIST``
      - ``BIST_CTRL.START`` was written while ``STATUS.BUSY`` or ``BIST_STATUS.BUSY`` was set. The write is ignored.
 
+``RESERVED``, ``KEEP`` and ``TUSER`` set at the edge after the edge that accepts the beat, so a read performed two edges after the accepting edge sees the bit.
+
 Statistics counters
 ~~~~~~~~~~~~~~~~~~~
 
@@ -406,7 +408,7 @@ An AHB access that is performed takes place at one rising edge of ``clk_core``, 
 
 A write of 1 to ``CTRL.CLEAR`` sets the three counters to zero at its perform edge *E*. An event whose counting edge is *E* is lost, and every event whose counting edge comes after *E* is counted. A read returns the counter as it stands before the read's own perform edge, so a read performed after *E* returns the events counted after *E*. The first read after the clearing write, even a back-to-back one whose address phase is sampled at the edge that ends the write's OKAY, therefore returns zero when no event has been counted since *E*.
 
-``CLEAR`` does not disturb the engine. It may be written while a job list runs, with no error, and the job list goes on. ``PASS_COUNT``, ``COUNT_A``, ``COUNT_B``, ``ERROR``, ``UNRESOLVED``, ``LAST_PASS`` and ``CAPACITY`` keep their values. A write of 0 to ``CLEAR`` has no effect. A write with ``START`` and ``CLEAR`` both set clears the counters and starts a job list at the same perform edge, so the counters hold exactly the new job list's events. No event of the previous job list is counted after that edge, because ``STATUS.BUSY`` clears at least two edges after the counting edge of a job list's last event, and ``START`` is taken only while ``BUSY`` is clear. If ``STATUS.BUSY`` is set, ``START`` is ignored and sets ``ERROR.START``, and ``CLEAR`` still takes effect. A write of ``CLEAR`` that reaches the engine while it is in reset ends with an ERROR response and has no effect, as any access does, and the reset has already cleared the counters.
+``CLEAR`` does not disturb the engine. It may be written while a job list runs, with no error, and the job list goes on. ``PASS_COUNT``, ``COUNT_A``, ``COUNT_B``, ``ERROR``, ``UNRESOLVED``, ``LAST_PASS`` and ``CAPACITY`` keep their values. A write of 0 to ``CLEAR`` has no effect. A write with ``START`` and ``CLEAR`` both set clears the counters and starts a job list at the same perform edge, so the counters hold exactly the new job list's events. No event of the previous job list is counted after that edge, because ``STATUS.BUSY`` clears at least two edges after the counting edge of a job list's last event, and ``START`` is taken only while ``BUSY`` is clear. If ``STATUS.BUSY`` is set, ``START`` is ignored and sets ``ERROR.START``, and ``CLEAR`` still takes effect. A write of ``CLEAR`` that meets a core reset ends with an ERROR response and has no effect, as any access does (Clocks and resets), and the reset clears the counters.
 
 Operation
 ---------
@@ -440,9 +442,9 @@ A read returns ``STATUS`` as it stands before the read's perform edge, so for ev
 
 No read returns ``DONE`` and ``BUSY`` both set, and the first read that returns ``BUSY`` clear after a job list returns ``DONE`` set. The edge *S* + 1 itself is never a read's perform edge, because the next access is performed only after the engine's acknowledge of the ``START`` write has crossed to ``hclk`` and the next request has crossed back, at least five ``clk_core`` edges after *S* at the specified clock periods. A core reset during a job list clears ``BUSY`` and ``DONE`` together, so such a list leaves ``DONE`` clear.
 
-At the end of a partition pass at level *L* the engine decides on each of the 32 pairs that it spilled. A pair with no key on one side is empty and gets no job. A pair at level 3, or with a side A count of at most ``CAPACITY``, gets a set pass. Any other pair gets a partition pass at level *L* + 1. Jobs are given depth first: all jobs that come from a pair are given before the next pair, and pairs are taken in increasing partition number. The counts of a partition pass stay in ``COUNT_A`` and ``COUNT_B`` until the next partition pass starts. During a partition pass they show its running counts.
+At the end of a partition pass at level *L* the engine decides on each of the 32 pairs that it spilled. A pair with no key on one side is empty and gets no job. A pair at level 3, or with a side A count of at most ``CAPACITY``, gets a set pass. Any other pair gets a partition pass at level *L* + 1. Jobs are given depth first: all jobs that come from a pair are given before the next pair, and pairs are taken in increasing partition number. The counts of a partition pass stay in ``COUNT_A`` and ``COUNT_B`` until the next partition pass starts. During a partition pass they show its running counts: the keys of a spill beat taken at edge *t* are counted at edge *t* + 2, as ``SPILL_BEATS`` counts the beat, so a read performed at *t* + 3 or later sees them.
 
-A set pass builds a set of the pair's side A keys in 256 sets of four entries (128 sets in each of two probe pipelines). It overflows when a set would need a fifth distinct key. Side B keys that match a side A key leave on the result stream, once for each distinct key. Copies of a key count once. When a set pass at level 1 or 2 overflows, its pair is next given a partition pass at its own level. When a set pass at level 3 overflows, the pair is split into two slices by the next hash bit above those that the slice already uses, and each slice is given a set pass, the slice whose new bit is 0 first. A slice that overflows is split in the same way before its sibling is taken, so slices are walked depth first. A slice that uses all nine slice bits (hash bits 23 to 31) and still overflows sets ``ERROR.UNRESOLVED`` and ``UNRESOLVED``, and the list goes on with the next slice.
+A set pass builds a set of the pair's side A keys in 256 sets of four entries (128 sets in each of two probe pipelines). It overflows when a set would need a fifth distinct key. A set pass that overflows still takes the rest of side A and the whole of side B, and drops their keys. Side B keys that match a side A key leave on the result stream, once for each distinct key. Copies of a key count once. When a set pass at level 1 or 2 overflows, its pair is next given a partition pass at its own level. When a set pass at level 3 overflows, the pair is split into two slices by the next hash bit above those that the slice already uses, and each slice is given a set pass, the slice whose new bit is 0 first. A slice that overflows is split in the same way before its sibling is taken, so slices are walked depth first. A slice that uses all nine slice bits (hash bits 23 to 31) and still overflows sets ``ERROR.UNRESOLVED`` and ``UNRESOLVED``, and the list goes on with the next slice.
 
 Memory test
 ~~~~~~~~~~~
@@ -561,10 +563,10 @@ Where requests meet
      - The input is held until the drain frees a word. No key is lost or reordered within its partition.
    * - ``spill_tready`` low
      - The stager fills and then holds the input. No key is lost.
-   * - AHB write of 1 to an ``ERROR`` bit in the cycle that the engine sets it
+   * - AHB write of 1 to an ``ERROR`` bit performed at the edge at which the engine sets it
      - The bit stays set.
    * - AHB write to ``CAPACITY`` during a pass
-     - Takes effect at the next decision, which uses the value at the end of the pass.
+     - Takes effect at the next decision, which uses the value after the edge that takes the partition pass's side B end marker: a write performed at that edge counts, and one performed an edge later does not.
    * - AHB read of a counter at the counting edge of an event
      - Returns the value without the event, since the read samples at its perform edge.
    * - ``CTRL.START`` while ``STATUS.BUSY`` is set
@@ -582,7 +584,7 @@ Where requests meet
    * - Core reset during an AHB access
      - The access ends with ERROR unless the engine had already answered it.
    * - AHB reset during an access
-     - The engine completes the access once. Its response is not seen.
+     - As under Clocks and resets: an access already passed to the engine is completed once, unseen, within the ``clk_core`` period limit there, and any other transfer is aborted.
    * - ``BIST_CTRL.START`` while ``STATUS.BUSY`` or ``BIST_STATUS.BUSY`` is set
      - Ignored, and ``ERROR.BIST`` is set. The running job list or memory test goes on.
    * - ``CTRL.START`` while ``BIST_STATUS.BUSY`` is set

@@ -184,14 +184,16 @@ Each reset asserts asynchronously in its synchronizer and then passes two plain 
 
 The AHB reset must also outlast the bridge's handshake, which runs on both clocks. The AHB side drops its request at the third ``hclk`` edge after ``hresetn`` falls, and the engine may still answer that request. Its request synchronizer can hold the old request for up to two ``clk_core`` edges after the drop, and the access it starts raises the acknowledge three edges later, so the last acknowledge for the old request rises at most 5 ``clk_core`` cycles after the drop. The acknowledge synchronizer needs up to 3 ``hclk`` cycles to show it. The earliest new request is raised at the sixth ``hclk`` edge after ``hresetn`` rises, for an access held through the reset exit, and it is raised only while the synchronized acknowledge is low. That acknowledge is therefore seen in time when the reset length L meets L >= 5 T(clk_core) + 2 T(hclk). The bound allows for a metastable first stage in each synchronizer. With ``hclk`` at 2 ns, the 8 ``hclk`` cycles alone therefore cover ``clk_core`` periods up to 2.4 ns, and beyond that the AHB side may take the old acknowledge for the new request. The simulator shows no metastability, so the bridge testbench with 8 ``hclk`` cycles alone first fails at 4.6 ns. The minimum is therefore 8 cycles of each clock. Where ``clk_core`` is the slower clock, 8 of its cycles leave 3 of them for the 2 ``hclk`` cycles, and where ``hclk`` is the slower, 8 of its cycles leave 6 for the 5 ``clk_core`` cycles, so the rule holds at any ratio.
 
+An access whose request a ``clk_core`` edge has taken before the AHB reset drops it completes once on the core side, and a request dropped before that is lost. A request raised at the ``hclk`` edge just before ``hresetn`` falls is dropped at the third ``hclk`` edge after the fall, so it stays up for three ``hclk`` periods, and a ``clk_core`` edge within 0.2 ns of either of those edges at the pins may or may not take it (the window derived below). Some ``clk_core`` edge therefore takes every such request while T(clk_core) <= 3 T(hclk) - 0.4 ns, which is 5.6 ns with ``hclk`` at 2 ns, about six ``clk_core`` periods at 943 ps. With a slower ``clk_core`` the access may be lost, as a transfer aborted by the reset, and the interface limits its promise to this bound.
+
 An access is passed to the engine at the second ``hclk`` edge after its address phase, when the AHB side raises its request, and the engine performs it at the fourth ``clk_core`` edge after that: two edges synchronize the request, the third starts the access and the fourth performs it. The request is raised only while the synchronized acknowledge of the previous access is low. That access ended at ``hclk`` edge A, where the request fell, and the next address phase comes at A + 2 at the earliest, so the next request can rise at A + 4. The core takes the fall at most one ``clk_core`` period and the crossing delay d1 after A, sees it two edges later and drops the acknowledge at the third, by A + 3 T(clk_core) + d1 = A + 2.83 ns + d1. The acknowledge must reach the first stage of the ``hclk`` synchronizer by A + 2, one setup time and crossing delay d2 ahead of that edge, so the rule holds while d1 + d2 < 4 ns - 2.83 ns = 1.17 ns. The clock latencies of the two trees cancel in this sum, since the request is launched on ``hclk`` and taken on ``clk_core`` and the acknowledge the other way round, so d1 and d2 are the crossing delays from clock pin to data pin. The functional constraints bound each of the two crossings, setup included, to 500 ps without clock latency, so d1 + d2 with the setup at ``hclk`` stays under 1.0 ns on every layout, 0.17 ns inside the rule, and timing sign-off enforces it. The holding registers keep the bound of one ``clk_core`` period. In release 1.1's routed block (run ``r16_clear``) the request crossing took 97 ps and the acknowledge crossing 106 ps at SS, each with about 27 ps of setup, so 0.26 ns of the 1.17 ns were used. The ``hclk`` tree reaches the request flip-flop about 60 ps after the pin and the ``clk_core`` tree reaches the synchronizer about 290 ps after its pin (SS), so a ``clk_core`` edge up to about 0.1 ns ahead of the ``hclk`` edge at the pins already takes the request, and the interface gives a window of 0.2 ns either side of that edge.
 
-While the engine is in reset, the core half of the bridge still answers each request, with the acknowledge and an error flag together, so the AHB side ends the access with an ERROR response. An access whose request a ``clk_core`` edge has taken before the AHB reset drops it completes once on the core side. A request dropped before that is lost. The AHB slave captures an address phase in flip-flops that its reset does not hold, so a transfer that starts while the slave leaves reset is held with ``ahb_hreadyout`` low and performed once the reset has ended.
+While the engine is in reset, the core half of the bridge still answers each request, with the acknowledge and an error flag together, so the AHB side ends the access with an ERROR response. The AHB slave captures an address phase in flip-flops that its reset does not hold, so a transfer that starts while the slave leaves reset is held with ``ahb_hreadyout`` low and performed once the reset has ended.
 
 Clock tree
 ----------
 
-The ``clk_core`` tree starts at the west pin and is built for skew alone, with the skew bounded at 20 ps, because a tree built with the data paths in view spent its skew on them and read 31.9 ps at the flops after routing (run ``r4_clock_skew``). The register files take their read and write clocks from branches of their own, one for each group of four, tapped from the trunk ahead of the flops. The lead covers the macros' 50 ps input hold at FF with few hold buffers: it must be at least 40 ps at FF and at most 115 ps at SS, where it costs the flop-to-bank paths the same amount. Each macro clock pin has its own buffer, so that the router never joins the two pins of one macro inside its pin column. ``hclk`` has a small tree of its own. On the 357 um strip the tree keeps at most 110 um of wire between two of its cells, because its longest nets, to the dispatcher and pipeline 0 at the far end, came out 20 ps slower after routing than the tree builder had estimated (runs ``r11_outline`` and ``r12_skew_grid``).
+The ``clk_core`` tree starts at the west pin and is built for skew alone, with the skew bounded at 20 ps, because a tree built with the data paths in view spent its skew on them and read 31.9 ps at the flops after routing (run ``r4_clock_skew``). The register files take their read and write clocks from branches of their own, one for each group of four, tapped from the trunk ahead of the flops. The lead covers the macros' 50 ps input hold at FF with few hold buffers, and at SS it costs the flop-to-bank paths the same amount, so the clock report below bounds it at both corners. Each macro clock pin has its own buffer, so that the router never joins the two pins of one macro inside its pin column. ``hclk`` has a small tree of its own. On the 357 um strip the tree keeps at most 110 um of wire between two of its cells, because its longest nets, to the dispatcher and pipeline 0 at the far end, came out 20 ps slower after routing than the tree builder had estimated (runs ``r11_outline`` and ``r12_skew_grid``).
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +211,7 @@ The ``clk_core`` tree starts at the west pin and is built for skew alone, with t
      - 74.3 ps
      - 44.7 ps
 
-The clock report of the flow records these figures and fails when the skew at the flops exceeds 30 ps, the lead at FF falls under 40 ps or the lead at SS exceeds 115 ps. The insertion delay is recorded without a bound, because nothing in the block's timing depends on it. Port budgets count from the mean clock arrival at the registers, so the insertion delay moves every port path alike, and the timing models fold it into every arc at the clock pin, from which the chip's tree is balanced. Inside the block only the skew and the register file lead enter timing. The earlier target of 300 ps at SS is therefore dropped, and the integration notes give the figure of the routed tree instead. Its latest flops, in the dispatcher and pipeline 0, arrive at 303.0 ps.
+The clock report of the flow records these figures and fails when the skew at the flops exceeds 27 ps at SS or FF, or exceeds the tree stage's estimate by more than 5 ps, when the lead at FF falls under 40 ps or the lead at SS exceeds 105 ps, or when the slew at a pin of the clock networks exceeds 60 ps at TT (bounds derived in *Release 3.0*, Plan). The insertion delay is recorded without a bound, because nothing in the block's timing depends on it. Port budgets count from the mean clock arrival at the registers, so the insertion delay moves every port path alike, and the timing models fold it into every arc at the clock pin, from which the chip's tree is balanced. Inside the block only the skew and the register file lead enter timing. The earlier target of 300 ps at SS is therefore dropped, and the integration notes give the figure of the routed tree instead. Its latest flops, in the dispatcher and pipeline 0, arrive at 303.0 ps.
 
 Scan
 ----
@@ -540,7 +542,7 @@ The gates are sinks of the ``clk_core`` tree, and the tree builder gives each ga
      - 76.9 ps
      - 46.3 ps
 
-The skew meets its limit by 0.4 ps at SS, so a change of the netlist or the placement needs the clock report again. The targets stay those of release 1.1: skew at most 30 ps at the flip-flops, gated ones included, and the register file lead of at least 40 ps at FF and at most 115 ps at SS. The clock report measures both at every flip-flop behind a gate.
+The skew meets its 30 ps limit by 0.4 ps at SS, so a change of the netlist or the placement needs the clock report again. The skew limit, at the flip-flops, gated ones included, and the register file lead's bounds stay those of release 1.1, and the clock report measures both at every flip-flop behind a gate.
 
 Outline
 ~~~~~~~
@@ -685,7 +687,7 @@ Each class that fails is mended at its cause:
 - **Port fan-out (RTL).** The input skid register and the spill output slice are clocked through a ``sie_clock_gate`` of their own, whose enable is the register's present load condition: the accepted beat (``in_tvalid`` with the registered ready) and the slice's load (``spill_tready`` or an empty slice). A register behind such a gate holds the same value at every edge as the enable register it replaces, so every port keeps its cycle behaviour and no port is registered once more. Each port then reaches one gate enable and a few flags in place of some 250 multiplexer selects. The gate sits within 10 um of its flip-flops, at the pins' end of the front end and of the spill arbiter, so the paths keep their short wire.
 - **The admission count, the counter and the set update loop.** These paths have no cycle to give: the ``in_tready`` flip-flop is registered at the port, the set update loop must close in one cycle and a result must leave within 9 cycles of its beat. Timing repair takes them, on the paths that fail after placement, after the tree and at global routing, by sizing and by SLVT cells. Design repair takes LVT cells only, so that no cell goes to SLVT by type. Release 2.0 has 5.2% SLVT, and the extra repair is expected to raise the share to 6 to 9%, which ``make check-cells`` holds under 28%. The leakage of some 1,000 more SLVT cells is about 0.1 mW at TT, inside the power goal below.
 - **Floorplan and placement.** The outline, the macros' rows, the regions' rule and the pin order stay as release 2.0 has them. The regions follow the netlist's register area, so the smaller netlist moves the boundary between the control region and the front end by 0.1 um (31.7 and 156.1 um against 31.8 and 156.0 um). The stream pins are placed in proportion to the front end's width, so 204 of the north and south pins lie one M5 track (48 nm) off release 2.0's places, in the same order. A floorplan with every pin at release 2.0's exact place was laid out and its routed skew read 31.3 ps (run ``r22_layout``), so it was not kept. The port paths of concern run from the north pins to the input skid gate and from the south pins to the spill arbiter's gates, both within their units' regions. The register files keep their left-edge pins against the probe and stager logic.
-- **Clock tree.** Release 2.0's routed skew met the 30 ps limit by 0.4 ps because the router took 43% of the clock wire on M2 to M4 (20 to 46 ohm/um) while the leaf nets went to register clock pins, which OpenROAD's clock layer range does not reach. Every clock net, leaves included, is now routed on M5 to M7, where the tree is estimated. The layout scripts name the layers, and the router's own net setting in the tool bindings applies them to the leaf nets. The leaf clusters are held to 24 sinks within 30 um, since the leaf nets are the part that the estimate prices least well, and each is driven by a BUFx6f, which is enough for such a cluster. The builder's smallest tree cell, BUFx12, drew 0.77 mW more in the clock network (run ``r22_layout``). The clock report fails where the routed skew exceeds 27 ps at SS or FF (3 ps under the limit) or the tree stage's estimate by more than 5 ps. It also records the slew at every pin of the clock networks in each scene of both modes and fails above 60 ps at TT, sign-off's limit for the register clock pins of this kit, which it applies to every pin of the tree. The constraints set no clock slew limit of their own, and sign-off's electrical check holds every pin to the Liberty limits at each corner.
+- **Clock tree.** Release 2.0's routed skew met the 30 ps limit by 0.4 ps because the router took 43% of the clock wire on M2 to M4 (20 to 46 ohm/um) while the leaf nets went to register clock pins, which OpenROAD's clock layer range does not reach. Every clock net, leaves included, is now routed on M5 to M7, where the tree is estimated. The layout scripts name the layers, and the router's own net setting in the tool bindings applies them to the leaf nets. The leaf clusters are held to 24 sinks within 30 um, since the leaf nets are the part that the estimate prices least well, and each is driven by a BUFx6f, which is enough for such a cluster. The builder's smallest tree cell, BUFx12, drew 0.77 mW more in the clock network (run ``r22_layout``). The clock report bounds the routed skew at 3 ps under the 30 ps limit and at 5 ps over the tree stage's estimate. It also records the slew at every pin of the clock networks in each scene of both modes, and its slew bound is sign-off's limit at TT for the register clock pins of this kit, applied to every pin of the tree (the figures are under Clock tree, after Clocks and resets). The constraints set no clock slew limit of their own, and sign-off's electrical check holds every pin to the Liberty limits at each corner.
 - **Register file lead.** The lead costs the flop-to-bank paths its own amount at SS. At 833 ps release 2.0's flop-to-bank write paths keep 18.8 ps at a lead of 76.9 ps, so a lead above about 95 ps fails them unless repair takes the difference. The bound at FF stays at 40 ps for the macros' 50 ps input hold, which needs about 70 ps at SS, since the lead at SS is 1.6 to 1.7 times that at FF. The tree stage's taps lie about 30 ps apart, so a window of 30 ps at SS is the least that always holds one, and the bound at SS is lowered from 115 to 105 ps. Repair then takes up to 10 ps on the flop-to-bank paths of a layout that reaches the bound. The taps are aimed at 90 ps, as before.
 
 Period-derived figures
@@ -875,7 +877,7 @@ The placed-cell goal counts the spares apart: release 3.0's 56,500 for the desig
 Trial change
 ~~~~~~~~~~~~
 
-``make spare-trial`` makes one metal-only change on the routed database as a later release would, and is not part of the release. At the island whose spare flip-flops arrive latest, the spare clock gate takes its clock from the net above the island's leaf and its enable from a second spare flip-flop, one spare flip-flop moves to the gate's output, and a spare NAND2 feeds it from its own output and the high tie (an enable tied high passes no edge in the timer). The cells used lose their ``dont_touch``, only the touched nets are routed again, and ``scripts/check_base.py`` then holds every component, pin and special net to the base layout, failing on any difference. The clock report on the result must stay within the same 27 ps target, which shows the skew with a spare gate and flip-flop connected at the island with the latest leaf.
+``make spare-trial`` makes one metal-only change on the routed database as a later release would, and is not part of the release. At the island whose spare flip-flops arrive latest, the spare clock gate takes its clock from the net above the island's leaf and its enable from a second spare flip-flop, one spare flip-flop moves to the gate's output, and a spare NAND2 feeds it from its own output and the high tie (an enable tied high passes no edge in the timer). The cells used lose their ``dont_touch``, only the touched nets are routed again, and ``scripts/check_base.py`` then holds every component, pin and special net to the base layout, failing on any difference. The clock report on the result must pass with the same bounds, which shows the skew with a spare gate and flip-flop connected at the island with the latest leaf.
 
 Pins
 ~~~~
@@ -910,7 +912,7 @@ The fix acts on the groups, in two scripted steps, within the clock network's go
 - **After the tree** (``flow/clock_balance.tcl``, in the tree stage), each gated group and ungated leaf cluster that lies more than 6 ps from the flip-flops' median at SS or FF tries, one at a time, another trunk net within 40 um, a size step of its gate, of the buffers that the gate drives or of its leaves, and keeps the one that lowers the skew at SS and FF most. On layout k's placement this took the tree stage from 19.6 and 16.8 ps to 16.0 and 14.5 ps before the register file branches.
 - **After routing** (in the final stage), the same groups are balanced again on the extracted wires by threshold voltage alone: a late group's gate and buffers take SLVT, an early group's LVT, which keeps every footprint and every wire, so no net is routed again. On a routed layout with the exact pins and the spares whose tree read 33.5 and 27.2 ps, 179 cells took 29.8 and 25.6 ps.
 
-The clock report then holds the routed skew to 27 ps at SS and FF, as before. On the release inputs the tree stage read 22.0 and 20.7 ps before the first step and 17.3 and 17.6 ps after it, and the routed tree 22.6 and 21.0 ps before the second step and 19.9 and 19.3 ps after it, with 177 cells changed (run ``r25_release``). The second step has no knob for a late group whose cells are all SLVT already, which stopped it at 29.8 ps on one layout of run ``r24_tree``.
+The clock report then holds the routed skew to its bound, as before. On the release inputs the tree stage read 22.0 and 20.7 ps before the first step and 17.3 and 17.6 ps after it, and the routed tree 22.6 and 21.0 ps before the second step and 19.9 and 19.3 ps after it, with 177 cells changed (run ``r25_release``). The second step has no knob for a late group whose cells are all SLVT already, which stopped it at 29.8 ps on one layout of run ``r24_tree``.
 
 Goals
 ~~~~~
@@ -1534,7 +1536,7 @@ The project's own checks cover what the sign-off does not: the scan shift simula
    * - Target
      - Check
    * - ``check-clock``
-     - Skew at the flops (at most 27 ps, and at most 5 ps over the tree stage's estimate after routing), register file lead (at least 40 ps at FF, at most 105 ps at SS), slew at every clock tree pin in each scene of both modes (at most 60 ps at TT), and the clock wire by layer
+     - Skew at the flops, register file lead and slew at every clock tree pin in each scene of both modes, against the bounds given under Clock tree (after Clocks and resets), and the clock wire by layer
    * - ``scan-sim-final``
      - A pattern through all 16 scan chains of the final netlist, checked at every output and every stage of the chain record
    * - ``xcheck``
